@@ -1,0 +1,88 @@
+# Scan shift mode of pcie_dll: every clock at 100 MHz, scan enable high. Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they take twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
+
+# Shift mode holds the scan enable high, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set pipe_inputs [get_ports {pipe_rx_* pipe_phy_status}]
+set pipe_outputs [get_ports {pipe_tx_* pipe_rate pipe_power_down pipe_rx_polarity}]
+set tl_inputs [get_ports {tl_tx_data tl_tx_valid tl_tx_sop tl_tx_eop tl_tx_end_dw tl_rx_ready tl_rx_fc_*}]
+set tl_outputs [get_ports {tl_tx_ready tl_tx_fc_* tl_rx_data tl_rx_valid tl_rx_sop tl_rx_eop tl_rx_end_dw tl_link_up}]
+set cfg_inputs [get_ports {cfg_awvalid cfg_awaddr cfg_wvalid cfg_wdata cfg_wstrb cfg_bready cfg_arvalid cfg_araddr cfg_rready}]
+set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp cfg_arready cfg_rvalid cfg_rdata cfg_rresp cfg_irq}]
+set scan_inputs [get_ports {scan_in}]
+set scan_outputs [get_ports {scan_out}]
+set other_inputs [get_ports {clk_core clk_cfg pclk rst_core_n rst_cfg_n rst_pclk_n scan_en}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $pipe_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $tl_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $cfg_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $other_inputs
+set_load 4 $pipe_outputs
+set_load 4 $tl_outputs
+set_load 10 $cfg_outputs
+set_load 10 $scan_outputs
+
+# scan ports, 40% of the shift period outside the block, against their chain's clock
+source [file join [file dirname [info script]] scan_chains.tcl]
+foreach {clock chains} $scan_chain_clocks {
+  set outside [at_mean_arrival $clock]
+  foreach chain $chains {
+    set_input_delay {*}$outside -max 4000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 4000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
+
+# functional ports, held by the tester, with the same 40% outside
+set pipe_outside [at_mean_arrival pclk]
+set_input_delay {*}$pipe_outside -max 4000 $pipe_inputs
+set_input_delay {*}$pipe_outside -min 0 $pipe_inputs
+set_output_delay {*}$pipe_outside -max 4000 $pipe_outputs
+set_output_delay {*}$pipe_outside -min 0 $pipe_outputs
+
+set tl_outside [at_mean_arrival clk_core]
+set_input_delay {*}$tl_outside -max 4000 $tl_inputs
+set_input_delay {*}$tl_outside -min 0 $tl_inputs
+set_output_delay {*}$tl_outside -max 4000 $tl_outputs
+set_output_delay {*}$tl_outside -min 0 $tl_outputs
+
+set cfg_outside [at_mean_arrival clk_cfg]
+set_input_delay {*}$cfg_outside -max 4000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# The resets are asynchronous levels into two-flop synchronizers; one shift period bounds their wire.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_pclk_n}]
+# Hold does not apply to an asynchronous level into a synchronizer.
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_pclk_n}]
+
+# Chains stay within one clock, so only functional crossings join the clocks, through synchronizers.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks {clk_core clk_cfg}]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {clk_core clk_cfg}] -to [get_clocks pclk]
+# Hold does not apply between asynchronous clocks.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks {clk_core clk_cfg}]
+set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks pclk]
