@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in it, given only
+the requirements and the plan. Each worked concrete cases through it and
+reported only faults that a case showed. The plan was changed as the fix
+column says, and each row names the testbench run (``+test=NAME``), model or
+layout run that covers it. Where a row says "open", the covering test does
+not pass yet, and the README lists it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Short TLPs (4-DW header, 4 bytes of data) need 1.06 stored beats a
+       cycle in the receive buffer against one write slot a cycle, so the
+       unstallable link loses data.
+     - high
+     - Two independent 128-bit banks, interleaved by the beat address's
+       lowest bit, so a buffer writes two beats in one cycle. Receive writes
+       always win a bank.
+     - ``short_tlps`` (back-to-back short TLPs at full rate, none lost);
+       ``workload`` figures
+   * - DR-2
+     - 64 posted and non-posted header credits could fill every receive index
+       entry while ``tl_rx_ready`` is low, so a completion for the endpoint's
+       own read has nowhere to go.
+     - high
+     - Receive credits belong to the transaction layer and are returned on
+       ``tl_rx_fc_*``. Header credits plus the completion reserve fit 64
+       entries, and their beats fit 512. Larger register values are refused.
+     - ``rx_backpressure``; ``axi`` (refused writes)
+   * - DR-3
+     - A rewind after a bad TLP that started in the upper half of a word
+       rewrote the good TLP before it from a stale staging register.
+     - high
+     - Banks are written independently and the staging register is gone.
+     - ``errors`` (LCRC error on a TLP in the odd bank right after a good TLP,
+       ``tl_rx_ready`` low)
+   * - DR-4
+     - A length in beats cannot rebuild the STP token or the last beat's DW
+       count on a replay.
+     - high
+     - The index stores the length in DW (7 bits, 70 DW at most).
+     - ``replay_lengths`` (replays of every length modulo 4 DW)
+   * - DR-5
+     - The NAK-to-replay loop counted 14 to 18 cycles.
+     - high
+     - Replay-start register drives the SRAM address; read data captured at
+       the arbiter; replay outranks SKP and DLLPs; replay reads win the
+       buffer. Worst case between packets is 12 cycles.
+     - ``nak_latency`` (``FIGURE nak_replay_cycles``); protocol model
+       ``replay_pipeline``
+   * - DR-6
+     - UpdateFC ranked below new TLPs, so a long transmit stream starved it.
+     - high
+     - A required UpdateFC ranks with ACK/NAK above replay and new TLPs.
+     - ``workload`` (``rx_link_pct`` with transmit saturated)
+   * - DR-7
+     - A NAK during a replay restarted the TLP being replayed.
+     - high
+     - A separate replay-start register takes effect at the end of the
+       replayed TLP in progress.
+     - ``nak_latency`` (NAK and timer expiry in mid-replay); protocol model
+       ``replay_pipeline``
+   * - DR-8
+     - ``tl_tx_valid`` falling inside a TLP drains the TX FIFOs after the STP
+       length is sent.
+     - medium
+     - ``tl_tx_valid`` stays high from sop to eop; the testbench asserts it.
+     - The bench's assertion in every run; a deliberate violation
+       (``+violate_valid``) is seen to fire it
+   * - DR-9
+     - A one-cycle ``clk_cfg`` strobe is seen twice in ``clk_core``, and a cfg
+       reset stops a tick made in the cfg domain.
+     - medium
+     - Events are held a whole ``clk_cfg`` cycle or carried as toggles; the
+       tick is counted in ``clk_core`` from a divisor register.
+     - ``resets`` (``rst_cfg_n`` alone during training); ``axi``
+   * - DR-10
+     - One table offset cannot match the tree at both corners.
+     - medium
+     - Offsets are stated and matched at the slow corner; hold uses the fast
+       corner's real values. Early sinks hang from a higher tree level.
+     - Skew-table check on the routed tree (not yet run)
+   * - DR-11
+     - M6 and M8 both run horizontally, so the grid could not join them.
+     - medium
+     - Sparse M7 straps join M6 to M8.
+     - Sign-off grid and IR checks (not yet run)
+   * - DR-12
+     - Two DLLPs can complete in one beat, and the plan processed one.
+     - medium
+     - Both are processed; only the last ACK/NAK of a beat looks up the
+       replay index.
+     - ``dllp_offsets`` (two DLLPs per beat at every DW offset)
+   * - DR-13
+     - A lane FIFO side reset alone left the other side stale, and a core
+       reset left the PIPE controls in their old state.
+     - medium
+     - Each side takes the other side's reset through its own synchronizer;
+       a core reset returns the PIPE controls to reset values.
+     - ``resets``
+   * - DR-14
+     - A TX FIFO of 12 entries leaves under one entry of margin in its credit
+       loop.
+     - medium
+     - TX FIFO depth 16, derived in the plan.
+     - ``workload`` (``tx_link_pct``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A memory read without non-posted credit sits on ``tl_tx`` and cannot
+       be withdrawn, so completions behind it wait, and the link can deadlock.
+     - high
+     - ``tl_tx_fc_*`` show the credits left by type, net of accepted TLPs, and
+       the transaction layer raises ``tl_tx_sop`` only for a TLP with credit.
+     - ``credits`` (partner withholds non-posted credit while completions
+       flow)
+   * - R2-2
+     - A nullified TLP followed by a good TLP with the same sequence number:
+       the rewind of the first moves the second's head.
+     - high
+     - A rejected TLP whose successor has started is written void in the
+       index and skipped in order. Nullified TLPs are dropped without a NAK.
+     - ``errors`` (nullified then good TLP, same sequence number)
+   * - R2-3
+     - NAK(5) followed by another DLLP in one beat addressed the replay index
+       with the wrong DLLP's field.
+     - high
+     - The last valid ACK/NAK is selected after CRC and type checks, then the
+       index is addressed. The schedule gains a cycle.
+     - ``nak_latency`` (NAK with UpdateFC, NAK with a bad-CRC ACK)
+   * - R2-4
+     - Separately synchronized TX FIFOs can start the four lanes in
+       different ``pclk`` cycles.
+     - high
+     - One TX FIFO pointer pair and one ``pclk`` read enable for all lanes.
+     - ``train`` and ``workload`` (the partner checks lane alignment)
+   * - R2-5
+     - Saturated transmit starves routine UpdateFCs, and ``rx_link_pct`` as
+       first defined could not show the loss.
+     - high
+     - UpdateFC is due when freed but unadvertised credits reach a threshold;
+       ``rx_link_pct`` is measured against available link slots.
+     - ``workload``
+   * - R2-6
+     - At low rates a TX FIFO kept full by idle tokens makes the replay's first
+       beat wait for ``pclk``.
+     - high
+     - The last two TX FIFO entries are kept for a replay's first beat, and
+       idle fill stops at 12 entries.
+     - ``nak_latency`` at several rates

@@ -1,0 +1,441 @@
+pcie_dll interface
+==================
+
+``pcie_dll`` connects an endpoint's transaction layer to a four-lane PIPE PHY.
+Toward the PHY it is the PCI Express data-link layer and the physical layer's
+MAC (LTSSM, framing, scrambling, deskew). Toward the transaction layer it
+offers one 128-bit TLP stream each way and an AXI4-Lite register port.
+Everything below is observable at the block's ports, and a testbench can
+check the block from this page and the plan (doc/plan.rst).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - 1.0625 GHz (941.176 ps). Main clock: framing, data link, buffers, LTSSM,
+       TLP streams.
+   * - ``clk_cfg``
+     - in
+     - 531.25 MHz, ``clk_core`` divided by two in the chip clock generator.
+       Its rising edges coincide with every second rising edge of ``clk_core``.
+       Clocks the AXI4-Lite port.
+   * - ``pclk``
+     - in
+     - PIPE clock from the PHY, asynchronous to the other two. 62.5, 125, 250,
+       500 or 1000 MHz at 2.5, 5, 8, 16 or 32 GT/s (32-bit PIPE word per lane).
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_pclk_n``
+     - in
+     - Active-low reset of each domain. Each may be asserted alone and
+       asynchronously. Inside, each is synchronized in its own domain and used
+       as a synchronous reset. Hold a reset for at least four cycles of its
+       clock.
+
+Every port is registered at the block's edge: an input is sampled into a
+register on the rising edge of its clock, and an output comes straight from a
+register.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - The LTSSM returns to Detect.Quiet, the data link to DL_Inactive, both
+       buffers and all sequence numbers and credits are cleared, and every TLP
+       not yet delivered on ``tl_rx`` or not yet acknowledged is lost.
+       ``tl_tx_ready`` and ``tl_rx_valid`` are low during the reset and
+       ``tl_link_up`` falls. On the ``pclk`` side the PIPE controls return to
+       their reset values (rate 2.5 GT/s, P1, transmitters in electrical idle),
+       and both sides of every lane FIFO are emptied. The register bank keeps its
+       contents.
+   * - ``rst_pclk_n``
+     - The PIPE input and output registers, scramblers and ordered-set
+       detectors reset, the transmitters go to electrical idle, and every lane
+       FIFO is emptied on both sides. The core side sees the lanes drop out, so
+       the LTSSM leaves its state (to Recovery from L0, else to Detect) and the
+       link trains again.
+   * - ``rst_cfg_n``
+     - The AXI4-Lite port and the register bank return to their reset values.
+       ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low during the
+       reset. The LTSSM and the data link carry on, and their timers keep
+       running, because the microsecond tick is counted in ``clk_core``. The
+       settings return to reset values, which take effect where the plan says a
+       setting is read.
+
+No port accepts a transfer while the logic behind it is in reset. In the first
+cycle after its reset ends a port behaves as in any later cycle.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - 1 in scan shift, 0 in functional mode. Also holds every clock gate open.
+   * - ``scan_in[15:0]``
+     - in
+     - Chain inputs. Chains 0 to 9 are clocked by ``clk_core``, 10 to 13 by
+       ``pclk``, 14 and 15 by ``clk_cfg``.
+   * - ``scan_out[15:0]``
+     - out
+     - Chain outputs. Every scan flop has only an inverting output, so a chain
+       inverts once per flop. Low in the RTL, before the chains are stitched.
+
+PIPE
+----
+
+All PIPE signals are in the ``pclk`` domain. Lane *i* uses bits
+``[32*i +: 32]`` of the data buses, ``[4*i +: 4]`` of the K flags,
+``[2*i +: 2]`` of the sync headers, ``[3*i +: 3]`` of ``pipe_rx_status``,
+``[18*i +: 18]`` of ``pipe_tx_deemph`` and bit ``i`` of the per-lane controls.
+Lanes 0 to 3 lie from west to east along the south edge in the PHY's order.
+Within a lane's 32-bit word, bits 7:0 are the first symbol in time.
+
+Transmit
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``pipe_tx_data``
+     - 128
+     - Four 32-bit words, one per lane
+   * - ``pipe_tx_datak``
+     - 16
+     - 8b/10b: K flag for each byte. 0 at 8 GT/s and above.
+   * - ``pipe_tx_start_block``
+     - 4
+     - 128b/130b: the word is the first of a block
+   * - ``pipe_tx_sync_header``
+     - 8
+     - 128b/130b: 2'b10 data block, 2'b01 ordered-set block, valid with
+       ``pipe_tx_start_block``
+   * - ``pipe_tx_data_valid``
+     - 4
+     - 128b/130b: low for one ``pclk`` after every 64 words (16 blocks), when
+       the PHY's gearbox takes no word. High at 2.5 and 5 GT/s while
+       transmitting.
+   * - ``pipe_tx_elec_idle``
+     - 4
+     - Transmitter in electrical idle. High in reset, in Detect, in L1, during
+       a speed change, and whenever no data is queued for the lanes.
+   * - ``pipe_tx_compliance``
+     - 4
+     - Always 0 (the compliance pattern is not supported)
+   * - ``pipe_tx_detect_rx``
+     - 1
+     - Receiver detection request, raised in P1 in Detect.Active until
+       ``pipe_phy_status``
+   * - ``pipe_tx_deemph``
+     - 72
+     - Per lane {C+1, C0, C-1}, 6 bits each: transmitter coefficients at
+       8 GT/s and above, as requested by the link partner in equalization
+   * - ``pipe_rate``
+     - 3
+     - 0, 1, 2, 3, 4 for 2.5, 5, 8, 16, 32 GT/s. Reset 0.
+   * - ``pipe_power_down``
+     - 2
+     - 0 P0, 1 P0s, 2 P1, 3 P2. Reset 2 (P1).
+   * - ``pipe_rx_polarity``
+     - 4
+     - Receiver polarity inversion, set in Polling when a lane receives
+       inverted training-set identifiers
+
+Receive
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``pipe_rx_data``, ``pipe_rx_datak``
+     - 128, 16
+     - As on transmit. The PHY delivers every 8b/10b ordered set starting in
+       byte 0 of a word, and adds or removes SKP only as whole SKP ordered sets
+       of one word (COM and three SKP).
+   * - ``pipe_rx_start_block``, ``pipe_rx_sync_header``
+     - 4, 8
+     - 128b/130b block start and sync header
+   * - ``pipe_rx_data_valid``
+     - 4
+     - Word valid (low for the PHY's gearbox slip)
+   * - ``pipe_rx_valid``
+     - 4
+     - Symbol or block lock
+   * - ``pipe_rx_elec_idle``
+     - 4
+     - Receiver sees electrical idle
+   * - ``pipe_rx_status``
+     - 12
+     - PIPE status per lane: 3'b011 receiver detected (with
+       ``pipe_phy_status`` in Detect.Active), 3'b100 decode error, 3'b111
+       disparity error, 3'b001 SKP added, 3'b010 SKP removed
+   * - ``pipe_phy_status``
+     - 4
+     - PHY status pulse per lane: receiver detection done, rate or power-down
+       change done
+
+Transmit TLP stream
+-------------------
+
+In the ``clk_core`` domain. A TLP is a sequence of beats from the beat with
+``tl_tx_sop`` to the beat with ``tl_tx_eop`` (the same beat for a TLP of four
+DW or fewer). Byte *b* of a beat is ``tl_tx_data[8*b +: 8]``, and byte 0 is
+the first byte of the TLP header. A beat is transferred in a cycle where
+``tl_tx_valid`` and ``tl_tx_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tl_tx_data``
+     - in, 128
+     - Beat
+   * - ``tl_tx_valid``
+     - in
+     - Beat offered
+   * - ``tl_tx_ready``
+     - out
+     - Beat accepted when ``tl_tx_valid`` is also high
+   * - ``tl_tx_sop``, ``tl_tx_eop``
+     - in
+     - First and last beat of a TLP
+   * - ``tl_tx_end_dw``
+     - in, 2
+     - With ``tl_tx_eop``: index of the last valid DW of the beat (0 to 3)
+   * - ``tl_tx_fc_ph``, ``tl_tx_fc_nph``, ``tl_tx_fc_cplh``
+     - out, 8 each
+     - Header credits left for posted, non-posted and completion TLPs, net of
+       every TLP whose first beat has been accepted. 8'hFF means 255 or more,
+       or infinite.
+   * - ``tl_tx_fc_pd``, ``tl_tx_fc_npd``, ``tl_tx_fc_cpld``
+     - out, 12 each
+     - Data credits left (one credit is 16 bytes of payload), net of accepted
+       TLPs. 12'hFFF means 4095 or more, or infinite.
+
+Rules of the transmit stream:
+
+- The transaction layer raises ``tl_tx_sop`` only for a TLP whose header and
+  data credits are shown on ``tl_tx_fc_*`` in that cycle. Posted requests and
+  completions can therefore always pass a non-posted request that has no
+  credit, as the ordering rules require, because such a request is never
+  offered. The block still checks the credit and holds ``tl_tx_ready`` low
+  until it is there.
+- Once ``tl_tx_valid`` is high with ``tl_tx_sop``, it stays high in every cycle
+  until the beat with ``tl_tx_eop`` has been transferred. 128b/130b framing
+  sends a TLP's length in its STP token and has no filler inside a TLP, so a
+  pause inside a TLP cannot be carried. ``tl_tx_ready`` may still fall inside a
+  TLP.
+- The largest TLP is 4 DW of header, 256 bytes of payload and a digest: 69 DW
+  (18 beats).
+- The block assigns the sequence number and LCRC. The TLP is sent on the link
+  in the order accepted, and is held for replay until the link partner
+  acknowledges it.
+- ``tl_tx_ready`` is low in reset, while ``tl_link_up`` is low, while the
+  replay buffer has no room for a TLP of the largest size or no free index
+  entry, and while the LTSSM blocks new TLPs to enter L1.
+- The credits change the cycle after a TLP's first beat is accepted and when
+  an UpdateFC arrives. When a credit and an acceptance meet in one cycle, the
+  value shown the next cycle includes both.
+
+Receive TLP stream
+------------------
+
+Same beat layout, in the ``clk_core`` domain. A TLP is offered on ``tl_rx``
+only after its LCRC and sequence number have been checked, so the stream
+carries good TLPs alone, each once, in the order the link partner sent them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tl_rx_data``, ``tl_rx_valid``, ``tl_rx_sop``, ``tl_rx_eop``,
+       ``tl_rx_end_dw``
+     - out
+     - As on transmit
+   * - ``tl_rx_ready``
+     - in
+     - Beat taken when ``tl_rx_valid`` is also high. May be low for any time.
+   * - ``tl_rx_fc_ph``, ``tl_rx_fc_nph``
+     - in, 1 each
+     - One posted or non-posted header credit freed by the transaction layer
+       (a pulse a credit, at most one a cycle for each)
+   * - ``tl_rx_fc_pd``, ``tl_rx_fc_npd``
+     - in, 8 each
+     - Posted or non-posted data credits freed in this cycle
+   * - ``tl_rx_fc_cplh``, ``tl_rx_fc_cpld``
+     - in, 1 and 8
+     - Completion reserve entries and beats freed in this cycle
+   * - ``tl_link_up``
+     - out
+     - Data link active (DL_Active). TLPs flow only while it is high.
+
+Receive credits belong to the transaction layer's queues. The block advertises
+the values of ``FC_INIT_P`` and ``FC_INIT_NP`` at DL_Init, completions as
+infinite, and returns to the link partner the credits that arrive on
+``tl_rx_fc_*``. The transaction layer must bound its own outstanding requests
+so that their completions fit ``CPL_RESERVE``. The register limits below keep
+everything the credits allow within the receive buffer (64 TLPs, 512 beats).
+A TLP that still finds no room is dropped without an acknowledgement and
+counted in ``DROPPED``. The link partner then replays it.
+
+AXI4-Lite
+---------
+
+In the ``clk_cfg`` domain, 32-bit data and 12-bit byte addresses. Accesses are
+single beats and word aligned (address bits 1:0 are ignored). ``cfg_wstrb``
+selects the bytes written. Read and write channels are independent. A write
+is taken when both its address and its data have arrived, and its response is
+given at the earliest in the next cycle. Reserved addresses read as zero and
+ignore writes with an OKAY response. ``cfg_irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+Ports: ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``, ``cfg_wvalid``,
+``cfg_wready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_bvalid``,
+``cfg_bready``, ``cfg_bresp[1:0]``, ``cfg_arvalid``, ``cfg_arready``,
+``cfg_araddr[11:0]``, ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]``,
+``cfg_rresp[1:0]``, ``cfg_irq``.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 32'h5044_4C05
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - [0] link_enable (1), [1] retrain (write 1 to start Recovery, reads 0),
+       [2] l1_enable (0), [3] l1_request (write 1 to request L1, reads 0),
+       [6:4] max_rate (4, i.e. 32 GT/s)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [5:0] LTSSM state, [8] data link active, [9] link in L0, [12:10] link
+       rate, [13] in L1
+   * - 0x00C
+     - ``TICK_DIVISOR``
+     - RW
+     - [11:0] ``clk_core`` cycles per microsecond tick (1062). 0 counts as 1.
+   * - 0x010
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - [15:0] replay timer limit in ``clk_core`` cycles (1500)
+   * - 0x014
+     - ``ACK_LATENCY``
+     - RW
+     - [15:0] ACK latency limit in ``clk_core`` cycles (300)
+   * - 0x018
+     - ``FC_UPDATE_INTERVAL``
+     - RW
+     - [7:0] UpdateFC timer in microseconds (30)
+   * - 0x01C
+     - ``FC_INIT_P``
+     - RW, checked
+     - [7:0] posted header credits (24), [23:12] posted data credits (320)
+   * - 0x020
+     - ``FC_INIT_NP``
+     - RW, checked
+     - [7:0] non-posted header credits (16), [23:12] non-posted data credits
+       (16)
+   * - 0x024
+     - ``CPL_RESERVE``
+     - RW, checked
+     - [7:0] completion entries (24), [24:16] completion beats (96)
+   * - 0x028
+     - ``ERR_LCRC``
+     - RO, write clears
+     - [15:0] TLPs with a bad LCRC (saturating)
+   * - 0x02C
+     - ``ERR_DLLP``
+     - RO, write clears
+     - [15:0] DLLPs with a bad CRC
+   * - 0x030
+     - ``REPLAYS``
+     - RO, write clears
+     - [15:0] replays started
+   * - 0x034
+     - ``ROLLOVERS``
+     - RO, write clears
+     - [15:0] replay number rollovers
+   * - 0x038
+     - ``DROPPED``
+     - RO, write clears
+     - [15:0] good TLPs dropped for lack of buffer room
+   * - 0x03C
+     - ``ERR_RECEIVER``
+     - RO, write clears
+     - [15:0] framing, decode, disparity and sync-header errors
+   * - 0x040
+     - ``IRQ_STATUS``
+     - W1C
+     - [0] link up, [1] link down, [2] LCRC error, [3] replay rollover,
+       [4] DLLP error, [5] TLP dropped, [6] L1 entered, [7] L1 exited
+   * - 0x044
+     - ``IRQ_ENABLE``
+     - RW
+     - [7:0] (0)
+   * - 0x048
+     - ``EQ_PRESET``
+     - RW
+     - [3:0] 8 GT/s, [7:4] 16 GT/s, [11:8] 32 GT/s transmitter presets that
+       the block requests in equalization (4 each)
+   * - 0x04C
+     - ``TX_CREDITS_P``
+     - RO
+     - [7:0] posted header and [23:12] posted data credits left for
+       transmission (as ``tl_tx_fc_ph`` and ``tl_tx_fc_pd``)
+
+Credit registers. ``FC_INIT_P``, ``FC_INIT_NP`` and ``CPL_RESERVE`` are taken
+at the next DL_Init. A write to one of them is refused with SLVERR, and the
+register keeps its value, when the data link is active, or when the values it
+would leave give PH + NPH + completion entries above 64, or
+2 x (PH + NPH) + PD + NPD + completion beats above 512. The second sum counts
+a header beat and one padding beat for every TLP. With the reset values the
+sums are exactly 64 and 2 x 40 + 320 + 16 + 96 = 512.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A read and a write accepted in the same cycle: the read returns the value
+  before the write.
+- A counter cleared in the cycle of one of its events reads 1 afterwards: the
+  event counts.
+- An ``IRQ_STATUS`` bit set by an event in the cycle it is cleared stays set.
+- ``CONTROL.retrain`` and ``CONTROL.l1_request`` each start one request per
+  write of 1. Writes that arrive before the LTSSM has taken an earlier one are
+  merged into it.
+- A write to a credit register while the data link comes up is refused if the
+  link is active when the write is taken. The value the DL_Init uses is the
+  one in the register when DL_Init starts.
