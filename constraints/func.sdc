@@ -28,7 +28,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set pipe_inputs [get_ports {pipe_rx_* pipe_phy_status}]
+set pipe_inputs [get_ports {pipe_rx_data pipe_rx_datak pipe_rx_start_block pipe_rx_sync_header pipe_rx_data_valid pipe_rx_valid pipe_rx_elec_idle pipe_rx_status pipe_phy_status}]
 set pipe_outputs [get_ports {pipe_tx_* pipe_rate pipe_power_down pipe_rx_polarity}]
 set tl_inputs [get_ports {tl_tx_data tl_tx_valid tl_tx_sop tl_tx_eop tl_tx_end_dw tl_rx_ready tl_rx_fc_*}]
 set tl_outputs [get_ports {tl_tx_ready tl_tx_fc_* tl_rx_data tl_rx_valid tl_rx_sop tl_rx_eop tl_rx_end_dw tl_link_up}]
@@ -67,7 +67,11 @@ set_output_delay {*}$cfg_outside -max 1000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # scan ports, idle in this mode, timed against their chain's clock
-source [file join [file dirname [info script]] scan_chains.tcl]
+set scan_chain_clocks {
+  clk_core {0 1 2 3 4 5 6 7 8 9}
+  pclk {10 11 12 13}
+  clk_cfg {14 15}
+}
 foreach {clock chains} $scan_chain_clocks {
   set outside [at_mean_arrival $clock]
   foreach chain $chains {

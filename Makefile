@@ -1,0 +1,51 @@
+# pcie_dll: RTL to a placed database, and on to GDS and sign-off
+
+PROJECT_DIR := $(CURDIR)
+BUILD := build
+THREADS ?= 8
+STAMP := scripts/content_stamp.sh
+
+RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
+FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+.PHONY: all synth floorplan place cts route finish FORCE
+
+all: place
+
+include tools/flow.mk
+
+# content of each stage's own inputs
+$(BUILD)/stamps/synth.in: FORCE
+	$(STAMP) $@ rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+$(BUILD)/stamps/floorplan.in: $(BUILD)/synth/synth.v FORCE
+	$(STAMP) $@ $(BUILD)/synth/synth.v $(FLOW_SCRIPTS) constraints/func.sdc
+$(BUILD)/stamps/place.in: FORCE
+	$(STAMP) $@ flow/config.mk flow/scan_stitch.tcl
+$(BUILD)/stamps/cts.in: FORCE
+	$(STAMP) $@ flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_table.tcl
+$(BUILD)/stamps/route.in: FORCE
+	$(STAMP) $@ flow/config.mk
+
+synth: $(BUILD)/synth/synth.v
+floorplan: $(BUILD)/stamps/floorplan.done
+place: $(BUILD)/stamps/place.done
+cts: $(BUILD)/stamps/cts.done
+route: $(BUILD)/stamps/route.done
+finish: $(BUILD)/stamps/finish.done
+
+# placed utilization before the tree and hold repair, which take it to the 53% target
+PLACED_UTILIZATION := 46 54
+
+SIGNOFF_CONFIG := signoff/pcie_dll.toml
+
+# continuous integration: sources and bench, then the flow through placement and its checks
+.PHONY: ci ci-bench ci-flow early
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+
+ci-flow: place check-placed check-floorplan equivalence early
+
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
