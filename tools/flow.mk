@@ -1,0 +1,75 @@
+# Commands of the team's tools, for the top Makefile. Versions and the tool that runs each step: tools/README.rst.
+
+SYNTHESIS := gatesyn
+PLACE_ROUTE := /usr/local/bin/laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_DIR := $(BUILD)/layout
+RESULTS_DIR := $(LAYOUT_DIR)/results/asap7/pcie_dll/base
+
+# the layout flow on the router, one stage a call, with its own dates ignored
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/synth.v)
+
+# synthesis
+$(BUILD)/synth/synth.v: $(BUILD)/stamps/synth.in
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth rtl/files.f > $(BUILD)/synth/synth.log 2>&1 || (tail -40 $(BUILD)/synth/synth.log; exit 1)
+	grep -h "FLOW-040" $(BUILD)/synth/synth.log || true
+
+# layout stages
+$(BUILD)/stamps/floorplan.done: $(BUILD)/stamps/floorplan.in
+	mkdir -p $(RESULTS_DIR)
+	rm -f $(RESULTS_DIR)/[2-6]_*
+	cp $(BUILD)/synth/synth.v $(RESULTS_DIR)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(BUILD)/stamps/place.done: $(BUILD)/stamps/floorplan.done $(BUILD)/stamps/place.in
+	rm -f $(RESULTS_DIR)/[3-6]_*
+	$(ORFS) do-place
+	touch $@
+
+$(BUILD)/stamps/cts.done: $(BUILD)/stamps/place.done $(BUILD)/stamps/cts.in
+	rm -f $(RESULTS_DIR)/[4-6]_*
+	$(ORFS) do-cts
+	touch $@
+
+$(BUILD)/stamps/route.done: $(BUILD)/stamps/cts.done $(BUILD)/stamps/route.in
+	rm -f $(RESULTS_DIR)/[5-6]_*
+	$(ORFS) do-route
+	touch $@
+
+$(BUILD)/stamps/finish.done: $(BUILD)/stamps/route.done
+	rm -f $(RESULTS_DIR)/6_*
+	$(ORFS) do-finish
+	touch $@
+
+# equivalence of the placed netlist with the RTL, in the build's real folder (the checker refuses links)
+equivalence: $(BUILD)/stamps/place.done
+	tools/equivalence.sh $(realpath $(BUILD))/equivalence $(abspath $(PLACED_ODB)) $(abspath $(BUILD)/synth/stages) rtl/files.f || (tail -20 $(BUILD)/equivalence/run.log; exit 1)
+	tail -3 $(BUILD)/equivalence/run.log
+
+.PHONY: equivalence
+
+# project checks on the placed database
+PLACED_ODB := $(RESULTS_DIR)/3_place.odb
+check-placed: $(BUILD)/stamps/place.done
+	DATABASE=$(PLACED_ODB) SDC_FILES=constraints/func.sdc $(PLACE_ROUTE) -exit scripts/check_placed.tcl > $(BUILD)/check_placed_func.log 2>&1 || (grep -h "FAIL\|check_placed\|Error" $(BUILD)/check_placed_func.log; exit 1)
+	DATABASE=$(PLACED_ODB) SDC_FILES=constraints/shift.sdc $(PLACE_ROUTE) -exit scripts/check_placed.tcl > $(BUILD)/check_placed_shift.log 2>&1 || (grep -h "FAIL\|check_placed\|Error" $(BUILD)/check_placed_shift.log; exit 1)
+	grep -h "check_placed:" $(BUILD)/check_placed_func.log $(BUILD)/check_placed_shift.log
+
+check-floorplan: $(BUILD)/stamps/place.done
+	DATABASE=$(PLACED_ODB) CONFIG=flow/config.mk UTILIZATION="$(PLACED_UTILIZATION)" $(PLACE_ROUTE) -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || (grep -h "FAIL\|check_floorplan\|Error" $(BUILD)/check_floorplan.log; exit 1)
+	grep -h "utilization\|check_floorplan:" $(BUILD)/check_floorplan.log
+
+# DEF views of the layout, for sign-off's early run and for pictures
+$(BUILD)/placed.def: $(BUILD)/stamps/place.done
+	DATABASE=$(PLACED_ODB) DEF=$@ $(PLACE_ROUTE) -exit scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1 || (tail $(BUILD)/write_def.log; exit 1)
+
+.PHONY: check-placed check-floorplan
