@@ -136,9 +136,6 @@ Transmit
      - 4
      - Transmitter in electrical idle. High in reset, in Detect, in L1, during
        a speed change, and whenever no data is queued for the lanes.
-   * - ``pipe_tx_compliance``
-     - 4
-     - Always 0 (the compliance pattern is not supported)
    * - ``pipe_tx_detect_rx``
      - 1
      - Receiver detection request, raised in P1 in Detect.Active until
@@ -157,6 +154,9 @@ Transmit
      - 4
      - Receiver polarity inversion, set in Polling when a lane receives
        inverted training-set identifiers
+
+The block does not send the compliance pattern, so the PHY's TxCompliance
+inputs are tied low outside it.
 
 Receive
 ~~~~~~~
