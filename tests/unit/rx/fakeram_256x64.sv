@@ -1,0 +1,24 @@
+// Behavioural 256x64 macro for the unit testbench
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] cells [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      cells[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= cells[addr_in];
+    end else if (ce_in) begin
+      rd_out <= 64'hDEAD_DEAD_DEAD_DEAD;
+    end
+  end
+
+endmodule
