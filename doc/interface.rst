@@ -286,9 +286,6 @@ carries good TLPs alone, each once, in the order the link partner sent them.
    * - ``tl_rx_fc_pd``, ``tl_rx_fc_npd``
      - in, 8 each
      - Posted or non-posted data credits freed in this cycle
-   * - ``tl_rx_fc_cplh``, ``tl_rx_fc_cpld``
-     - in, 1 and 8
-     - Completion reserve entries and beats freed in this cycle
    * - ``tl_link_up``
      - out
      - Data link active (DL_Active). TLPs flow only while it is high.
@@ -297,7 +294,8 @@ Receive credits belong to the transaction layer's queues. The block advertises
 the values of ``FC_INIT_P`` and ``FC_INIT_NP`` at DL_Init, completions as
 infinite, and returns to the link partner the credits that arrive on
 ``tl_rx_fc_*``. The transaction layer must bound its own outstanding requests
-so that their completions fit ``CPL_RESERVE``. The register limits below keep
+so that their completions fit ``CPL_RESERVE``, which the block uses only to
+refuse register values that would over-commit the receive buffer. The register limits below keep
 everything the credits allow within the receive buffer (64 TLPs, 512 beats).
 A TLP that still finds no room is dropped without an acknowledgement and
 counted in ``DROPPED``. The link partner then replays it.

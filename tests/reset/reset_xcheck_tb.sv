@@ -60,7 +60,7 @@ module reset_xcheck_tb;
     .tl_tx_data('0), .tl_tx_valid(1'b0), .tl_tx_ready, .tl_tx_sop(1'b0), .tl_tx_eop(1'b0), .tl_tx_end_dw('0),
     .tl_tx_fc_ph, .tl_tx_fc_pd, .tl_tx_fc_nph, .tl_tx_fc_npd, .tl_tx_fc_cplh, .tl_tx_fc_cpld,
     .tl_rx_data, .tl_rx_valid, .tl_rx_ready(1'b0), .tl_rx_sop, .tl_rx_eop, .tl_rx_end_dw,
-    .tl_rx_fc_ph(1'b0), .tl_rx_fc_pd('0), .tl_rx_fc_nph(1'b0), .tl_rx_fc_npd('0), .tl_rx_fc_cplh(1'b0), .tl_rx_fc_cpld('0),
+    .tl_rx_fc_ph(1'b0), .tl_rx_fc_pd('0), .tl_rx_fc_nph(1'b0), .tl_rx_fc_npd('0),
     .tl_link_up,
     .cfg_awvalid(1'b0), .cfg_awready, .cfg_awaddr('0), .cfg_wvalid(1'b0), .cfg_wready, .cfg_wdata('0), .cfg_wstrb('0),
     .cfg_bvalid, .cfg_bready(1'b0), .cfg_bresp, .cfg_arvalid(1'b0), .cfg_arready, .cfg_araddr('0),

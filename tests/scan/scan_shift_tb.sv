@@ -29,7 +29,6 @@ module scan_shift_tb;
     .pipe_rx_data_valid('0), .pipe_rx_valid('0), .pipe_rx_elec_idle('0), .pipe_rx_status('0), .pipe_phy_status('0),
     .tl_tx_data('0), .tl_tx_valid(1'b0), .tl_tx_sop(1'b0), .tl_tx_eop(1'b0), .tl_tx_end_dw('0),
     .tl_rx_ready(1'b0), .tl_rx_fc_ph(1'b0), .tl_rx_fc_pd('0), .tl_rx_fc_nph(1'b0), .tl_rx_fc_npd('0),
-    .tl_rx_fc_cplh(1'b0), .tl_rx_fc_cpld('0),
     .cfg_awvalid(1'b0), .cfg_awaddr('0), .cfg_wvalid(1'b0), .cfg_wdata('0), .cfg_wstrb('0), .cfg_bready(1'b0),
     .cfg_arvalid(1'b0), .cfg_araddr('0), .cfg_rready(1'b0)
   );
