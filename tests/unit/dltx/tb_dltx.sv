@@ -195,7 +195,7 @@ module tb_dltx;
       end else begin
         tl_tx_valid <= 1'b0;
         tl_tx_data <= {4{$urandom()}};
-        tl_tx_sop <= $urandom_range(0, 1);
+        tl_tx_sop <= 1'($urandom_range(0, 1));
       end
       tl_beat <= beat;
       tl_active <= active;
@@ -485,8 +485,8 @@ module tb_dltx;
       end
       if (nt_valid && nt_ready && nt_sop) begin
         automatic tlp_record tlp = generated[nt_count];
-        if (dut.u_replay.replaying) fail("new TLP taken during a replay");
         automatic int k = tlp.fc_class;
+        if (dut.u_replay.replaying) fail("new TLP taken during a replay");
         if (nt_seq != 12'(nt_count)) fail($sformatf("new TLP seq %0d, expected %0d", nt_seq, 12'(nt_count)));
         if (nt_len_dw != 7'(tlp.len_dw)) fail($sformatf("new TLP len %0d, expected %0d", nt_len_dw, tlp.len_dw));
         if (!gate_infinite_header[k] && 8'(gate_limit_header[k] - gate_used_header[k] - 1) > 8'd128)
@@ -543,6 +543,11 @@ module tb_dltx;
     if (event_rollover) rollover_events++;
     if (replay_rollover_retrain) retrain_pulses++;
     if (event_dllp_protocol_error) protocol_errors++;
+    if (rp_valid && rp_ready && rp_sop && !rst && !dl_down) begin
+      if (12'(dut.u_replay.ackd_seq - rp_seq) < 12'd2048) fail($sformatf("acknowledged TLP %0d replayed", rp_seq));
+      if (rp_first && rp_seq != 12'(dut.u_replay.ackd_seq + 1))
+        fail($sformatf("replay starts at %0d, oldest unacknowledged is %0d", rp_seq, 12'(dut.u_replay.ackd_seq + 1)));
+    end
     if (rp_valid && rp_ready && rp_sop) begin
       rp_count++;
       if (rp_first) begin
@@ -776,8 +781,8 @@ module tb_dltx;
     acknak(0, 168);
     arb_hold = 0;
     wait_quiet(2000);
-    if (rp_first_seqs.size() != 1 || rp_first_seqs[0] != 167) fail("timer replay did not start at 167");
-    if (rp_count != 1 + 3) fail($sformatf("ACK during timer replay: %0d TLPs replayed, expected 4", rp_count));
+    if (rp_first_seqs.size() != 1 || rp_first_seqs[0] != 169) fail("timer replay did not move on to 169");
+    if (rp_count != 3) fail($sformatf("ACK during timer replay: %0d TLPs replayed, expected 3", rp_count));
     acknak(0, 171);
     cycles(5);
     report("timer replay and ACK skip");
@@ -958,11 +963,12 @@ module tb_dltx;
     flow_control(2'b01, 0, 100, 2000, 0, 0, 0, 0);
     queue_tlp(make_tlp(1, 64, 1));
     while (!(nt_valid && nt_ready && nt_sop)) @(posedge clk);
-    stall_pct = 85;
+    stall_pct = 100;
     rp_count = 0;
     acknak(1, 8);
-    wait_quiet(400);
+    cycles(20);
     stall_pct = 0;
+    wait_quiet(400);
     if (rp_count != 1) fail("NAK of a TLP in progress: no replay");
     acknak(0, 9);
     report("replay of a TLP in progress");
@@ -982,6 +988,25 @@ module tb_dltx;
     wait_new(14, 200);
     acknak(0, 13);
     report("new TLP behind a replay");
+
+    // a NAK during a replay drops the TLPs read but not yet on the link
+    for (int i = 0; i < 5; i++) queue_tlp(make_tlp(2, 0, 1));
+    wait_new(19, 200);
+    wait_quiet(100);
+    rp_count = 0;
+    rp_first_seqs.delete();
+    acknak(1, 13);
+    while (!(rp_valid && rp_ready && rp_sop)) @(posedge clk);
+    stall_pct = 100;
+    cycles(1);
+    acknak(1, 15);
+    cycles(6);
+    stall_pct = 0;
+    wait_quiet(400);
+    if (rp_count != 4 || rp_first_seqs.size() != 2 || rp_first_seqs[0] != 14 || rp_first_seqs[1] != 16)
+      fail($sformatf("NAK during a replay of short TLPs: %0d TLPs, %0d starts", rp_count, rp_first_seqs.size()));
+    acknak(0, 18);
+    report("NAK drops reads not on the link");
 
     // random run with NAKs, lost DLLPs, timer replays, credit returns and wraparound
     link_down_and_init(8, 64, 6, 40, 0, 0);
