@@ -51,7 +51,7 @@ First review
        count on a replay.
      - high
      - The index stores the length in DW (7 bits, 70 DW at most).
-     - ``replay_lengths`` (replays of every length modulo 4 DW)
+     - ``replay`` (replays of every length modulo 4 DW)
    * - DR-5
      - The NAK-to-replay loop counted 14 to 18 cycles.
      - high
@@ -78,7 +78,7 @@ First review
      - medium
      - ``tl_tx_valid`` stays high from sop to eop; the testbench asserts it.
      - The bench's assertion in every run; a deliberate violation
-       (``+violate_valid``) is seen to fire it
+       (``+test=valid_violation``, kept out of the passing runs) is seen to fire it
    * - DR-9
      - A one-cycle ``clk_cfg`` strobe is seen twice in ``clk_core``, and a cfg
        reset stops a tick made in the cfg domain.
@@ -102,7 +102,7 @@ First review
      - medium
      - Both are processed; only the last ACK/NAK of a beat looks up the
        replay index.
-     - ``dllp_offsets`` (two DLLPs per beat at every DW offset)
+     - ``dllp_pairs`` (two DLLPs per beat at every DW offset)
    * - DR-13
      - A lane FIFO side reset alone left the other side stale, and a core
        reset left the PIPE controls in their old state.
@@ -135,8 +135,9 @@ Second review
      - high
      - ``tl_tx_fc_*`` show the credits left by type, net of accepted TLPs, and
        the transaction layer raises ``tl_tx_sop`` only for a TLP with credit.
-     - ``credits`` (partner withholds non-posted credit while completions
-       flow)
+     - ``workload`` (the bench's driver raises sop only for a TLP with
+       credit; a run where the partner withholds non-posted credit while
+       completions flow is not written yet)
    * - R2-2
      - A nullified TLP followed by a good TLP with the same sequence number:
        the rewind of the first moves the second's head.

@@ -6,7 +6,7 @@ Toward the PHY it is the PCI Express data-link layer and the physical layer's
 MAC (LTSSM, framing, scrambling, deskew). Toward the transaction layer it
 offers one 128-bit TLP stream each way and an AXI4-Lite register port.
 Everything below is observable at the block's ports, and a testbench can
-check the block from this page and the plan (doc/plan.rst).
+check the block from this page and the pcie_dll specification.
 
 Clocks and resets
 -----------------
@@ -68,8 +68,8 @@ What a reset of one domain alone does:
        ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low during the
        reset. The LTSSM and the data link carry on, and their timers keep
        running, because the microsecond tick is counted in ``clk_core``. The
-       settings return to reset values, which take effect where the plan says a
-       setting is read.
+       settings return to reset values, which take effect where the
+       specification (section Registers in use) says a setting is read.
 
 No port accepts a transfer while the logic behind it is in reset. In the first
 cycle after its reset ends a port behaves as in any later cycle.
@@ -252,12 +252,16 @@ Rules of the transmit stream:
 - The block assigns the sequence number and LCRC. The TLP is sent on the link
   in the order accepted, and is held for replay until the link partner
   acknowledges it.
-- ``tl_tx_ready`` is low in reset, while ``tl_link_up`` is low, while the
-  replay buffer has no room for a TLP of the largest size or no free index
-  entry, and while the LTSSM blocks new TLPs to enter L1.
-- The credits change the cycle after a TLP's first beat is accepted and when
-  an UpdateFC arrives. When a credit and an acceptance meet in one cycle, the
-  value shown the next cycle includes both.
+- ``tl_tx_ready`` is low in reset and while the data link is not active.
+  Otherwise it falls once the block's three-entry intake queue cannot take
+  two more beats, which happens a few beats after a TLP starts to wait: for
+  room in the replay buffer or index, for a replay to finish, for credit, or
+  because the LTSSM blocks new TLPs (outside L0 and during L1 entry).
+- A TLP whose first beat is transferred in cycle *c* is included in the
+  values shown from cycle *c* + 3, so the transaction layer counts its own
+  TLPs of the two cycles before. An UpdateFC shows two cycles after the block has
+  decoded it. When a credit and an acceptance meet in one cycle, the value
+  shown afterwards includes both.
 
 Receive TLP stream
 ------------------
