@@ -44,7 +44,6 @@ module pcie_lanes_tb;
   logic [7:0]   pipe_tx_sync_header;
   logic [3:0]   pipe_tx_data_valid;
   logic [3:0]   pipe_tx_elec_idle;
-  logic [3:0]   pipe_tx_compliance;
   logic [127:0] pipe_rx_data;
   logic [15:0]  pipe_rx_datak;
   logic [3:0]   pipe_rx_start_block;
@@ -73,6 +72,7 @@ module pcie_lanes_tb;
   logic [4:0]   tx_fifo_free;
   logic [3:0]       ts_seen;
   logic [3:0]       ts_kind;
+  logic [3:0]       ts_inverted;
   logic [3:0][7:0]  ts_link;
   logic [3:0]       ts_link_pad;
   logic [3:0][4:0]  ts_lane;
@@ -104,7 +104,6 @@ module pcie_lanes_tb;
     .pipe_tx_sync_header(pipe_tx_sync_header),
     .pipe_tx_data_valid(pipe_tx_data_valid),
     .pipe_tx_elec_idle(pipe_tx_elec_idle),
-    .pipe_tx_compliance(pipe_tx_compliance),
     .pipe_rx_data(pipe_rx_data),
     .pipe_rx_datak(pipe_rx_datak),
     .pipe_rx_start_block(pipe_rx_start_block),
@@ -134,6 +133,7 @@ module pcie_lanes_tb;
     .tx_fifo_free(tx_fifo_free),
     .ts_seen(ts_seen),
     .ts_kind(ts_kind),
+    .ts_inverted(ts_inverted),
     .ts_link(ts_link),
     .ts_link_pad(ts_link_pad),
     .ts_lane(ts_lane),
@@ -293,7 +293,7 @@ module pcie_lanes_tb;
     add_block(symbols, '0, 1'b1, 1'b1, 4);
   endtask
 
-  task automatic add_ts_8b10b(input bit ts2);
+  task automatic add_ts_8b10b(input bit ts2, input logic [3:0] inverted = 4'h0);
     logic [3:0][15:0][7:0] symbols;
     logic [3:0][15:0]      symbol_k;
     symbol_k = '0;
@@ -307,6 +307,9 @@ module pcie_lanes_tb;
       symbols[i][5] = TS_CONTROL;
       for (int s = 6; s < 16; s++) begin
         symbols[i][s] = ts2 ? TS2_ID_8B10B : TS1_ID_8B10B;
+        if (inverted[i]) begin
+          symbols[i][s] = ts2 ? 8'hBA : 8'hB5;
+        end
       end
     end
     add_block(symbols, symbol_k, 1'b1, 1'b0, 4);
@@ -352,6 +355,10 @@ module pcie_lanes_tb;
   task automatic load_program_8b10b(input int data_beats);
     program_beats.delete();
     data_sequence = 0;
+    // lane 2 first shows the identifiers of a lane with inverted polarity
+    for (int t = 0; t < 2; t++) begin
+      add_ts_8b10b(1'b0, 4'b0100);
+    end
     for (int t = 0; t < 24; t++) begin
       add_ts_8b10b(1'b0);
       if (t % 6 == 5) begin
@@ -379,6 +386,8 @@ module pcie_lanes_tb;
   beat_t framer_pipe[FRAMER_STAGES];
   bit    framer_busy[FRAMER_STAGES];
   bit    source_enable = 1'b0;
+  int    framer_pipe_out_tag = -1;
+  int    in_use_limit = 14;
   int    written_tags[$];
   time   written_times[$];
 
@@ -420,7 +429,8 @@ module pcie_lanes_tb;
         framer_busy[s] = framer_busy[s - 1];
       end
       framer_busy[0] = 1'b0;
-      if (program_beats.size() != 0 && int'(tx_fifo_free) - in_flight > 0) begin
+      // entries in use as the arbiter counts them: up to 14 for packets, 12 for idle fill
+      if (program_beats.size() != 0 && 16 - int'(tx_fifo_free) + in_flight < in_use_limit) begin
         framer_pipe[0] = program_beats.pop_front();
         framer_busy[0] = 1'b1;
       end
@@ -432,8 +442,6 @@ module pcie_lanes_tb;
     tx_beat_block_start <= framer_pipe[FRAMER_STAGES - 1].block_start;
     framer_pipe_out_tag <= framer_pipe[FRAMER_STAGES - 1].tag;
   end
-
-  int framer_pipe_out_tag = -1;
 
   // ---------------------------------------------------------------------------------------------
   // Channel and receiving PHY: a queue per lane, skew as the extra fill a lane waits for before it
@@ -470,6 +478,20 @@ module pcie_lanes_tb;
 
   // An 8b/10b SKP ordered set resets the scrambler with its COM, so the channel removes only a
   // repeated one and leaves at least one of each group
+  // the transmitters must not fall idle while the program still has beats to send
+  int  tx_underflows = 0;
+  bit  tx_started = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!source_enable) begin
+      tx_started = 1'b0;
+    end else if (pipe_tx_data_valid[0]) begin
+      tx_started = 1'b1;
+    end else if (tx_started && program_beats.size() > 8 && pipe_tx_elec_idle[0]) begin
+      tx_underflows++;
+    end
+  end
+
   function automatic bit skp_word(input word_t word);
     if (mode_130) begin
       return !word.start_block && word.data == {4{OS_SKP}};
@@ -688,6 +710,7 @@ module pcie_lanes_tb;
     rx_unaligned_beats = 0;
     rx_first = -1;
     tx_lockstep_errors = 0;
+    tx_underflows = 0;
   endtask
 
   task automatic set_rate(input bit use_130, input int period);
@@ -761,9 +784,10 @@ module pcie_lanes_tb;
 
   task automatic check_traffic(input string what, input int least);
     check(rx_data_beats >= least, $sformatf("%s: %0d data beats received, %0d due", what, rx_data_beats, least));
-    check(rx_sequence_errors == 0, $sformatf("%s: %0d beats out of number", what, rx_sequence_errors));
+    check(rx_sequence_errors == 0, $sformatf("%s: %0d beats out of sequence", what, rx_sequence_errors));
     check(rx_error_beats == 0, $sformatf("%s: %0d beats flagged in error", what, rx_error_beats));
     check(tx_lockstep_errors == 0, $sformatf("%s: transmit lanes out of step %0d times", what, tx_lockstep_errors));
+    check(tx_underflows == 0, $sformatf("%s: transmit FIFO ran empty %0d times in mid-program", what, tx_underflows));
   endtask
 
   task automatic random_skew(input int most);
@@ -790,6 +814,28 @@ module pcie_lanes_tb;
 
   int skew_limit;
 
+  // transmit latency through an empty FIFO: single beats with idle time and a random phase between
+  task automatic measure_transmit_latency(input bit use_130);
+    tx_latency_min = 0;
+    tx_latency_max = 0;
+    for (int n = 0; n < 40; n++) begin
+      source_enable = 1'b0;
+      wait_core(FRAMER_STAGES + 2);
+      program_beats.delete();
+      add_data(use_130, 1);
+      #($urandom_range(3000, 0));
+      source_enable = 1'b1;
+      wait (program_beats.size() == 0);
+      wait_core(40 * pclk_period / 1000 + 20);
+    end
+    flush_channel();
+    if (use_130) begin
+      $display("128b/130b: transmit latency through an empty FIFO %0d to %0d ps", tx_latency_min, tx_latency_max);
+    end else begin
+      $display("8b/10b: transmit latency through an empty FIFO %0d to %0d ps", tx_latency_min, tx_latency_max);
+    end
+  endtask
+
   // space is offered again within a few cycles of the reset's end
   task automatic check_space_after_reset(input string what);
     int cycles;
@@ -805,8 +851,10 @@ module pcie_lanes_tb;
   endtask
 
   initial begin
+    // Skew of up to one word, up to two more from SKP changes and one from the data_valid gaps of
+    // the lanes, which keeps within the four words that depth 8 absorbs at 32 GT/s
     set_rate(1'b1, 1000);
-    random_skew(3);
+    random_skew(1);
 
     // both resets, then training and data at 32 GT/s
     rst_core_n = 1'b0;
@@ -821,6 +869,14 @@ module pcie_lanes_tb;
     check_training(1'b1, 1'b0);
     check(eieos_seen == 4'hF, "EIEOS seen");
     clear_training();
+
+    // a restart request during training realigns on the data stream's first marker
+    @(negedge clk_core);
+    rx_deskew_restart = 1'b1;
+    @(negedge clk_core);
+    rx_deskew_restart = 1'b0;
+    repeat (4) @(posedge clk_core);
+    check(rx_deskew_ok == 1'b0, "restart request drops the alignment");
     wait_program_sent(40000);
     check(sds_seen == 4'hF && idle_seen == 4'hF && eios_seen == 4'hF, "SDS, idle data and EIOS seen");
     check(rx_first == 0, $sformatf("data stream aligned from its first beat (first %0d)", rx_first));
@@ -873,8 +929,9 @@ module pcie_lanes_tb;
     check(rx_elec_idle == 4'hF && rx_valid == 4'h0 && ei_exit == 4'h0, "receivers idle after EIOS");
     clear_training();
 
-    $display("128b/130b: transmit latency %0d to %0d ps, receive latency %0d to %0d ps, SKP added %0d removed %0d",
-             tx_latency_min, tx_latency_max, rx_latency_min, rx_latency_max, skp_added, skp_removed);
+    $display("128b/130b: receive latency %0d to %0d ps, SKP added %0d removed %0d",
+             rx_latency_min, rx_latency_max, skp_added, skp_removed);
+    measure_transmit_latency(1'b1);
 
     // 8b/10b at 5 GT/s
     set_rate(1'b0, 8000);
@@ -887,7 +944,9 @@ module pcie_lanes_tb;
     clear_counts();
     start_program(1'b0, 600);
     check_training(1'b0, 1'b0);
+    check(ts_inverted == 4'b0100, $sformatf("inverted identifiers seen on lane 2 only (%b)", ts_inverted));
     clear_training();
+    check(ts_inverted == 4'h0, "inverted flags cleared");
     check_training(1'b0, 1'b1);
     wait_program_sent(400000);
     check(idle_seen == 4'hF, "8b/10b idle data seen");
@@ -895,8 +954,19 @@ module pcie_lanes_tb;
           $sformatf("8b/10b scrambler key FF 17 C0 14 after SKP (%0d words checked)", tx_known_answer_checked));
     check(rx_first == 0, $sformatf("8b/10b: aligned from the first beat (first %0d)", rx_first));
     check_traffic("8b/10b", 600);
-    $display("8b/10b: transmit latency %0d to %0d ps, receive latency %0d to %0d ps",
-             tx_latency_min, tx_latency_max, rx_latency_min, rx_latency_max);
+    $display("8b/10b: receive latency %0d to %0d ps", rx_latency_min, rx_latency_max);
+    measure_transmit_latency(1'b0);
+
+    // transmission with the FIFO held at the idle-fill limit of 12 entries in use
+    set_rate(1'b1, 1000);
+    random_skew(1);
+    in_use_limit = 12;
+    flush_channel();
+    clear_counts();
+    start_program(1'b1, 300);
+    wait_program_sent(40000);
+    check_traffic("idle-fill limit", 1200);
+    in_use_limit = 14;
 
     // skew sweep at 32 GT/s with one late lane and no SKP changes
     set_rate(1'b1, 1000);
@@ -920,7 +990,7 @@ module pcie_lanes_tb;
       if (rx_first == 0 && rx_data_beats >= 400 && rx_sequence_errors == 0 && rx_error_beats == 0) begin
         skew_limit = skew;
       end
-      $display("skew %0d words: %0d beats, first %0d, %0d out of number, %0d flagged", skew, rx_data_beats,
+      $display("skew %0d words: %0d beats, first %0d, %0d out of sequence, %0d flagged", skew, rx_data_beats,
                rx_first, rx_sequence_errors, rx_error_beats);
     end
     check(skew_limit >= DEPTH - 4, $sformatf("skew of %0d words absorbed at depth %0d", skew_limit, DEPTH));

@@ -1,5 +1,5 @@
-// Synchronizer model for the lane testbench: a bit that changes is taken one cycle late at random,
-// as a metastable first stage may resolve to the old value
+// Synchronizer model for the lane testbench: a bit that changed within the last 300 ps before a
+// clock edge is taken at random as its old or its new value, as a metastable first stage may resolve
 module pcie_sync_bit #(
   parameter int WIDTH = 1
 ) (
@@ -8,12 +8,31 @@ module pcie_sync_bit #(
   output logic [WIDTH-1:0] q
 );
 
+  localparam time WINDOW = 300;
+
   logic [WIDTH-1:0] meta;
+  logic [WIDTH-1:0] previous;
+  time              changed [WIDTH];
+
+  initial begin
+    for (int i = 0; i < WIDTH; i++) begin
+      changed[i] = 0;
+    end
+  end
+
+  always @(d) begin
+    for (int i = 0; i < WIDTH; i++) begin
+      if (d[i] !== previous[i]) begin
+        changed[i] = $time;
+      end
+    end
+    previous = d;
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WIDTH; i++) begin
-      if (d[i] !== meta[i] && $urandom_range(1, 0) == 1) begin
-        meta[i] <= meta[i];
+      if ($time - changed[i] < WINDOW && $urandom_range(1, 0) == 1) begin
+        meta[i] <= !d[i];
       end else begin
         meta[i] <= d[i];
       end
