@@ -257,7 +257,7 @@ module pcie_lanes_tb;
       symbols[i][5] = TS_CONTROL;
       {symbols[i][9], symbols[i][8], symbols[i][7], symbols[i][6]} = TS_EQ_130;
       for (int s = 10; s < 16; s++) begin
-        symbols[i][s] = ts2 ? TS2_ID_8B10B : TS1_ID_8B10B;
+        symbols[i][s] = ts2 ? OS_TS2 : OS_TS1;
       end
     end
     add_block(symbols, '0, 1'b1, 1'b1, 4);

@@ -297,6 +297,7 @@ module tb_train;
     .os_idle_sent(os_idle_sent),
     .os_quiet(os_quiet),
     .os_eios_done(os_eios_done),
+    .tx_drained(1'b1),
     .pipe_request(pipe_request),
     .pipe_rate_want(pipe_rate_want),
     .pipe_power_want(pipe_power_want),
