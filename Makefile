@@ -20,9 +20,9 @@ $(BUILD)/stamps/synth.in: FORCE
 $(BUILD)/stamps/floorplan.in: $(BUILD)/synth/synth.v FORCE
 	$(STAMP) $@ $(BUILD)/synth/synth.v $(FLOW_SCRIPTS) constraints/func.sdc
 $(BUILD)/stamps/place.in: FORCE
-	$(STAMP) $@ flow/config.mk flow/scan_stitch.tcl
+	$(STAMP) $@ flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl constraints/func.sdc
 $(BUILD)/stamps/cts.in: FORCE
-	$(STAMP) $@ flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_table.tcl
+	$(STAMP) $@ flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_table.tcl constraints/func.sdc
 $(BUILD)/stamps/route.in: FORCE
 	$(STAMP) $@ flow/config.mk
 

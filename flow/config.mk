@@ -19,8 +19,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export SIGNOFF_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # floorplan: the outline, the rows and the pins
-export DIE_AREA = 0 0 334.152 74.25
-export CORE_AREA = 1.08 1.08 333.072 73.17
+# A 4.5:1 die of 385.128 x 85.59 um around 309 rows, sized for 53% after the tree and repair
+# (runs/001-first-floorplan.rst and runs/009-floorplan-and-early-sinks.rst derive it).
+export DIE_AREA = 0 0 385.128 85.59
+export CORE_AREA = 1.08 1.08 384.048 84.51
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -30,13 +32,19 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# A bound on skew makes the builder balance the branches behind clock gates with the rest. Leaf clusters
+# of 28 sinks keep the tree at seven levels; left free, the builder took 15 and an eighth level (50 ps).
+export CTS_ARGS = -max_skew 40 -sink_clustering_size 28
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKEW_TABLE = $(PROJECT_DIR)/flow/skew_table.tcl

@@ -1,5 +1,5 @@
 # Before the tree: clock wires estimated on M5, and the sinks that the skew table sets early taken off the clock
-# net, so that the tree balances only the registers. They are hung from a higher level of the built tree after it.
+# net, so that the tree balances only the registers. They get a branch of their own from the port after it.
 
 set_wire_rc -clock -layer M5
 

@@ -54,13 +54,20 @@ proc banks {insts} {
   return [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $pairs]
 }
 
+# the receive buffer belongs to the receive unit, the replay buffer to the transmit data link
+set replay_unit transmit_link.*
+set receive_unit receive.*
+
 set receive {}
 set replay {}
 set receive_index {}
 set replay_index {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set is_replay [string match *replay* [$inst getName]]
+  set is_replay [string match $replay_unit [$inst getName]]
+  if {!$is_replay && ![string match $receive_unit [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+    error "SRAM [$inst getName] belongs to neither buffer"
+  }
   if {$master eq "fakeram_256x64"} {
     if {$is_replay} { lappend replay $inst } else { lappend receive $inst }
   } elseif {$master eq "fakeram7_64x28"} {

@@ -37,7 +37,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     pipe_rx_data 32 pipe_rx_datak 4 pipe_rx_start_block 1 pipe_rx_sync_header 2 pipe_rx_data_valid 1
     pipe_rx_valid 1 pipe_rx_elec_idle 1 pipe_rx_status 3 pipe_phy_status 1 pipe_rx_polarity 1
     pipe_tx_data 32 pipe_tx_datak 4 pipe_tx_start_block 1 pipe_tx_sync_header 2 pipe_tx_data_valid 1
-    pipe_tx_elec_idle 1 pipe_tx_compliance 1 pipe_tx_deemph 18
+    pipe_tx_elec_idle 1 pipe_tx_deemph 18
   } {
     lappend names {*}[bits $bus [expr {$lane * $width}] $width]
   }

@@ -167,13 +167,13 @@ proc clock_of {net depth} {
   return ""
 }
 proc through_buffers {net} {
-  # the scan path may pass buffers that repair inserted
+  # the scan path may pass buffers and inverter pairs that repair inserted
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match HB* $master]} {
+      if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master] || [string match CKINV* $master]} {
         lappend loads {*}[through_buffers [[$inst findITerm Y] getNet]]
       } else {
         lappend loads $iterm

@@ -31,6 +31,8 @@ if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(SPEF_SLOW)
   read_spef -corner fast $::env(SPEF_FAST)
 } else {
+  # clock wires as the tree was built, on M5
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 source $::env(SKEW_TABLE)

@@ -1,0 +1,186 @@
+Runs
+====
+
+One row a run of the flow. Timing is at the slow corner in ``func``: at
+placement with ideal clocks, after the tree with propagated clocks on
+estimated wires, after routing on extracted parasitics. WNS and TNS are the
+flow's own figures after its last repair of that stage, except the routed
+rows, which come from ``scripts/write_timing_report.tcl``. Hold is the flow's
+repair at both corners against its 20 ps margin, or the report's worst at the
+slow corner where so marked. Cell area counts standard cells, taps and SRAMs
+(5,793 um2), without fill. Commit ``ceb480b+`` is ceb480b with the lane and
+transmit data-link units still being finished in the working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - ceb480b+
+     - placement
+     - +38.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 16,179
+     - 001-first-floorplan
+   * - 002
+     - ceb480b+
+     - tree
+     - +1.1
+     - 0
+     - +20.0
+     - not routed
+     - not routed
+     - not kept
+     - 002-early-sram-clock
+   * - 003
+     - ceb480b+
+     - tree
+     - +5.3
+     - 0
+     - +20.0
+     - not routed
+     - not routed
+     - not kept
+     - 002-early-sram-clock
+   * - 004
+     - 827a3f6
+     - tree
+     - +0.3
+     - 0
+     - +20.0
+     - not routed
+     - not routed
+     - not kept
+     - 004-gated-branches
+   * - 005
+     - 827a3f6
+     - placement
+     - +33.5
+     - 0
+     - +29.9 (slow corner)
+     - not routed
+     - not routed
+     - 16,226
+     - 005-checks
+   * - 006
+     - 827a3f6
+     - tree
+     - +3.6
+     - 0
+     - +20.0
+     - not routed
+     - not routed
+     - 16,871
+     - 004-gated-branches
+   * - 007
+     - 827a3f6
+     - tree
+     - -0.1
+     - -0.1
+     - +20.0
+     - not routed
+     - not routed
+     - not kept
+     - 002-early-sram-clock
+   * - 008
+     - 827a3f6
+     - tree
+     - -0.2
+     - -0.2
+     - +20.0
+     - not routed
+     - not routed
+     - not kept
+     - 002-early-sram-clock
+   * - 009
+     - 827a3f6
+     - tree
+     - +4.1
+     - 0
+     - +20.0
+     - not routed
+     - not routed
+     - 16,991
+     - 009-floorplan-and-early-sinks
+   * - 010
+     - a704b03
+     - tree
+     - +3.3
+     - 0
+     - +20.0
+     - not routed
+     - not routed
+     - 16,913
+     - 009-floorplan-and-early-sinks
+   * - 011
+     - 14b18c5
+     - tree
+     - -29.7
+     - -67.0
+     - +20.0
+     - not routed
+     - not routed
+     - not kept
+     - 009-floorplan-and-early-sinks
+   * - 012
+     - 14b18c5
+     - detailed route
+     - -10.2
+     - not kept
+     - +32.8 (slow corner)
+     - 100 gcell edges by one track (GRT-9010)
+     - 0
+     - 16,907
+     - 009-floorplan-and-early-sinks
+   * - 013
+     - 14b18c5
+     - detailed route
+     - -10.3
+     - -13.0
+     - +32.0 (slow corner)
+     - 103 gcell edges by one track (GRT-9010)
+     - 0
+     - 16,909
+     - 013-routed
+   * - 014
+     - 6702b54
+     - detailed route
+     - +23.3
+     - 0
+     - +36.0 (slow corner)
+     - 78 gcell edges by one track (GRT-9010)
+     - 0
+     - 16,965
+     - 013-routed
+   * - 015
+     - 6702b54
+     - detailed route
+     - +17.9
+     - 0
+     - +33.9 (slow corner)
+     - 77 gcell edges by one track (GRT-9010)
+     - 0
+     - 16,954
+     - 013-routed
+   * - 016
+     - 461488f
+     - detailed route
+     - +31.3
+     - 0
+     - +26.3 (slow corner)
+     - 42 gcell edges by one track (GRT-9010)
+     - 0
+     - 17,010
+     - 013-routed
