@@ -16,7 +16,12 @@ rm -rf "$work"
 mkdir -p "$work/inputs"
 sources=$(sed -e 's/#.*//' "$file_list" | grep -v '^ *$')
 
-gatesyn ref --top pcie_dll $libs --lib $platform/lib/NLDM/fakeram_256x64.lib --lib $platform/lib/NLDM/fakeram7_64x28.lib \
+parameters=""
+if [ -n "${LANE_DESKEW_DEPTH:-}" ]; then
+  parameters="-G LANE_DESKEW_DEPTH=$LANE_DESKEW_DEPTH"
+fi
+
+gatesyn ref --top pcie_dll $parameters $libs --lib $platform/lib/NLDM/fakeram_256x64.lib --lib $platform/lib/NLDM/fakeram7_64x28.lib \
   --remove-port scan_out --findings "$work/inputs/ref.findings" -o "$work/inputs/ref.v" $sources \
   > "$work/ref.log" 2>&1
 
@@ -38,8 +43,10 @@ coarse_cells: true
 clock: ['clk_core', 'clk_cfg', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_cfg_n: 0, rst_pclk_n: 0}
+reset_cycles: 8
 hints: ['inputs/stages']
-threads: 8
+threads: 4
 budget_wall_s: 1800
 report_json: 'report.json'
 JOB

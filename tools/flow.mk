@@ -15,8 +15,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/synth.v)
 
+# trial value of the top's deskew depth; empty keeps the RTL's default
+LANE_DESKEW_DEPTH ?=
+export LANE_DESKEW_DEPTH
+
+$(BUILD)/stamps/synth.parameters: FORCE
+	mkdir -p $(dir $@)
+	echo "LANE_DESKEW_DEPTH=$(LANE_DESKEW_DEPTH)" > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # synthesis
-$(BUILD)/synth/synth.v: $(BUILD)/stamps/synth.in
+$(BUILD)/synth/synth.v: $(BUILD)/stamps/synth.in $(BUILD)/stamps/synth.parameters
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth rtl/files.f > $(BUILD)/synth/synth.log 2>&1 || (tail -40 $(BUILD)/synth/synth.log; exit 1)
 	grep -h "FLOW-040" $(BUILD)/synth/synth.log || true

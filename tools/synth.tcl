@@ -35,7 +35,12 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-read_rtl -top pcie_dll -ignore_assertions {*}$sources
+# a trial deskew depth overrides the RTL's default
+set parameters {}
+if {[info exists ::env(LANE_DESKEW_DEPTH)] && $::env(LANE_DESKEW_DEPTH) ne ""} {
+  lappend parameters -parameter LANE_DESKEW_DEPTH=$::env(LANE_DESKEW_DEPTH)
+}
+read_rtl -top pcie_dll -ignore_assertions {*}$parameters {*}$sources
 
 # registers keep their names and stay, so the netlist pairs with the RTL register by register
 set_register_policy keep
