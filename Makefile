@@ -49,3 +49,6 @@ ci-flow: place check-placed check-floorplan equivalence early
 
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+# protocol models, outside CI
+include model/model.mk

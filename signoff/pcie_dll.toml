@@ -35,3 +35,29 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Budgets for ports that the specification budgets in the other mode only. Scan ports in func are idle
+# behind scan_en and get 200 ps; functional ports in shift are held by the tester, with the scan ports' 40%.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "pipe_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tl_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
