@@ -82,3 +82,11 @@ $(BUILD)/placed.def: $(BUILD)/stamps/place.done
 	DATABASE=$(PLACED_ODB) DEF=$@ $(PLACE_ROUTE) -exit scripts/write_def.tcl > $(BUILD)/write_def.log 2>&1 || (tail $(BUILD)/write_def.log; exit 1)
 
 .PHONY: check-placed check-floorplan
+
+# layout picture for the documents, from the routed database
+ROUTED_ODB := $(RESULTS_DIR)/5_route.odb
+picture: $(BUILD)/stamps/route.done
+	DATABASE=$(ROUTED_ODB) DEF=$(BUILD)/routed.def $(PLACE_ROUTE) -exit scripts/write_def.tcl > $(BUILD)/write_routed_def.log 2>&1
+	DEF=$(BUILD)/routed.def PNG=doc/layout.png RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(BUILD)/picture.log 2>&1
+
+.PHONY: picture
