@@ -319,6 +319,13 @@ So the last two entries are kept for the first beat of a replay, and idle
 fill stops at 12 entries. The first replayed beat therefore never waits for a
 ``pclk`` read at any link rate.
 
+The count at the arbiter runs ahead of the FIFO as ``pclk`` sees it, by the
+three or four beats that are still crossing, and a short TLP or a lone DLLP
+can leave a beat without data. So a TLP other than a replay's first starts
+only when 12 beats are counted, and below that stock a grant that ends a
+packet fills the rest of its beat with IDL and a lone DLLP flushes. In L0 the
+FIFO as ``pclk`` sees it then keeps at least 3 beats at 32 GT/s.
+
 Examples. A replay of two TLPs (the first marked ``rp_first``), a new TLP, an
 ACK, a required UpdateFC for non-posted credits and a routine UpdateFC for
 posted credits, all offered in one cycle, go on the link as: ACK, replayed TLP
@@ -379,7 +386,8 @@ DW. The frame CRC is x\ :sup:`4` + x + 1 over L, L[0] first:
 
 P makes the 15 bits of L, FCRC and P even. The EDS token has the same form
 with L = 1, which makes a handy check (FCRC 1001b and P = 1 give 1Fh 80h
-90h 00h). Examples:
+90h 00h). Because of that, the deframer tests a token for EDS before it tests
+for STP, and an EDS never opens a TLP. Examples:
 
 .. list-table::
    :header-rows: 1
@@ -1563,7 +1571,9 @@ an L1 entry).
 
 Detect.Quiet sets the transmitters to electrical idle, the rate to 2.5 GT/s,
 power-down to P1, clears polarity and sets the 2.5 GT/s coefficients, waits
-for these PIPE changes, and moves to Detect.Active after 12 ms or as soon as
+for these PIPE changes (requested only once the TX FIFO has stayed empty for
+255 cycles, as for every rate or power change, so the lanes finish what they
+hold first), and moves to Detect.Active after 12 ms or as soon as
 any lane leaves electrical idle. A speed change and equalization become
 possible again.
 
