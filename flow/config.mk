@@ -49,6 +49,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKEW_TABLE = $(PROJECT_DIR)/flow/skew_table.tcl
 
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl
+
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0
 export ROUTING_LAYER_ADJUSTMENT = 0.3
