@@ -30,6 +30,8 @@ DATABASE=$database NETLIST=$work/inputs/layout.v REMOVE_PORTS="scan_out*" \
 
 cp -r "$stages" "$work/inputs/stages"
 lib_list=$(ls $platform/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_*.lib* $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_64x28.lib | grep -v FAKE | sed "s/.*/'&'/" | paste -sd, -)
+# The reference has x where a deskew FIFO of six entries is read past its end (ref.findings), so an x of the
+# RTL may take any value. The resets are held for eight cycles of each clock before the comparison starts.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
@@ -38,7 +40,7 @@ verilog_design1_top: 'pcie_dll'
 verilog_design2_top: 'pcie_dll'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core', 'clk_cfg', 'pclk']
 control_rule: off

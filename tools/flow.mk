@@ -56,7 +56,7 @@ $(BUILD)/stamps/route.done: $(BUILD)/stamps/cts.done $(BUILD)/stamps/route.in
 
 $(BUILD)/stamps/finish.done: $(BUILD)/stamps/route.done
 	rm -f $(RESULTS_DIR)/6_*
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # equivalence of the placed netlist with the RTL, in the build's real folder (the checker refuses links)
