@@ -7,7 +7,7 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/synth/synth.v"
-def = "build/final.def"
+def = "build/layout/results/asap7/pcie_dll/base/6_final.def"
 gds = "build/layout/results/asap7/pcie_dll/base/6_final.gds"
 
 [[mode]]
