@@ -83,7 +83,14 @@ proc rewire_output {name net} {
   set old [$term getNet]
   $term disconnect
   $term connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
+  if {$old eq "NULL"} {
+    return
+  }
+  # a constant that stays for its other loads takes a name that is no longer the port's
+  if {[$old getName] eq $name} {
+    $old rename "[regsub -all {[][]} $name _]constant"
+  }
+  if {[llength [$old getBTerms]] > 0} {
     return
   }
   foreach iterm [$old getITerms] {
