@@ -37,9 +37,15 @@ Clocks and resets
        as a synchronous reset. Hold a reset for at least four cycles of its
        clock.
 
-Every port is registered at the block's edge: an input is sampled into a
-register on the rising edge of its clock, and an output comes straight from a
-register.
+Every output comes straight from a register. Every input is sampled into a
+register on the rising edge of its clock, with these exceptions. The ready
+inputs of a stream (``tl_rx_ready``, ``cfg_bready``, ``cfg_rready``) also
+select what the output registers of that stream load next, through one gate
+and a multiplexer, because an output register that holds a beat until it is
+taken needs the ready of the same cycle. The AXI4-Lite inputs pass a few gates
+(the handshake of their channel) before their registers, well inside their
+1,000 ps budget. The credit returns ``tl_rx_fc_*`` reach the credit counters
+one cycle after the port register.
 
 What a reset of one domain alone does:
 
