@@ -63,7 +63,6 @@ module pcie_lanes_tb;
   logic         rx_beat_block_start;
   logic         rx_beat_error;
   logic         rx_deskew_ok;
-  logic         rx_deskew_restart;
   logic         tx_beat_valid;
   logic [127:0] tx_beat_data;
   logic [15:0]  tx_beat_k;
@@ -124,7 +123,6 @@ module pcie_lanes_tb;
     .rx_beat_block_start(rx_beat_block_start),
     .rx_beat_error(rx_beat_error),
     .rx_deskew_ok(rx_deskew_ok),
-    .rx_deskew_restart(rx_deskew_restart),
     .tx_beat_valid(tx_beat_valid),
     .tx_beat_data(tx_beat_data),
     .tx_beat_k(tx_beat_k),
@@ -397,7 +395,6 @@ module pcie_lanes_tb;
     tx_beat_k = '0;
     tx_beat_os = 1'b0;
     tx_beat_block_start = 1'b0;
-    rx_deskew_restart = 1'b0;
     for (int s = 0; s < FRAMER_STAGES; s++) begin
       framer_busy[s] = 1'b0;
     end
@@ -870,13 +867,6 @@ module pcie_lanes_tb;
     check(eieos_seen == 4'hF, "EIEOS seen");
     clear_training();
 
-    // a restart request during training realigns on the data stream's first marker
-    @(negedge clk_core);
-    rx_deskew_restart = 1'b1;
-    @(negedge clk_core);
-    rx_deskew_restart = 1'b0;
-    repeat (4) @(posedge clk_core);
-    check(rx_deskew_ok == 1'b0, "restart request drops the alignment");
     wait_program_sent(40000);
     check(sds_seen == 4'hF && idle_seen == 4'hF && eios_seen == 4'hF, "SDS, idle data and EIOS seen");
     check(rx_first == 0, $sformatf("data stream aligned from its first beat (first %0d)", rx_first));
