@@ -39,6 +39,9 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+# Repair aims 20% under the libraries' 320 ps slew limit: the placement-stage estimate read up to 19% under
+# the extracted slew at the slow corner on the chains that timing repair builds (run 017).
+export SLEW_MARGIN = 20
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
