@@ -61,3 +61,46 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Clock-domain crossings between pclk and the core clocks (doc/plan.rst, "Clock domains"). Single-bit flags and
+# toggles pass two-flop synchronizers. The multi-bit groups that also pass them are held stable around a
+# handshake: the PIPE controls (held_*) from before request_toggle turns until acknowledge_toggle returns, the
+# detection result until the acknowledge, the deskew boundary pointers from the seek until seek_ack, and the
+# FIFO pointers are Gray coded, so one bit changes a cycle.
+[[crossing]]
+scheme = "synchroniser"
+from = ["lanes.deskew.seek_request", "lanes.lane[*].column.os_detect.eieos_seen", "lanes.lane[*].column.os_detect.eios_seen", "lanes.lane[*].column.os_detect.idle_seen", "lanes.lane[*].column.os_detect.run_pad", "lanes.lane[*].column.os_detect.run_symbols", "lanes.lane[*].column.os_detect.run_ts2", "lanes.lane[*].column.os_detect.ts_inverted", "lanes.lane[*].column.os_detect.ts_seen", "lanes.lane[*].column.os_detect.ei_exit", "lanes.lane[*].column.rx_decode.rx_elec_idle_q", "lanes.lane[*].column.rx_decode.rx_valid_q", "lanes.lane[*].column.rx_fifo.boundary", "lanes.lane[*].column.rx_fifo.write_gray", "lanes.pclk_control.clear_ack", "lanes.pclk_control.seek_ack", "lanes.pclk_control.tx_read_gray", "lanes.tx_write_control.write_gray", "ltssm.ts_clear", "pipe_control.held_deemph", "pipe_control.held_detect", "pipe_control.held_polarity", "pipe_control.held_power_down", "pipe_control.held_rate", "pipe_control.request_toggle", "pipe_outputs.acknowledge_toggle", "pipe_outputs.detect_result"]
+reason = "two-flop synchronizers: flags, toggles, Gray FIFO pointers, and multi-bit groups held stable around a request and acknowledge handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pclk_n"]
+to = ["pclk_reset_sync.meta"]
+reason = "pclk reset, asserted and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset_sync.meta", "pipe_outputs.core_reset_sync.meta"]
+reason = "core reset, through a two-flop synchronizer in clk_core and another in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["cfg_reset_sync.meta"]
+reason = "configuration reset, through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lanes.pclk_control.hold_q", "pclk_reset_sync.rst_out"]
+reason = "the pclk side's reset and hold, each seen in clk_core only through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lanes.lane[*].column.rx_fifo.storage[*].value"]
+reason = "receive FIFO words, written in pclk and read in clk_core only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lanes.lane[*].column.tx.storage[*].value"]
+reason = "transmit FIFO words, written in clk_core and read in pclk only behind the synchronized Gray write pointer"
