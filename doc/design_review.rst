@@ -163,8 +163,10 @@ Second review
        first defined could not show the loss.
      - high
      - UpdateFC is due when freed but unadvertised credits reach a threshold;
-       ``rx_link_pct`` is measured against available link slots.
-     - ``workload``
+       ``rx_link_pct`` counts delivered TLP bytes against the partner's
+       slot bytes while it has TLPs waiting.
+     - ``workload``; probe ``+workload_bad_tlps`` (55 corrupted TLPs) pulls
+       ``rx_link_pct`` from 95.71 to 86.66 (bench runs of commit ``42c7160``)
    * - R2-6
      - At low rates a TX FIFO kept full by idle tokens makes the replay's first
        beat wait for ``pclk``.

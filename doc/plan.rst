@@ -2134,10 +2134,21 @@ The runs print these figures:
        electrical idle) that belong to a TLP or DLLP, framing included
      - 99 or more
    * - ``rx_link_pct``
-     - in the same window, with the partner sending back to back, the framed
-       bytes (STP, TLP, LCRC) of the TLPs delivered on ``tl_rx`` against all
-       bytes of valid words on ``pipe_rx``
+     - in the same window, with TLPs waiting at the partner throughout, the
+       framed bytes (STP, TLP, LCRC) of the TLPs that leave on ``tl_rx``, each
+       once, with no loss and no replay, against the partner's slot bytes
+       while it has TLPs waiting; credit waits, replays and the partner's
+       DLLPs count against it
      - 99 or more
+   * - ``rx_intact_pct``
+     - over the whole workload, the TLP bytes that leave on ``tl_rx`` against
+       all TLP bytes the partner frames (first sends, replays, nullified
+       copies): loss and replay alone
+     - reported
+   * - ``rx_partner_slot_pct``
+     - in the window, the partner's slot bytes that carry its TLPs or DLLPs,
+       replays included: where the block's credits hold the partner back
+     - reported
    * - ``nak_replay_cycles``
      - the worst, over several NAKs aimed at different SKP phases, of the
        core cycles from cycle 0 of the NAK loop to the TX FIFO write of the
