@@ -1,5 +1,6 @@
 # Power grid: M1/M2 rails, an M5/M6 mesh, sparse M7 straps that join M6 to M8 (both horizontal),
-# and M8/M9 straps that are the block's supply pins. Each SRAM gets M5 straps across its M4 stripes.
+# and M8/M9 straps that are the block's supply pins. Each SRAM gets M5 straps across its M4 stripes, and
+# M6 and M7 straps of its own.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -33,4 +34,10 @@ define_pdn_grid -macro -name sram_grid -cells {fakeram_256x64 fakeram7_64x28} -v
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+# An SRAM draws its current in one place: M6 and M7 straps over it at twice the mesh's density carry it up
+# to M8. Without them the index SRAMs under the die's top edge, between M7 straps, dropped 4.47% (run 017).
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid sram_grid -layers {M5 M6}
+add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.192 -pitch 8.64 -offset 1.0
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram_grid -layers {M7 M8}
