@@ -90,3 +90,21 @@ picture: $(BUILD)/stamps/route.done
 	DEF=$(BUILD)/routed.def PNG=doc/layout.png RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(BUILD)/picture.log 2>&1
 
 .PHONY: picture
+
+# project checks on the final database: targets that sign-off does not measure, the scan shift through every
+# chain, and the four-state reset check on the RTL and the final netlist
+FINAL_ODB := $(RESULTS_DIR)/6_final.odb
+$(BUILD)/final.spef: $(BUILD)/stamps/finish.done
+	DATABASE=$(FINAL_ODB) SPEF=$@ $(PLACE_ROUTE) -exit scripts/write_spef.tcl > $(BUILD)/write_spef.log 2>&1 || (tail $(BUILD)/write_spef.log; exit 1)
+
+check-targets: $(BUILD)/final.spef
+	DATABASE=$(FINAL_ODB) SPEF_SLOW=$(BUILD)/final.spef SPEF_FAST=$(BUILD)/final.spef SKEW_TABLE=flow/skew_table.tcl REPORT=$(BUILD)/targets.txt $(PLACE_ROUTE) -exit scripts/check_targets.tcl > $(BUILD)/check_targets.log 2>&1 || (grep -h "FAIL\|Error" $(BUILD)/check_targets.log; exit 1)
+	cat $(BUILD)/targets.txt
+
+scan-sim: $(BUILD)/stamps/finish.done
+	tools/scan_sim.sh $(BUILD)/scan_sim $(FINAL_ODB)
+
+reset-sim: $(BUILD)/stamps/finish.done
+	tools/reset_sim.sh $(BUILD)/reset_sim rtl/files.f $(RESULTS_DIR)/6_final.v
+
+.PHONY: check-targets scan-sim reset-sim
