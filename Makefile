@@ -55,5 +55,13 @@ ci-flow: place
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
 
+# sign-off: everything from the sources to GDS, the sign-off command's whole run, and the project's own checks
+.PHONY: signoff
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	scripts/pending_gate.sh check_targets $(MAKE) check-targets
+	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim
+	scripts/pending_gate.sh reset_sim $(MAKE) reset-sim
+
 # protocol models, outside CI
 include model/model.mk
