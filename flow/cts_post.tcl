@@ -213,5 +213,13 @@ global_connect
 set ::clock_tree_built 1
 source $::env(SIGNOFF_SDC)
 estimate_parasitics -placement
+
+# scan_en is a constant in both modes, so the timer gives its buffer tree no slew and repair passes it by.
+# Its tree is repaired here with the constant lifted (run 018 had an INVx1 into 13 loads at 343 ps).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
