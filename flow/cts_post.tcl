@@ -213,13 +213,40 @@ global_connect
 set ::clock_tree_built 1
 source $::env(SIGNOFF_SDC)
 estimate_parasitics -placement
-
-# scan_en is a constant in both modes, so the timer gives its buffer tree no slew and repair passes it by.
-# Its tree is repaired here with the constant lifted (run 018 had an INVx1 into 13 loads at 343 ps).
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(SLEW_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-
 repair_timing_helper
 detailed_placement
+
+# scan_en is a constant in both modes, so the timer gives its buffer tree no slew and repair passes it by,
+# or sizes it down (runs 018 and 019 had an INVx1 into 13 loads at 334 to 343 ps). The tree is repaired
+# with the constant lifted, then held, so that later repairs leave it as it is.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+proc scan_enable_tree {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells {*}[scan_enable_tree [$output getNet]]
+      }
+    }
+  }
+  return $cells
+}
+set scan_enable_cells [scan_enable_tree [[ord::get_db_block] findNet scan_en]]
+puts "scan_en tree: [llength $scan_enable_cells] buffers and inverters held"
+foreach inst $scan_enable_cells {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
