@@ -38,12 +38,12 @@ PLACED_UTILIZATION := 46 54
 
 SIGNOFF_CONFIG := signoff/pcie_dll.toml
 
-# continuous integration: sources and bench, then the flow through placement and its checks
+# continuous integration: sources, bench, coverage and mutants, then the flow through placement and its checks
 .PHONY: ci ci-bench ci-flow early
 ci: ci-bench ci-flow
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 
 # each own check passes, or stands in signoff/pending with its reason
 ci-flow: place
