@@ -9,7 +9,11 @@ rows, which come from ``scripts/write_timing_report.tcl``. Hold is the flow's
 repair at both corners against its 20 ps margin, or the report's worst at the
 slow corner where so marked. Cell area counts standard cells, taps and SRAMs
 (5,793 um2), without fill. Commit ``ceb480b+`` is ceb480b with the lane and
-transmit data-link units still being finished in the working tree.
+transmit data-link units still being finished in the working tree. From run
+017 on, timing is the sign-off command's worst over all corners and modes on
+its own extracted parasitics ("command"), and the whole sign-off of run 020
+ran at commit 39ffe39 on that layout, since later commits change only the
+bench and documents.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +188,43 @@ transmit data-link units still being finished in the working tree.
      - 0
      - 17,010
      - 013-routed
+   * - 017
+     - db0ed87
+     - GDS, whole sign-off
+     - +39.6 (command)
+     - 0
+     - +6.8 (command, FF)
+     - not kept
+     - 0
+     - 16,940
+     - 017-first-signoff
+   * - 018
+     - 7d18346
+     - GDS
+     - +31.6 (command)
+     - 0
+     - +9.7 (command, FF)
+     - not kept
+     - 0
+     - not kept
+     - 017-first-signoff
+   * - 019
+     - 12cfeab
+     - GDS
+     - +35.0 (command)
+     - 0
+     - +0.8 (command, FF)
+     - not kept
+     - 0
+     - not kept
+     - 017-first-signoff
+   * - 020
+     - f492910
+     - GDS, whole sign-off
+     - +31.2 (command)
+     - 0
+     - +5.5 (command, FF)
+     - 40 gcell edges by one track (GRT-9010)
+     - 0
+     - 16,930
+     - 017-first-signoff
