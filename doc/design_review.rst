@@ -64,7 +64,8 @@ First review
      - UpdateFC ranked below new TLPs, so a long transmit stream starved it.
      - high
      - A required UpdateFC ranks with ACK/NAK above replay and new TLPs.
-     - ``workload`` (``rx_link_pct`` with transmit saturated)
+     - ``workload`` (``rx_link_pct`` with transmit saturated), open:
+       94.47 against 99, with the partner waiting on posted data credits
    * - DR-7
      - A NAK during a replay restarted the TLP being replayed.
      - high
@@ -165,12 +166,15 @@ Second review
      - UpdateFC is due when freed but unadvertised credits reach a threshold;
        ``rx_link_pct`` counts delivered TLP bytes against the partner's
        slot bytes while it has TLPs waiting.
-     - ``workload``; probe ``+workload_bad_tlps`` (55 corrupted TLPs) pulls
-       ``rx_link_pct`` from 95.71 to 86.66 (bench runs of commit ``42c7160``)
+     - ``workload``, open (94.47 against 99 at commit ``39ffe39``); probe
+       ``+workload_bad_tlps`` (55 corrupted TLPs) pulls ``rx_link_pct`` from
+       95.71 to 86.66 (bench runs of commit ``42c7160``)
    * - R2-6
      - At low rates a TX FIFO kept full by idle tokens makes the replay's first
        beat wait for ``pclk``.
      - high
      - The last two TX FIFO entries are kept for a replay's first beat, and
        idle fill stops at 12 entries.
-     - ``nak_latency`` at several rates
+     - ``nak_latency`` at 2.5 and 32 GT/s; below 32 GT/s the bench allows
+       the idle fill on top of 13 cycles, so the full-FIFO case at 2.5 GT/s
+       is not measured against 13 at the ports

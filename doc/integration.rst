@@ -2,8 +2,8 @@ Integration notes
 =================
 
 ``pcie_dll`` is handed to chip integration as a hard block: a routed
-database, its GDS, a LEF abstract, Liberty timing views, a netlist with
-parasitics and the constraints of both modes. This page says what the chip
+database, its GDS, a netlist with parasitics and the constraints of both
+modes. A LEF abstract and Liberty timing views are still to be written. This page says what the chip
 must give the block and what it gets back. The ports and registers are
 specified in doc/interface.rst.
 
@@ -64,10 +64,11 @@ Views
 -----
 
 ``make finish`` writes the routed database, the GDS, the netlist and the
-parasitics into the flow's results folder. The LEF abstract and the Liberty
-views are written one corner a session, from constraints without the driving
-cells that name the slow library, as the sign-off command's notes require for
-a block used at a higher level.
+parasitics into the flow's results folder. No script writes the LEF
+abstract or the Liberty views yet. They are to be written one corner a
+session, from constraints without the driving cells that name the slow
+library, as the sign-off command's notes require for a block used at a higher
+level.
 
 Power
 -----
