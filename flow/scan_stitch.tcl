@@ -1,6 +1,7 @@
 # Scan chains by location within each clock domain. A flop's domain is the clock port found by walking back
 # from its CLK pin through buffers and clock gates. Chains of a domain split its flops in equal parts in a
-# serpentine order over the strip, and no chain ends on the first stage of a synchronizer.
+# serpentine order over the strip. Each chain ends on a flop with a reset that is not a synchronizer's first
+# stage.
 
 set block [ord::get_db_block]
 
@@ -120,6 +121,16 @@ foreach {clock chains} $scan_chain_clocks {
     # move a synchronizer's first stage away from the chain's end
     while {[first_stage [lindex $members end]] && [llength $members] > 1} {
       set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+    }
+
+    # The chain ends on the nearest flop with a synchronous reset, so that scan_out is known after reset
+    # (synthesis names such flops SDFF).
+    for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+      set candidate [lindex $members $position]
+      if {![first_stage $candidate] && [string match {*SDFF*} [$candidate getName]]} {
+        set members [concat [lreplace $members $position $position] [list $candidate]]
+        break
+      }
     }
 
     set previous [port_net "scan_in\[$chain\]"]
