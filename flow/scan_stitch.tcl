@@ -1,6 +1,6 @@
 # Scan chains by location within each clock domain. A flop's domain is the clock port found by walking back
 # from its CLK pin through buffers and clock gates. Chains of a domain split its flops in equal parts in a
-# serpentine order over the strip.
+# serpentine order over the strip, and no chain ends on the first stage of a synchronizer.
 
 set block [ord::get_db_block]
 
@@ -107,65 +107,21 @@ proc rewire_output {name net} {
   odb::dbNet_destroy $old
 }
 
-proc has_reset {inst} {
-  # synthesis names a flop with a synchronous reset SDFF
-  expr {![first_stage $inst] && [string match {*SDFF*} [$inst getName]]}
-}
-
 foreach {clock chains} $scan_chain_clocks {
   set ordered [lsort -command {apply {{a b} {string compare [place_key $a] [place_key $b]}}} [dict get $flops $clock]]
   set count [llength $chains]
   set total [llength $ordered]
-  set groups {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend groups [lrange $ordered [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-  }
-
-  # Each chain ends on a flop with a reset, never a synchronizer's first stage, so that scan_out is known
-  # after reset. A chain without one (a stretch of FIFO storage) takes the nearest such flop from the chains
-  # after it, or else before it.
-  for {set index 0} {$index < $count} {incr index} {
-    set members [lindex $groups $index]
-    set end -1
-    for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
-      if {[has_reset [lindex $members $position]]} {
-        set end $position
-        break
-      }
-    }
-    if {$end >= 0} {
-      set chosen [lindex $members $end]
-      set members [concat [lreplace $members $end $end] [list $chosen]]
-    } else {
-      set donors {}
-      for {set donor [expr {$index + 1}]} {$donor < $count} {incr donor} {
-        lappend donors $donor
-      }
-      for {set donor [expr {$index - 1}]} {$donor >= 0} {incr donor -1} {
-        lappend donors $donor
-      }
-      foreach donor $donors {
-        set others [lindex $groups $donor]
-        set found -1
-        for {set position 0} {$position < [llength $others] - 1} {incr position} {
-          if {[has_reset [lindex $others $position]]} {
-            set found $position
-            break
-          }
-        }
-        if {$found >= 0} {
-          lappend members [lindex $others $found]
-          lset groups $donor [lreplace $others $found $found]
-          break
-        }
-      }
-    }
-    lset groups $index $members
-  }
-
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]
-    set members [lindex $groups $index]
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set members [lrange $ordered $first $last]
+
+    # move a synchronizer's first stage away from the chain's end
+    while {[first_stage [lindex $members end]] && [llength $members] > 1} {
+      set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+    }
+
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $members {
       [$flop findITerm SI] connect $previous
@@ -177,6 +133,6 @@ foreach {clock chains} $scan_chain_clocks {
     }
 
     rewire_output "scan_out\[$chain\]" $previous
-    puts "Scan chain $chain ($clock): [llength $members] flops, ending on [[lindex $members end] getName]"
+    puts "Scan chain $chain ($clock): [llength $members] flops"
   }
 }
