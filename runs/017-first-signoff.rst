@@ -164,3 +164,26 @@ The receive figure, the two SRAM offsets and the reset check's scan output
 stand in ``signoff/pending``. The lock check was not applicable in the
 worktree that ran the command, since the locked limits lie beside the main
 checkout only; CI runs it.
+
+Scan chain ends (run 021)
+-------------------------
+
+The reset check on run 020's netlist left ``scan_out[0]`` unknown, because
+chain 0 covers a stretch of TX FIFO storage and ends on a storage flop. Run 021
+stitched each chain to end on a flop with a synchronous reset, borrowing one
+from a neighbouring chain where a chain had none (a first version at commit
+71d7fd5 looked only within the chain and found none in chain 0). Chain 0 then
+ended on a
+deframer counter, but chain 4 ended on an SRAM read register of the replay
+buffer, whose D input is the SRAM's unknown output after reset:
+
+.. code-block:: text
+
+   Scan chain 4 (clk_core): 1077 flops, ending on transmit_link.u_buffer.g_bank\[1\].data_q\[81\]$_SDFF_PP0_
+   scan_out[4] is unknown after reset
+   RESET FAIL: 1 unknown control outputs
+
+A reset alone does not make a flop's value known once the reset ends, so the
+choice of chain ends needs the flops whose inputs are known after reset, which
+the netlist names do not tell. The stitching went back to run 020's, and the
+check stays open. Run 021 was not signed off.

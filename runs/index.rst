@@ -228,3 +228,13 @@ bench and documents.
      - 0
      - 16,930
      - 017-first-signoff
+   * - 021
+     - a4a2313
+     - GDS
+     - +24.3 (flow)
+     - 0
+     - not timed
+     - not kept
+     - 0
+     - not kept
+     - 017-first-signoff
