@@ -161,7 +161,14 @@ The project's own checks on run 020:
        against -100 +/- 15 ps, open
 
 The receive figure, the two SRAM offsets and the reset check's scan output
-stand in ``signoff/pending``. The lock check was not applicable in the
+stand in ``signoff/pending``.
+
+After run 021 the layout was rebuilt at commit 242f377, whose flow equals run
+020's, and came out the same (routed WNS +22.4 ps on the flow's own figure, as
+before). The command ran whole on it once more, with the bench's header-credit
+and DW 3 token checks added, and ended SIGNOFF OPEN with the same figures.
+Only the mutants changed, to 93.3% (28 of 30) and 80% (16 of 20). The own
+checks gave the same results. The lock check was not applicable in the
 worktree that ran the command, since the locked limits lie beside the main
 checkout only; CI runs it.
 

@@ -20,11 +20,12 @@ only open item, and two of the project's own checks are open (see Status).
 
 ## Targets and results
 
-Figures come from the whole sign-off of run 020's layout at commit 39ffe39 (later than the layout's commit
-f492910 only in the bench and documents), from the project's target check on that layout, and from the bench
-at that commit. Timing is on the command's own
-extracted parasitics. SRAM timing and power rest on the typical-only SRAM views (derated by 10% for timing),
-so every figure that involves an SRAM is an estimate.
+Figures come from the whole sign-off of run 020's layout at commit 242f377, from the project's target check on
+that layout, and from the bench at that commit. The layout was rebuilt at that commit, whose flow is the same
+as at the layout's commit f492910, and came out identical (the same figures as the first sign-off of run 020
+at commit 39ffe39, bar the mutants). Timing is on the command's own extracted parasitics. SRAM timing and power
+rest on the typical-only SRAM views (derated by 10% for timing), so every figure that involves an SRAM is an
+estimate.
 
 | Target (requirements, section 4) | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,7 +43,7 @@ so every figure that involves an SRAM is an estimate.
 | Full-rate receive (`bench_rx_link_pct`) | >= 99 | 94.47 | run 020 sign-off, `goals` |
 | NAK to replay | <= 13 core cycles | 12 at 32 GT/s | run 020 sign-off, bench `nak_latency` |
 | Line and branch coverage | >= 90% | lines 96.8%, branches 95.0% | run 020 sign-off, `coverage` |
-| Mutants caught (all, control) | >= 85%, >= 70% | 90% (27 of 30), 75% (15 of 20) | run 020 sign-off, `mutants` |
+| Mutants caught (all, control) | >= 85%, >= 70% | 93.3% (28 of 30), 80% (16 of 20) | run 020 sign-off, `mutants` |
 
 ## Status
 
@@ -50,9 +51,9 @@ The RTL is frozen at commit dfec09d. Later changes touch the bench, the flow and
 
 Closed: the specification and its review, the protocol models (`make model`), the RTL of every unit at full
 size, the self-checking testbench (twelve runs, all passing), the constraints of both modes, the layout flow
-from synthesis to GDS with no router violation, and every check of the sign-off command but one goal (the lock check, which needs the locked limits beside
-the repository, is not applicable in the worktree that ran it and passes in CI). The
-project's own checks pass for the scan shift through all 16 chains and for the reset check on the RTL.
+from synthesis to GDS with no router violation, and every check of the sign-off command but one goal. The lock check, which needs the locked limits beside
+the repository, was not applicable in the worktree that ran the command, and it passes in CI. The project's
+own checks pass for the scan shift through all 16 chains and for the reset check on the RTL.
 
 Open:
 
@@ -64,7 +65,8 @@ Open:
   parasitics, though the clock-tree stage placed them at -99.5 and -101.2 ps on its estimate. Timing passes
   at every corner with them.
 - The reset check on the final netlist leaves `scan_out[0]` unknown after reset, because scan chain 0 ends on a
-  flop without a reset. The RTL passes.
+  flop without a reset. The RTL passes. Ending every chain on a flop with a reset was tried in run 021 and
+  withdrawn, since a reset flop fed from an SRAM is unknown again once the reset ends.
 
 Each stands in `signoff/pending` with its figure. Known weaknesses that no check fails on:
 
@@ -73,14 +75,12 @@ Each stands in `signoff/pending` with its figure. Known weaknesses that no check
 - Disabling the link sends no EIOS first.
 - The NAK-to-replay limit is measured against 13 cycles only at 32 GT/s; at 2.5 GT/s the bench adds the TX
   FIFO's idle fill to the limit, so the full-FIFO case there is not measured at the ports.
-- Eight drawn mutants survive, within the command's bars. Four change logic that we found unreachable or
+- Six drawn mutants survive, within the command's bars. Four change logic that we found unreachable or
   redundant for every input the specification allows: the replay reserve flag of the transmit arbiter
   (`reserve_ok`, never set with legal TLPs), the ordered-set grant in the cycle a data stream opens, the PAD
   term of the link-number match, and the TX FIFO read start after empty, whose two-cycle wait the simulator's
   fixed synchronizer delays cannot show. Two need a bench that can see them: the pclk-side seek request after
-  reset, and a repeated TS word count in lane 2 of the training-set detector. Two more (the completion header
-  credit gate and the EDS position term) fail the new checks when made by hand, but the command's form of them
-  still survives.
+  reset, and a repeated TS word count in lane 2 of the training-set detector.
 - The bench drives zeros on `pipe_rx_data` when `pipe_rx_data_valid` is low, and never injects a bad
   sync header.
 - The plan says PAD outside a packet is idle in any byte; the RTL accepts it only in byte 0 of a DW.
