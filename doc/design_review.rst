@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it, given only
-the requirements and the plan. Each worked concrete cases through it and
-reported only faults that a case showed. The plan was changed as the fix
+The plan went through two independent reviews, each working from the
+requirements and the plan alone. Each review worked concrete cases through
+the plan and reported only faults that a case showed. The plan was changed as the fix
 column says, and each row names the testbench run (``+test=NAME``), model or
 layout run that covers it. Where a row says "open", the covering test does
 not pass yet, and the README lists it.

@@ -2035,8 +2035,7 @@ Verification
 ------------
 
 The top-level testbench is written from this specification and the interface
-document by an engineer other than the RTL authors, and checks the block at
-its ports. It drives ``tl_tx``, takes ``tl_rx`` with a scoreboard that compares
+document, apart from the RTL, and checks the block at its ports. It drives ``tl_tx``, takes ``tl_rx`` with a scoreboard that compares
 every TLP with what the link partner sent, returns receive credits on
 ``tl_rx_fc_*`` as its transaction layer frees them, and accesses the registers
 on AXI4-Lite. Its own assertions check the port rules, among them that
@@ -2185,12 +2184,21 @@ Physical plan
 Size
 ~~~~
 
-Synthesis is planned at about 40,000 cells, 48,000 once placed, with about
-9,000 scan flops, 6,700 um2 of standard cells and 5,794 um2 of SRAM (eight
-macros of 702 um2 and two of 88 um2). At 53% utilization, counting cells and
-macros over the core, the core is (6,700 + 5,794) / 0.53 = 23,600 um2, which
-at 4.5:1 is about 326 x 72 um. The outline is fixed at RTL freeze from the
-measured placed area.
+The block is larger than first planned. The first estimate was about 40,000
+synthesized cells and 48,000 placed, with 6,700 um2 of standard cells, which
+at 53% and 4.5:1 gave a core of about 326 x 72 um. Trial synthesis at the
+accepted deskew depths (run 001) gave 57,365 cells at depth 6, 57,799 at 8
+and 59,040 at 12, so each FIFO entry costs about 210 cells over the four
+lanes and the size comes from the units themselves. Depth 6, the nearest to
+the estimate, is the design's.
+
+The measured size is now the plan. At RTL freeze the block synthesizes to
+58,391 cells and places 70,341 (run 020, after scan, the clock tree and hold
+repair), with 11,136 um2 of standard cells and 5,793 um2 of SRAM (eight
+macros of 702 um2 and two of 88 um2). At 53% of the core this needs
+(11,136 + 5,793) / 0.53 = 31,940 um2, so the outline is fixed at
+385.128 x 85.59 um (die 32,963 um2) with a core of 382.968 x 83.43 um
+(31,951 um2, 53.4% in run 020).
 
 Floorplan
 ~~~~~~~~~
