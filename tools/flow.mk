@@ -83,14 +83,6 @@ $(BUILD)/placed.def: $(BUILD)/stamps/place.done
 
 .PHONY: check-placed check-floorplan
 
-# layout picture for the documents, from the routed database
-ROUTED_ODB := $(RESULTS_DIR)/5_route.odb
-picture: $(BUILD)/stamps/route.done
-	DATABASE=$(ROUTED_ODB) DEF=$(BUILD)/routed.def $(PLACE_ROUTE) -exit scripts/write_def.tcl > $(BUILD)/write_routed_def.log 2>&1
-	DEF=$(BUILD)/routed.def PNG=doc/layout.png RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(BUILD)/picture.log 2>&1
-
-.PHONY: picture
-
 # project checks on the final database: targets that sign-off does not measure, the scan shift through every
 # chain, and the four-state reset check on the RTL and the final netlist
 FINAL_ODB := $(RESULTS_DIR)/6_final.odb
