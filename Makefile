@@ -65,3 +65,13 @@ signoff: finish
 
 # protocol models, outside CI
 include model/model.mk
+
+# floorplan picture for the documents: macros, cells coloured by unit and the clock tree, from the final layout
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PYTHON_EXE ?= python3
+picture: $(BUILD)/stamps/finish.done
+	DEF=$(RESULTS_DIR)/6_final.def PNG=doc/layout.png \
+	  LEFS="$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_64x28.lef" \
+	  $(PYTHON_EXE) scripts/floorplan_image.py
+
+.PHONY: picture
