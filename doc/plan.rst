@@ -841,12 +841,14 @@ In 8b/10b a packet starts in byte 0 of a DW. STP (K27.7) starts a TLP: two
 sequence bytes, the TLP, four LCRC bytes and END (K29.7) or EDB (K30.7) in
 byte 3 of the last DW. SDP (K28.2) starts a DLLP of six bytes with END in byte
 3 of the next DW. COM starts an ordered set, and everything up to the next STP
-or SDP is ignored. PAD and data bytes outside a packet are idle. These are
-framing errors in 8b/10b: STP or SDP with a K symbol in bytes 1 to 3, any
-other K symbol outside a packet or ordered set, a K symbol inside a TLP other
-than END or EDB in byte 3, a TLP with fewer than 3 or more than 69 DW between
-STP and END, a DLLP whose second DW does not end in END, and a beat flagged
-with a lane error. The deframer then waits for the next STP or SDP. It moves
+or SDP is ignored. Outside a packet or ordered set, data bytes and PAD (K23.7)
+are idle in any byte of a DW, so a DW such as 00h PAD PAD 00h between two
+packets is not an error. These are framing errors in 8b/10b: STP or SDP with a
+K symbol in bytes 1 to 3, a K symbol other than PAD outside a packet or
+ordered set, a K symbol inside a TLP other than END or EDB in byte 3 (PAD
+included), a TLP with fewer than 3 or more than 69 DW between STP and END, a
+DLLP whose second DW is not three data bytes and END, and a beat flagged with
+a lane error. The deframer then waits for the next STP or SDP. It moves
 the 8b/10b stream up by one byte, so that in both encodings TLP DW *k* sits at
 DW *p* + 1 + *k* of the stream for an STP at DW *p*, with the LCRC right after.
 

@@ -912,6 +912,59 @@ module tb_rx;
     wait_delivered(2000, "TLP after decode error");
   endtask
 
+  // 8b/10b: PAD in any byte between packets is idle, PAD inside a TLP or DLLP is a framing error
+  task automatic pad_between_packets();
+    dw_queue_t body;
+    int errors_before;
+    int naks_before;
+    int seq;
+    int first;
+    wait_stream_empty();
+    wait_delivered(2000, "idle before PAD");
+    errors_before = receiver_errors;
+    for (int pattern = 1; pattern < 16; pattern++) begin
+      logic [31:0] value;
+      for (int b = 0; b < 4; b++) begin
+        value[8*b +: 8] = pattern[b] ? K_PAD : 8'h00;
+      end
+      push_dw(value, 4'(pattern));
+      send_good($urandom_range(12, 3));
+    end
+    wait_stream_empty();
+    wait_delivered(2000, "TLPs between PAD delivered");
+    check(receiver_errors == errors_before, "PAD in bytes 0 to 3 outside a packet is idle");
+
+    // PAD in byte 1 of a TLP's sixth DW, in the beat after its STP
+    wait_cycles(400);
+    naks_before = naks_sent;
+    errors_before = receiver_errors;
+    body = make_body(8, 1'b1);
+    seq = next_seq;
+    push_tlp(seq, body, TLP_GOOD);
+    first = stream_data.size() - (body.size() + 2);
+    stream_data[first + 5][15:8] = K_PAD;
+    stream_k[first + 5][1] = 1'b1;
+    wait_stream_empty();
+    wait_cycles(30);
+    check(receiver_errors == errors_before + 1, "PAD inside a TLP is a framing error");
+    check(naks_sent == naks_before + 1 && last_nak_seq == 12'(seq - 1), "NAK after PAD inside a TLP");
+    push_tlp(seq, body, TLP_GOOD);
+    expected.push_back(body);
+    next_seq = (next_seq + 1) % 4096;
+    wait_delivered(2000, "TLP after PAD inside a TLP");
+
+    // PAD in byte 1 of a DLLP's second DW
+    errors_before = receiver_errors;
+    push_dllp(dllp_fc(DLLP_UPDATEFC, 0, 40, 400), 1'b0);
+    stream_data[stream_data.size() - 1][15:8] = K_PAD;
+    stream_k[stream_k.size() - 1][1] = 1'b1;
+    wait_stream_empty();
+    wait_cycles(4);
+    check(receiver_errors == errors_before + 1, "PAD inside a DLLP is a framing error");
+    send_good(4);
+    wait_delivered(2000, "TLP after PAD inside a DLLP");
+  endtask
+
   task automatic run_encoding(input bit encoding_130);
     $display("encoding %s", encoding_130 ? "128b/130b" : "8b/10b");
     start_link(encoding_130);
@@ -930,6 +983,9 @@ module tb_rx;
     update_threshold();
     beat_error();
     random_traffic(20);
+    if (!encoding_130) begin
+      pad_between_packets();
+    end
     framing_error();
   endtask
 

@@ -47,7 +47,9 @@ estimate.
 
 ## Status
 
-The RTL is frozen at commit dfec09d. Later changes touch the bench, the flow and the documents only.
+The RTL was frozen at commit dfec09d. Since then it has changed only for function fixes, each named in its
+commit: PAD between packets in 8b/10b is taken as idle in any byte. The layout figures above predate these
+fixes.
 
 Closed: the specification and its review, the protocol models (`make model`), the RTL of every unit at full
 size, the self-checking testbench (twelve runs, all passing), the constraints of both modes, the layout flow
@@ -83,7 +85,6 @@ Each stands in `signoff/pending` with its figure. Known weaknesses that no check
   reset, and a repeated TS word count in lane 2 of the training-set detector.
 - The bench drives zeros on `pipe_rx_data` when `pipe_rx_data_valid` is low, and never injects a bad
   sync header.
-- The plan says PAD outside a packet is idle in any byte; the RTL accepts it only in byte 0 of a DW.
 - No LEF abstract or Liberty view of the block is written yet for chip integration.
 - At 70,341 placed cells the block is 47% above the planned 48,000, at the smallest accepted deskew
   depth.
