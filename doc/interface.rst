@@ -141,7 +141,8 @@ Transmit
    * - ``pipe_tx_elec_idle``
      - 4
      - Transmitter in electrical idle. High in reset, in Detect, in L1, during
-       a speed change, and whenever no data is queued for the lanes.
+       a speed change, after the EIOS of a link disable, and whenever no data
+       is queued for the lanes.
    * - ``pipe_tx_detect_rx``
      - 1
      - Receiver detection request, raised in P1 in Detect.Active until
@@ -344,7 +345,8 @@ Registers
    * - 0x004
      - ``CONTROL``
      - RW
-     - [0] link_enable (1), [1] retrain (write 1 to start Recovery, reads 0),
+     - [0] link_enable (1, see Link disable below), [1] retrain (write 1 to
+       start Recovery, reads 0),
        [2] l1_enable (0), [3] l1_request (write 1 to request L1, reads 0),
        [6:4] max_rate (4, i.e. 32 GT/s)
    * - 0x008
@@ -424,6 +426,16 @@ Registers
      - RO
      - [7:0] posted header and [23:12] posted data credits left for
        transmission (as ``tl_tx_fc_ph`` and ``tl_tx_fc_pd``)
+
+Link disable. Writing 0 to ``CONTROL.link_enable`` takes the link down. If the
+transmitters are active, the LTSSM passes Disabled (``STATUS`` state 16h),
+which sends TS1 with the Disable Link bit and then EIOS before the
+transmitters go to electrical idle. It then waits in Detect.Quiet (state 00h)
+until the bit is 1 again. The data link goes down with the link, so
+``tl_link_up`` falls, ``tl_tx_ready`` stays low, unacknowledged TLPs are lost
+and ``IRQ_STATUS.link_down`` is set. The pcie_dll specification, section Link
+disable, gives the ordered sets on the PIPE ports, their number and order, and
+what each state does.
 
 Credit registers. ``FC_INIT_P``, ``FC_INIT_NP`` and ``CPL_RESERVE`` are taken
 at the next DL_Init. A write to one of them is refused with SLVERR, and the

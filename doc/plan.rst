@@ -1398,8 +1398,8 @@ TS1 and TS2 at 2.5 and 5 GT/s:
    * - 4
      - data rate identifier
    * - 5
-     - training control: bit 0 Hot Reset (set only in Hot Reset), bits 7:1
-       zero
+     - training control: bit 0 Hot Reset (set only in Hot Reset), bit 1
+       Disable Link (set only in Disabled), bits 7:2 zero
    * - 6 to 15
      - TS1 identifier 4Ah, TS2 identifier 45h
 
@@ -1465,13 +1465,14 @@ Recovery.RcvrLock and Recovery.RcvrCfg while a speed change is directed.
      - data 00h, scrambled
      - data block of IDL, scrambled
 
-The block sends two EIOS each time it enters electrical idle on purpose
-(Recovery.Speed and L1). It never sends FTS or a compliance pattern. At
-128b/130b an EIEOS is the first ordered set of Recovery.RcvrLock, of every
-equalization phase and of Recovery.RcvrCfg, and follows every 32 TS1 or TS2.
-At 5 GT/s an EIEOS is the first ordered set of Recovery.RcvrLock only. SKP
-ordered sets are inserted by the framer between ordered sets (section SKP
-schedule).
+The block sends two EIOS at every rate when it enters electrical idle in
+Recovery.Speed and L1.Entry. Disabled sends the EIOS sequence of the rate in
+force instead (section Link disable). The block never sends FTS or a
+compliance pattern. At 128b/130b an EIEOS is the first ordered set of
+Recovery.RcvrLock, of every equalization phase and of Recovery.RcvrCfg, and
+follows every 32 TS1 or TS2. At 5 GT/s an EIEOS is the first ordered set of
+Recovery.RcvrLock only. SKP ordered sets are inserted by the framer between
+ordered sets (section SKP schedule).
 
 States
 ~~~~~~
@@ -1561,15 +1562,21 @@ States
      - Hot Reset
      - TS1 with the Hot Reset bit
      - 2 ms
+   * - 16h
+     - Disabled
+     - 16 TS1 with the Disable Link bit, the EIOS sequence, then
+       electrical idle
+     - 2 ms
 
 Unless stated below, a timeout leads to Detect.Quiet. ``CONTROL.link_enable``
-at 0 sends the LTSSM from any state to Detect.Quiet, where it stays until the
-bit is 1 again. The LTSSM tells the rest of the block its state through
+at 0 takes the LTSSM to Detect.Quiet, through Disabled when its transmitters
+are active, and holds it there until the bit is 1 again (section Link
+disable). The LTSSM tells the rest of the block its state through
 ``link_l0`` (L0 with the data stream running), ``dl_down`` (set from reset,
-and again from entry into Detect.Quiet or Hot Reset, until the next entry into
-L0, and clear through Recovery and L1), ``mode_130`` (rate in force 8 GT/s or
-more), the rate in force, and the block on new TLPs (clear only in L0 outside
-an L1 entry).
+and again from entry into Detect.Quiet, Hot Reset or Disabled, until the next
+entry into L0, and clear through Recovery and L1), ``mode_130`` (rate in
+force 8 GT/s or more), the rate in force, and the block on new TLPs (clear
+only in L0 outside an L1 entry).
 
 Detect.Quiet sets the transmitters to electrical idle, the rate to 2.5 GT/s,
 power-down to P1, clears polarity and sets the 2.5 GT/s coefficients, waits
@@ -1819,6 +1826,81 @@ for long enough, an EIEOS is received, or ``CONTROL.retrain`` is written with
 Recovery.RcvrLock, where it sends EIEOS (128b/130b and 5 GT/s) and TS1. The
 partner leads the exit by leaving electrical idle and sending TS1.
 
+Link disable
+~~~~~~~~~~~~
+
+Software takes the link down by writing 0 to ``CONTROL.link_enable``. The
+LTSSM reads the bit in every cycle, and what it does depends on the state it
+is in when it sees the 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Next
+     - Transmitters
+   * - Detect.Quiet
+     - stays
+     - in electrical idle
+   * - Detect.Active, L1.Idle
+     - Detect.Quiet at once
+     - in electrical idle throughout, no ordered set is sent
+   * - Recovery.Speed, L1.Entry
+     - Detect.Quiet once the state has sent its two EIOS (at once if it
+       already has)
+     - the state's two EIOS, then electrical idle
+   * - every other state (Polling, Configuration, L0, Recovery.RcvrLock,
+       Recovery.RcvrCfg, Recovery.Idle, Equalization, Hot Reset)
+     - Disabled
+     - as below
+
+Disabled sends on all four lanes, at the rate in force and in this order:
+
+#. exactly 16 TS1 with the Disable Link bit (symbol 5 = 02h),
+#. the EIOS sequence of the rate: one EIOS at 2.5 GT/s, two at 5 GT/s, one at
+   8 GT/s and above,
+#. nothing more, so ``pipe_tx_elec_idle`` rises on every lane once the lanes
+   have sent what their TX FIFO holds.
+
+The LTSSM enters Detect.Quiet three cycles after the framer has taken the last
+EIOS. For example, a link in L0 at 5 GT/s sends 16 TS1, two EIOS and then
+goes to electrical idle, and one in L0 at 32 GT/s sends EDS, 16 TS1 and one
+EIOS. Detect.Quiet then sets 2.5 GT/s and P1 once the TX FIFO has stayed
+empty for 255 cycles, so Disabled keeps the rate in force and P0.
+
+The 16 TS1 carry the link and lane numbers that the state before sent (PAD in
+Polling and Configuration.Linkwidth.Start, link N and lane PAD in
+Linkwidth.Accept, link N and lane *i* afterwards), N_FTS 128, the data rate
+identifier without the speed change bit, and at 8 GT/s and above EC 00b with
+the preset and coefficients in use, as in Recovery.RcvrLock. Only these
+ordered sets can come between them:
+
+* the end of what the state before was sending. A training set or idle block
+  already started is finished. From L0 the framer first ends the data stream
+  as on every exit from L0 (section Start and end of the data stream). From
+  Recovery.Idle at 8 GT/s and above the idle data blocks are followed by the
+  first TS1 without an EDS, as when Recovery.Idle returns to
+  Recovery.RcvrLock.
+* SKP ordered sets, on the framer's schedule (section SKP schedule).
+* at 8 GT/s and above, an EIEOS when 32 TS1 or TS2 have been sent since the
+  last one, counting those of the states before. One that falls due with the
+  16th TS1 is not sent.
+
+Received ordered sets are ignored in Disabled. Its 2 ms timeout also leads to
+Detect.Quiet, but 16 TS1 take about 1 us even at 2.5 GT/s. A 1 written to
+``CONTROL.link_enable`` while Disabled runs does not shorten it. Detect.Quiet
+moves on only while the bit is 1, to Detect.Active 12 ms after its entry or
+as soon as any lane leaves electrical idle. A bit set again after 12 ms in
+Detect.Quiet therefore starts detection at once.
+
+The data link goes down at the entry into Disabled, in the same cycles as at
+an entry into Detect.Quiet from L0. ``link_l0`` falls and new TLPs are
+blocked from the entry, and ``dl_down`` is set from the cycle after it. The
+data link returns to DL_Inactive, so ``tl_link_up`` falls, ``tl_tx_ready`` is
+low until the next DL_Active, TLPs not yet acknowledged are lost, a TLP
+already started on ``tl_rx`` is finished and the rest of the receive buffer
+is dropped, and ``IRQ_STATUS.link_down`` is set.
+
 PIPE control
 ~~~~~~~~~~~~
 
@@ -1836,7 +1918,7 @@ half takes the result through a synchronizer and the acknowledge one register
 later. A new request abandons one that still waits for the PHY. The rate only
 changes in electrical idle (Recovery.Speed and Detect.Quiet). Power-down is
 P1 in Detect, in L1.Idle and after reset, and P0 from Polling.Active to
-L1.Entry.
+L1.Entry and in Disabled.
 
 .. list-table::
    :header-rows: 1
@@ -1870,9 +1952,16 @@ in these points:
   exchanged, and both sides run the phases at the new rate only.
 * The conditions "two consecutive" and "one received" use the lanes' detection
   of eight consecutive identical training sets.
-* No Polling.Compliance, Loopback, Disabled, L0s or L2, and no Configuration
-  entry from Recovery. The Loopback, Disable Link and Compliance Receive bits
+* No Polling.Compliance, Loopback, L0s or L2, and no Configuration entry from
+  Recovery. The Loopback, Disable Link and Compliance Receive bits received
   are ignored, and a TS1 with Compliance Receive in Polling does not count.
+* Disabled is entered only when ``CONTROL.link_enable`` is cleared, from any
+  state whose transmitters are active, where the base specification reaches
+  it through Configuration or Recovery. It sends 16 TS1, the low end of the
+  base specification's 16 to 32, and goes to Detect.Quiet once its EIOS are
+  sent, without waiting for the partner's EIOS or electrical idle.
+* Recovery.Speed and L1.Entry send two EIOS at every rate, one more than the
+  base specification's sequence at 2.5 GT/s and at 8 GT/s and above.
 * The timeouts of Recovery.RcvrLock (unless after a speed change),
   Recovery.RcvrCfg, Recovery.Idle and Configuration.Idle lead to Detect.Quiet,
   without the retries of the base specification.
@@ -1897,7 +1986,8 @@ takes effect, which also fixes what a reset of the cfg domain alone changes.
      - Takes effect
    * - ``CONTROL.link_enable``
      - LTSSM
-     - in every cycle, 0 sending it to Detect.Quiet and holding it there
+     - in every cycle. At 0 the LTSSM goes to Detect.Quiet, through Disabled
+       when its transmitters are active, and stays there
    * - ``CONTROL.retrain``, ``CONTROL.l1_request``
      - LTSSM, as toggles
      - once per write of 1, and writes before the LTSSM has taken an earlier one

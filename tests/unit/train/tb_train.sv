@@ -523,6 +523,17 @@ module tb_train;
   logic last_ts2 = 1'b0;
   logic [3:0][15:0][7:0] last_ts;
   logic [2:0] last_kind_rate = 3'd0;
+  string      unit_log = "";
+
+  // units in the order sent: D TS1 with Disable Link on every lane, T other TS1, 2 TS2, E EIOS, I EIEOS, S SDS
+  function automatic logic disable_bit_on_all();
+    logic all_set;
+    all_set = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      all_set = all_set && unit_symbol(l, 5) == 8'h02;
+    end
+    return all_set;
+  endfunction
 
   function automatic logic [7:0] unit_symbol(input int lane, input int symbol);
     return unit_beats[symbol / 4][8*(4*(symbol % 4) + lane) +: 8];
@@ -539,21 +550,27 @@ module tb_train;
         idle_beats <= idle_beats + 1;
       end else if (!mode_130 && index == 0 && os_data[7:0] == K_COM && os_data[39:32] == K_IDL) begin
         eios_count <= eios_count + 1;
+        unit_log = {unit_log, "E"};
       end else if (mode_130 && index == 3 && unit_symbol(0, 0) == OS_EIOS) begin
         eios_count <= eios_count + 1;
+        unit_log = {unit_log, "E"};
       end else if (index == 3) begin
         logic [7:0] first;
         first = unit_symbol(0, 0);
         if ((mode_130 && first == OS_TS1) || (!mode_130 && first == K_COM && unit_symbol(0, 6) == TS1_ID_8B10B)) begin
           ts1_count <= ts1_count + 1;
           last_ts2 <= 1'b0;
+          unit_log = {unit_log, disable_bit_on_all() ? "D" : "T"};
         end else if ((mode_130 && first == OS_TS2) || (!mode_130 && first == K_COM && unit_symbol(0, 6) == TS2_ID_8B10B)) begin
           ts2_count <= ts2_count + 1;
           last_ts2 <= 1'b1;
+          unit_log = {unit_log, "2"};
         end else if (mode_130 && first == OS_SDS) begin
           sds_count <= sds_count + 1;
+          unit_log = {unit_log, "S"};
         end else begin
           eieos_count <= eieos_count + 1;
+          unit_log = {unit_log, "I"};
         end
         if ((mode_130 && (first == OS_TS1 || first == OS_TS2)) ||
             (!mode_130 && first == K_COM && (unit_symbol(0, 6) == TS1_ID_8B10B || unit_symbol(0, 6) == TS2_ID_8B10B))) begin
@@ -694,6 +711,63 @@ module tb_train;
   task automatic partner_sends_eq(input logic [31:0] value);
     for (int i = 0; i < 4; i++) begin
       partner_eq[i] = value;
+    end
+  endtask
+
+  // cycles spent in Disabled, and those with the data link down
+  int disabled_cycles = 0;
+  int disabled_down_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (ltssm_state == STATE_DISABLED) begin
+      disabled_cycles <= disabled_cycles + 1;
+      disabled_down_cycles <= disabled_down_cycles + int'(dl_down && tx_block_tlps && !link_l0);
+    end
+  end
+
+  // Link disable from a state that transmits: exactly 16 TS1 with Disable Link on all lanes, the EIOS of the
+  // rate, electrical idle and Detect.Quiet. One set of the state before may lead, and in 128b/130b an EIEOS
+  // may fall among the TS1.
+  task automatic disable_link(input logic [31:0] control, input int eios_wanted, input logic [7:0] link,
+                              input logic lanes_numbered, input string what);
+    string sent;
+    string wanted;
+    int    cycles_before;
+    int    down_before;
+    int    first;
+    logic  encoding_130;
+    @(posedge clk_core);
+    #1;
+    unit_log = "";
+    cycles_before = disabled_cycles;
+    down_before = disabled_down_cycles;
+    encoding_130 = mode_130;
+    write_ok(12'h004, control);
+    wait_state(STATE_DETECT_QUIET, 4000, {what, ": Detect.Quiet"});
+    wait_core(100);
+    check(ltssm_state == STATE_DETECT_QUIET, {what, ": Detect.Quiet held"});
+    check(disabled_cycles > cycles_before, {what, ": Disabled on the way"});
+    check(disabled_down_cycles - down_before >= disabled_cycles - cycles_before - 1,
+          {what, ": data link down and TLPs blocked in Disabled"});
+    first = unit_log.len() > 0 && (unit_log[0] == "T" || unit_log[0] == "2") ? 1 : 0;
+    sent = "";
+    for (int i = first; i < unit_log.len(); i++) begin
+      if (!(encoding_130 && unit_log[i] == "I")) begin
+        sent = {sent, string'(unit_log[i])};
+      end
+    end
+    wanted = "";
+    for (int i = 0; i < 16; i++) begin
+      wanted = {wanted, "D"};
+    end
+    for (int i = 0; i < eios_wanted; i++) begin
+      wanted = {wanted, "E"};
+    end
+    check(sent == wanted, $sformatf("%s: sent %s", what, unit_log));
+    for (int l = 0; l < 4; l++) begin
+      check(last_ts[l][1] == link && last_ts[l][2] == (lanes_numbered ? 8'(l) : TS_PAD),
+            $sformatf("%s: link and lane fields of lane %0d", what, l));
+      check(last_ts[l][5] == 8'h02 && !last_ts[l][4][7], $sformatf("%s: control and rate fields of lane %0d", what, l));
     end
   endtask
 
@@ -1131,8 +1205,7 @@ module tb_train;
     partner_idle = 1'b0;
 
     // speed change to 5 GT/s when CONTROL.max_rate is 1: no equalization, EIEOS in 8b/10b
-    write_ok(12'h004, 32'h0000_0010);
-    wait_state(STATE_DETECT_QUIET, 2000, "link disabled");
+    disable_link(32'h0000_0010, 1, 8'd9, 1'b1, "disable in L0 at 2.5 GT/s");
     rx_elec_idle = 4'hF;
     write_ok(12'h004, 32'h0000_0011);
     wait_core(200);
@@ -1160,8 +1233,7 @@ module tb_train;
     partner_idle = 1'b0;
 
     // 8 GT/s with the partner skipping phases 2 and 3
-    write_ok(12'h004, 32'h0000_0020);
-    wait_state(STATE_DETECT_QUIET, 2000, "link disabled");
+    disable_link(32'h0000_0020, 2, 8'd9, 1'b1, "disable in L0 at 5 GT/s");
     rx_elec_idle = 4'hF;
     write_ok(12'h004, 32'h0000_0021);
     wait_core(200);
@@ -1190,8 +1262,7 @@ module tb_train;
     check(link_rate == 3'd2 && mode_130, "L0 at 8 GT/s");
 
     // Polling.Active times out to Detect.Quiet without a partner
-    write_ok(12'h004, 32'h0000_0040);
-    wait_state(STATE_DETECT_QUIET, 2000, "link disabled");
+    disable_link(32'h0000_0040, 1, 8'd9, 1'b1, "disable in L0 at 8 GT/s");
     rx_elec_idle = 4'h0;
     partner_valid = 1'b0;
     write_ok(12'h004, 32'h0000_0041);
@@ -1199,6 +1270,50 @@ module tb_train;
     start_time = $time;
     wait_state(STATE_DETECT_QUIET, 24000 * TEST_DIVISOR + 2000, "Polling.Active timeout");
     check(($time - start_time) / 942 >= 64'(24000 * TEST_DIVISOR - TEST_DIVISOR), "Polling.Active lasted 24 ms");
+
+    // link disable in Polling.Active keeps the PAD fields
+    write_ok(12'h004, 32'h0000_0041);
+    wait_state(STATE_POLLING_ACTIVE, 20000, "Polling.Active again");
+    wait_core(500);
+    disable_link(32'h0000_0040, 1, TS_PAD, 1'b0, "disable in Polling.Active");
+
+    // link disable in L1.Idle goes straight to Detect.Quiet, the transmitters staying idle
+    write_ok(12'h004, 32'h0000_0041);
+    train_to_l0(1'b0);
+    write_ok(12'h004, 32'h0000_0045);
+    write_ok(12'h004, 32'h0000_004D);
+    wait_for(200, "PM_Enter_L1 before disable", pm_req);
+    wait_core(100);
+    pulse(rx_pm_request_ack);
+    wait_state(STATE_L1_ENTRY, 2000, "L1.Entry before disable");
+    rx_elec_idle = 4'hF;
+    wait_state(STATE_L1_IDLE, 4000, "L1.Idle before disable");
+    @(posedge clk_core);
+    #1;
+    unit_log = "";
+    tick_count = disabled_cycles;
+    write_ok(12'h004, 32'h0000_0044);
+    wait_state(STATE_DETECT_QUIET, 200, "disable in L1.Idle: Detect.Quiet");
+    wait_core(100);
+    check(unit_log == "" && disabled_cycles == tick_count, $sformatf("disable in L1.Idle: nothing sent (%s)", unit_log));
+
+    // link disable in L1.Entry: its own two EIOS, then Detect.Quiet
+    write_ok(12'h004, 32'h0000_0045);
+    rx_elec_idle = 4'h0;
+    train_to_l0(1'b0);
+    write_ok(12'h004, 32'h0000_004D);
+    wait_for(200, "PM_Enter_L1 before disable in L1.Entry", pm_req);
+    wait_core(100);
+    @(posedge clk_core);
+    #1;
+    unit_log = "";
+    tick_count = disabled_cycles;
+    pulse(rx_pm_request_ack);
+    wait_state(STATE_L1_ENTRY, 2000, "L1.Entry before disable");
+    write_ok(12'h004, 32'h0000_0044);
+    wait_state(STATE_DETECT_QUIET, 200, "disable in L1.Entry: Detect.Quiet");
+    wait_core(100);
+    check(unit_log == "EE" && disabled_cycles == tick_count, $sformatf("disable in L1.Entry: two EIOS only (%s)", unit_log));
 
     if (errors != 0) begin
       $fatal(1, "FAIL tb_train: %0d checks failed", errors);

@@ -48,8 +48,9 @@ estimate.
 ## Status
 
 The RTL was frozen at commit dfec09d. Since then it has changed only for function fixes, each named in its
-commit: PAD between packets in 8b/10b is taken as idle in any byte. The layout figures above predate these
-fixes.
+commit: PAD between packets in 8b/10b is taken as idle in any byte, and clearing `CONTROL.link_enable` sends
+TS1 with the Disable Link bit and EIOS before electrical idle (state Disabled). The layout figures above
+predate these fixes.
 
 Closed: the specification and its review, the protocol models (`make model`), the RTL of every unit at full
 size, the self-checking testbench (twelve runs, all passing), the constraints of both modes, the layout flow
@@ -74,7 +75,10 @@ Each stands in `signoff/pending` with its figure. Known weaknesses that no check
 
 - The deskew FIFOs (depth 6) absorb about 2 ns of lane-to-lane skew at 32 GT/s.
 - The `cfg_*` inputs reach logic ahead of their port register (doc/interface.rst says which).
-- Disabling the link sends no EIOS first.
+- Recovery.Speed and L1.Entry send two EIOS at every rate, where the base specification's sequence is one
+  EIOS at 2.5 GT/s and at 8 GT/s and above. Link disable sends the sequence of the rate.
+- The link disable sequence (16 TS1 with Disable Link, EIOS, electrical idle) is checked by the training unit
+  testbench only; the top-level bench does not count it at the PIPE ports yet.
 - The NAK-to-replay limit is measured against 13 cycles only at 32 GT/s; at 2.5 GT/s the bench adds the TX
   FIFO's idle fill to the limit, so the full-FIFO case there is not measured at the ports.
 - Six drawn mutants survive, within the command's bars. Four change logic that we found unreachable or
