@@ -84,4 +84,6 @@ Test
 Scan has sixteen chains: 0 to 9 on ``clk_core``, 10 to 13 on ``pclk``, 14 and
 15 on ``clk_cfg``. Every scan flop drives only its inverted output, so a chain
 inverts once per flop. In shift all three clocks run at 100 MHz with
-``scan_en`` high, which also holds every clock gate open.
+``scan_en`` high, which also holds every clock gate open. While ``scan_en`` is
+low every ``scan_out`` is held at 0, so the chip sees a known level on these
+pins after reset and no functional toggling.

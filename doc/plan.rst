@@ -2383,6 +2383,10 @@ stitched by location after the first global placement, within one clock
 domain (chains 0 to 9 ``clk_core``, 10 to 13 ``pclk``, 14 and 15 ``clk_cfg``).
 Inside a domain they are ordered from later to earlier offsets, so that shift
 paths add no hold exposure, and they are stitched again whenever the skew
-table changes. No chain ends on a synchronizer's first stage. ``scan_en`` has
-its own buffer tree. Clock gates held open by ``scan_en`` pass no edge in the
-router's own timer, so shift-mode hold is judged on sign-off's figures.
+table changes. No chain ends on a synchronizer's first stage. Each
+``scan_out`` is its chain's last output ANDed with ``scan_en`` and driven by a
+port buffer at the pin. In functional mode the port then stays at 0 from
+reset on, whichever flop ends the chain, and none of the block's switching
+reaches it. ``scan_en`` has its own buffer tree. Clock gates held open by
+``scan_en`` pass no edge in the router's own timer, so shift-mode hold is
+judged on sign-off's figures.

@@ -107,6 +107,15 @@ proc rewire_output {name net} {
   odb::dbNet_destroy $old
 }
 
+# output gates
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no net scan_en"
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
+
 foreach {clock chains} $scan_chain_clocks {
   set ordered [lsort -command {apply {{a b} {string compare [place_key $a] [place_key $b]}}} [dict get $flops $clock]]
   set count [llength $chains]
@@ -132,7 +141,30 @@ foreach {clock chains} $scan_chain_clocks {
       }
     }
 
-    rewire_output "scan_out\[$chain\]" $previous
+    # The port takes the last QN gated by scan_en, through an AND2 and a port buffer at the pin. In functional
+    # mode it then holds 0, where the last flop may be one without a reset, and shows no functional toggling.
+    set term [$block findBTerm "scan_out\[$chain\]"]
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+    set x [expr {max($pin_x, [$core xMin])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    $gate setLocation [expr {$x + [$buffer_master getWidth]}] $y
+    $gate setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    rewire_output "scan_out\[$chain\]" $buffered
     puts "Scan chain $chain ($clock): [llength $members] flops"
   }
 }
+global_connect

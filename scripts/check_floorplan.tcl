@@ -142,7 +142,8 @@ for {set lane 0} {$lane < 3} {incr lane} {
   }
 }
 
-# scan chains: from scan_in[k] through SI and QN to scan_out[k], one clock each, every scan flop once
+# scan chains: from scan_in[k] through SI and QN to scan_out[k], one clock each, every scan flop once, and each
+# scan output gated by scan_en
 set chain_clocks {}
 foreach {clock chains} {clk_core {0 1 2 3 4 5 6 7 8 9} pclk {10 11 12 13} clk_cfg {14 15}} {
   foreach chain $chains {
@@ -166,23 +167,52 @@ proc clock_of {net depth} {
   }
   return ""
 }
-proc through_buffers {net} {
-  # the scan path may pass buffers and inverter pairs that repair inserted
+# inversions from the scan_en port to a net through its buffer tree, or "" off the tree
+proc scan_enable_parity {net depth} {
+  if {$depth > 64} { return "" }
+  foreach term [$net getBTerms] {
+    if {[$term getName] eq "scan_en"} { return 0 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return "" }
+    set parity [scan_enable_parity [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+    if {$parity eq ""} { return "" }
+    return [expr {[string match *INV* $master] ? 1 - $parity : $parity}]
+  }
+  return ""
+}
+proc scan_enable_gate {inst input} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $input && [$iterm getNet] ne "NULL"} {
+      return [expr {[scan_enable_parity [$iterm getNet] 0] eq "0"}]
+    }
+  }
+  return 0
+}
+proc through_buffers {net {gated 0}} {
+  # the scan path may pass buffers and inverter pairs that repair inserted, and the output's scan_en gate
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master] || [string match CKINV* $master]} {
-        lappend loads {*}[through_buffers [[$inst findITerm Y] getNet]]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend loads {*}[through_buffers [[$inst findITerm Y] getNet] $gated]
+      } elseif {[string match AND2* $master] && [scan_enable_gate $inst $iterm]} {
+        lappend loads {*}[through_buffers [[$inst findITerm Y] getNet] 1]
       } else {
-        lappend loads $iterm
+        lappend loads [list $iterm $gated]
       }
     }
   }
   foreach term [$net getBTerms] {
     if {[$term getIoType] eq "OUTPUT"} {
-      lappend loads $term
+      lappend loads [list $term $gated]
     }
   }
   return $loads
@@ -202,12 +232,16 @@ dict for {chain clock} $chain_clocks {
   while 1 {
     set next ""
     foreach load [through_buffers $net] {
-      if {[string match "*dbBTerm*" $load]} {
-        if {[$load getName] eq "scan_out\[$chain\]"} {
+      lassign $load pin gated
+      if {[string match "*dbBTerm*" $pin]} {
+        if {[$pin getName] eq "scan_out\[$chain\]"} {
           set next end
+          if {!$gated} {
+            fail "scan_out\[$chain\] is not gated by scan_en"
+          }
         }
-      } elseif {[[$load getMTerm] getName] eq "SI"} {
-        set next [$load getInst]
+      } elseif {[[$pin getMTerm] getName] eq "SI"} {
+        set next [$pin getInst]
       }
     }
     if {$next eq "end" || $next eq ""} {

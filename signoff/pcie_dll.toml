@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_64x28.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan and chained after global placement, where each scan output becomes its chain's last flop gated by scan_en, which holds it at 0 in functional mode"
 
 # Register-port bits that the register map leaves unused (doc/interface.rst, "Registers")
 [[allow]]

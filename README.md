@@ -16,7 +16,7 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 [runs/index.rst](runs/index.rst).
 
 The design is not signed off: the sign-off command ends SIGNOFF OPEN, with the receive-throughput goal as its
-only open item, and two of the project's own checks are open (see Status).
+only open item, and one of the project's own checks is open (see Status).
 
 ## Targets and results
 
@@ -56,7 +56,8 @@ Closed: the specification and its review, the protocol models (`make model`), th
 size, the self-checking testbench (twelve runs, all passing), the constraints of both modes, the layout flow
 from synthesis to GDS with no router violation, and every check of the sign-off command but one goal. The lock check, which needs the locked limits beside
 the repository, was not applicable in the worktree that ran the command, and it passes in CI. The project's
-own checks pass for the scan shift through all 16 chains and for the reset check on the RTL.
+own checks pass for the scan shift through all 16 chains and for the reset check on the RTL and the final
+netlist, where every scan output is now its chain's end gated by `scan_en` and holds 0 in functional mode.
 
 Open:
 
@@ -67,9 +68,6 @@ Open:
 - Two transmit-buffer SRAM clocks arrive at -83.5 and -83.2 ps against the table's -100 +/- 15 ps on extracted
   parasitics, though the clock-tree stage placed them at -99.5 and -101.2 ps on its estimate. Timing passes
   at every corner with them.
-- The reset check on the final netlist leaves `scan_out[0]` unknown after reset, because scan chain 0 ends on a
-  flop without a reset. The RTL passes. Ending every chain on a flop with a reset was tried in run 021 and
-  withdrawn, since a reset flop fed from an SRAM is unknown again once the reset ends.
 
 Each stands in `signoff/pending` with its figure. Known weaknesses that no check fails on:
 
