@@ -100,3 +100,10 @@ reset-sim: $(BUILD)/stamps/finish.done
 	tools/reset_sim.sh $(BUILD)/reset_sim rtl/files.f $(RESULTS_DIR)/6_final.v
 
 .PHONY: check-targets scan-sim reset-sim
+
+# test faults of the project's own checks: SCRIPT damages the built database DATABASE in place
+plant-fault:
+	DATABASE=$(DATABASE) $(PLACE_ROUTE) -exit $(SCRIPT) > $(BUILD)/plant_fault.log 2>&1 || (tail -20 $(BUILD)/plant_fault.log; exit 1)
+	grep -h "^Fault:" $(BUILD)/plant_fault.log
+
+.PHONY: plant-fault
