@@ -115,3 +115,42 @@ reason = "receive FIFO words, written in pclk and read in clk_core only behind t
 scheme = "qualified"
 from = ["lanes.lane[*].column.tx.storage[*].value"]
 reason = "transmit FIFO words, written in clk_core and read in pclk only behind the synchronized Gray write pointer"
+
+# Faults that the project's own checks must catch. Each damages a built database through the router, so that
+# no layout stage is redone.
+[[fault]]
+name = "placed_macro_overlap"
+build = "make plant-fault SCRIPT=tests/faults/macro_overlap.tcl DATABASE=build/layout/results/asap7/pcie_dll/base/3_place.odb"
+command = "make check-placed"
+says = "overlap"
+needs = ["build/synth/synth.v", "build/layout/results/asap7/pcie_dll/base/3_place.odb"]
+
+[[fault]]
+name = "floorplan_macro_turned"
+build = "make plant-fault SCRIPT=tests/faults/macro_turned.tcl DATABASE=build/layout/results/asap7/pcie_dll/base/3_place.odb"
+command = "make check-floorplan"
+says = "has orientation R180"
+needs = ["build/synth/synth.v", "build/layout/results/asap7/pcie_dll/base/3_place.odb"]
+
+# The target check may fail on the SRAM offsets without the fault (signoff/pending), so the command fails only
+# where the check also reports the SLVT share.
+[[fault]]
+name = "targets_slvt_everywhere"
+build = "make plant-fault SCRIPT=tests/faults/slvt_everywhere.tcl DATABASE=build/layout/results/asap7/pcie_dll/base/6_final.odb"
+command = "make check-targets || ! grep 'SLVT cells are' build/check_targets.log"
+says = "SLVT cells are"
+needs = ["build/synth/synth.v", "build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/final.spef"]
+
+[[fault]]
+name = "scan_broken_chain"
+build = "make plant-fault SCRIPT=tests/faults/broken_chain.tcl DATABASE=build/layout/results/asap7/pcie_dll/base/6_final.odb"
+command = "make scan-sim"
+says = "pattern not seen"
+needs = ["build/synth/synth.v", "build/layout/results/asap7/pcie_dll/base/6_final.odb"]
+
+[[fault]]
+name = "reset_scan_out_ungated"
+build = "make plant-fault SCRIPT=tests/faults/scan_out_ungated.tcl DATABASE=build/layout/results/asap7/pcie_dll/base/6_final.odb"
+command = "make reset-sim"
+says = "scan_out[0] is unknown after reset"
+needs = ["build/synth/synth.v", "build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/layout/results/asap7/pcie_dll/base/6_final.v"]
