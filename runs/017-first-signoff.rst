@@ -194,3 +194,54 @@ A reset alone does not make a flop's value known once the reset ends, so the
 choice of chain ends needs the flops whose inputs are known after reset, which
 the netlist names do not tell. The stitching went back to run 020's, and the
 check stays open. Run 021 was not signed off.
+
+Gated scan outputs (run 022)
+----------------------------
+
+Run 022 leaves the chain order as it was and changes the ports instead. The
+stitching puts an AND2 of the chain's last QN and ``scan_en`` at each
+``scan_out`` pin, behind a port buffer, so the port is 0 whenever ``scan_en``
+is low, whichever flop ends the chain. The floorplan check now follows each
+chain through that gate and fails a scan output that is not gated. The
+project's checks on the rebuilt layout, against the same flow without the
+gates (commit c863c71):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without the gates
+     - Run 022
+   * - reset check, final netlist
+     - ``scan_out[0] is unknown after reset``
+     - RESET PASS
+   * - scan shift
+     - SCAN PASS, 16 chains
+     - SCAN PASS, 16 chains of 124 to 1,077 flops
+   * - equivalence of the placed netlist
+     - not run here
+     - EQUIVALENT
+   * - placed-design check
+     - not run here
+     - 0 failures in both modes
+   * - floorplan check, with the gate test
+     - ``scan_out[0]`` to ``[15]`` not gated
+     - 0 failures
+   * - early run on the placed DEF
+     - not run here
+     - SIGNOFF PARTIAL, 5 of 5 checks passed
+   * - sign-off ``electrical``
+     - 13 of 13 (run 020)
+     - 13 of 13
+   * - flow setup / hold WNS, slow corner (ps)
+     - +22.4 / +5.0
+     - +30.2 / +4.4
+   * - SRAM clock offsets, slow corner (ps)
+     - -83.2 to -106.8, two outside -100 +/- 15
+     - -95.5 to -107.4, all inside
+
+The offsets moved only because the tree was built again on a slightly
+different placement, and the clock-tree stage is unchanged, so the target
+check's pending row stays until that stage aims the transmit-buffer SRAMs
+reliably. The whole sign-off was not run on this layout. Only ``electrical``,
+the early run and the fault runs were.

@@ -238,3 +238,13 @@ bench and documents.
      - 0
      - not kept
      - 017-first-signoff
+   * - 022
+     - 6c08f1b
+     - GDS
+     - +30.2 (flow)
+     - 0
+     - +4.4 (flow)
+     - not kept
+     - 0
+     - 17,057
+     - 017-first-signoff
