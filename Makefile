@@ -57,7 +57,7 @@ early: $(BUILD)/placed.def
 
 # sign-off: everything from the sources to GDS, the sign-off command's whole run, and the project's own checks
 .PHONY: signoff
-signoff: finish
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	scripts/pending_gate.sh check_targets $(MAKE) check-targets
 	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim
@@ -75,3 +75,22 @@ picture: $(BUILD)/stamps/finish.done
 	  $(PYTHON_EXE) scripts/floorplan_image.py
 
 .PHONY: picture
+
+# views of the routed block for chip integration, in build/views
+VIEW_SCRIPTS := scripts/layout_views.tcl scripts/corner_views.tcl scripts/view_constraints.tcl \
+  scripts/write_block_views.tcl scripts/write_timing_view.tcl scripts/write_mode_sdc.tcl
+$(BUILD)/stamps/views.in: $(BUILD)/stamps/finish.done FORCE
+	$(STAMP) $@ $(FINAL_ODB) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
+
+VIEWS := $(addprefix $(VIEWS_DIR)/,pcie_dll.odb pcie_dll.def pcie_dll.gds pcie_dll.lef pcie_dll.v pcie_dll_pg.v \
+  pins.rst pcie_dll_slow.spef pcie_dll_fast.spef pcie_dll_slow.lib pcie_dll_fast.lib pcie_dll_func.sdc pcie_dll_shift.sdc)
+views: $(VIEWS)
+
+# The abstract, the Liberty views and the pin table are kept in the repository, and sign-off's rebuilt
+# check holds them equal to the views just built.
+update-views: views
+	mkdir -p views
+	cp $(VIEWS_DIR)/pcie_dll.lef $(VIEWS_DIR)/pcie_dll_slow.lib $(VIEWS_DIR)/pcie_dll_fast.lib views/
+	cp $(VIEWS_DIR)/pins.rst doc/pins.rst
+
+.PHONY: views update-views

@@ -154,3 +154,16 @@ build = "make plant-fault SCRIPT=tests/faults/scan_out_ungated.tcl DATABASE=buil
 command = "make reset-sim"
 says = "scan_out[0] is unknown after reset"
 needs = ["build/synth/synth.v", "build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/layout/results/asap7/pcie_dll/base/6_final.v"]
+
+# Views for chip integration, kept in the repository by make update-views
+[[rebuilt]]
+committed = "views/pcie_dll.lef"
+built = "build/views/pcie_dll.lef"
+
+[[rebuilt]]
+committed = "views/pcie_dll_*.lib"
+built = "build/views/pcie_dll_*.lib"
+
+[[rebuilt]]
+committed = "doc/pins.rst"
+built = "build/views/pins.rst"
