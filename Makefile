@@ -60,6 +60,7 @@ early: $(BUILD)/placed.def
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	scripts/pending_gate.sh check_targets $(MAKE) check-targets
+	scripts/pending_gate.sh check_views $(MAKE) check-views
 	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim
 	scripts/pending_gate.sh reset_sim $(MAKE) reset-sim
 

@@ -167,3 +167,11 @@ built = "build/views/pcie_dll_*.lib"
 [[rebuilt]]
 committed = "doc/pins.rst"
 built = "build/views/pins.rst"
+
+# The fast view made with the slow corner loaded, as a session with both corners would write it
+[[fault]]
+name = "fast_view_slow_corner"
+build = "cp build/views/pcie_dll_slow.lib build/views/pcie_dll_fast.lib"
+command = "make check-views"
+says = "FAIL: clock_out"
+needs = ["build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/views/pcie_dll_slow.lib", "build/views/pcie_dll_fast.lib", "build/views/pcie_dll.lef", "build/views/pcie_dll_slow.spef", "build/views/pcie_dll_fast.spef"]
