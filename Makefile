@@ -95,3 +95,7 @@ update-views: views
 	cp $(VIEWS_DIR)/pins.rst doc/pins.rst
 
 .PHONY: views update-views
+
+# the run that built the layout, and the last commit that changed its sources, for generated documents
+LAYOUT_RUN ?= 020
+LAYOUT_NAME = run $(LAYOUT_RUN), the layout of the sources at commit $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl)
