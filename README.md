@@ -12,7 +12,8 @@ on the SRAM clocks.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst),
-the notes for chip integration are in [doc/integration.rst](doc/integration.rst) and the runs of the flow are in
+the notes for chip integration and the block's views are in [doc/integration.rst](doc/integration.rst), the clock
+offsets of the routed tree in [doc/skew_table.rst](doc/skew_table.rst), and the runs of the flow are in
 [runs/index.rst](runs/index.rst).
 
 The design is not signed off: the sign-off command ends SIGNOFF OPEN, with the receive-throughput goal as its
@@ -56,8 +57,9 @@ Closed: the specification and its review, the protocol models (`make model`), th
 size, the self-checking testbench (twelve runs, all passing), the constraints of both modes, the layout flow
 from synthesis to GDS with no router violation, and every check of the sign-off command but one goal. The lock check, which needs the locked limits beside
 the repository, was not applicable in the worktree that ran the command, and it passes in CI. The project's
-own checks pass for the scan shift through all 16 chains and for the reset check on the RTL and the final
-netlist, where every scan output is now its chain's end gated by `scan_en` and holds 0 in functional mode.
+own checks pass for the scan shift through all 16 chains, for the reset check on the RTL and the final
+netlist, where every scan output is its chain's end gated by `scan_en` and holds 0 in functional mode, and
+for the view check on run 020's views.
 
 Open:
 
@@ -87,7 +89,6 @@ Each stands in `signoff/pending` with its figure. Known weaknesses that no check
   reset, and a repeated TS word count in lane 2 of the training-set detector.
 - The bench drives zeros on `pipe_rx_data` when `pipe_rx_data_valid` is low, and never injects a bad
   sync header.
-- No LEF abstract or Liberty view of the block is written yet for chip integration.
 - At 70,341 placed cells the block is 47% above the planned 48,000, at the smallest accepted deskew
   depth.
 
@@ -102,10 +103,17 @@ It runs the sign-off command on the sources, the bench, coverage and mutants (`l
 placed database (constraints, macros, supplies, floorplan and scan targets), equivalence of the placed netlist
 with the RTL, and the sign-off command's early run on the placed DEF.
 
-`make signoff` builds everything from the sources to GDS, runs the sign-off command whole, and then the
-project's own checks: the target check (`make check-targets`), the scan shift through every chain
-(`make scan-sim`) and the four-state reset check on the RTL and the final netlist (`make reset-sim`). Each own
-check passes or stands in `signoff/pending` under its name.
+`make signoff` builds everything from the sources to GDS and the views for chip integration, runs the sign-off
+command whole, and then the project's own checks: the target check (`make check-targets`), the view check
+(`make check-views`), the scan shift through every chain (`make scan-sim`) and the four-state reset check on
+the RTL and the final netlist (`make reset-sim`). Each own check passes or stands in `signoff/pending` under its
+name.
+
+`make views` writes the block's views into `build/views`: the routed database, its DEF and GDS, the LEF
+abstract, Liberty timing models at the slow and fast corners, the netlist with and without supply pins, SPEF at
+each corner and plain SDC for each mode. `make update-views` copies the abstract, the Liberty views and the pin
+table into `views/` and `doc/pins.rst`, where the sign-off command's `rebuilt` check holds them equal to a
+rebuild. `make skew-table` writes doc/skew_table.rst from the skew table and the routed tree.
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` (GDS), `make picture`, `make model` (the
 Murphi models, needs rumur). Stages redo when the content of their inputs changes. `build/` may be a link to a
