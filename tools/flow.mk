@@ -130,11 +130,18 @@ $(VIEWS_DIR)/pcie_dll_%.lib $(VIEWS_DIR)/pcie_dll_%.spef: $(BUILD)/stamps/views.
 $(VIEWS_DIR)/pcie_dll_%.sdc: $(VIEWS_DIR)/pcie_dll_slow.spef $(VIEWS_DIR)/pcie_dll_fast.spef
 	MODE=$* DATABASE=$(FINAL_ODB) SPEF_SLOW=$(VIEWS_DIR)/pcie_dll_slow.spef SPEF_FAST=$(VIEWS_DIR)/pcie_dll_fast.spef SDC=$@ HEADER="$(VIEW_HEADER)" $(PLACE_ROUTE) -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail $(VIEWS_DIR)/sdc_$*.log; exit 1)
 
-# the Liberty views against flat timing of the routed block, and the abstract against the database
+# the Liberty views against flat timing of the routed block, the abstract against the database, and the
+# plain SDC of each mode against the source constraints
 check-views:
-	DATABASE=$(FINAL_ODB) VIEWS=$(VIEWS_DIR) LEF=$(VIEWS_DIR)/pcie_dll.lef CORNER=slow $(PLACE_ROUTE) -exit scripts/check_views.tcl > $(BUILD)/check_views_slow.log 2>&1; status=$$?; \
-	DATABASE=$(FINAL_ODB) VIEWS=$(VIEWS_DIR) LEF=$(VIEWS_DIR)/pcie_dll.lef CORNER=fast $(PLACE_ROUTE) -exit scripts/check_views.tcl > $(BUILD)/check_views_fast.log 2>&1 || status=1; \
-	grep -h "FAIL\|Error\|check_views:" $(BUILD)/check_views_slow.log $(BUILD)/check_views_fast.log; exit $$status
+	status=0; \
+	for corner in slow fast; do \
+	  DATABASE=$(FINAL_ODB) VIEWS=$(VIEWS_DIR) LEF=$(VIEWS_DIR)/pcie_dll.lef CORNER=$$corner $(PLACE_ROUTE) -exit scripts/check_views.tcl > $(BUILD)/check_views_$$corner.log 2>&1 || status=1; \
+	done; \
+	for mode in func shift; do \
+	  MODE=$$mode DATABASE=$(FINAL_ODB) SPEF_SLOW=$(VIEWS_DIR)/pcie_dll_slow.spef SPEF_FAST=$(VIEWS_DIR)/pcie_dll_fast.spef SDC=$(VIEWS_DIR)/pcie_dll_$$mode.sdc $(PLACE_ROUTE) -exit scripts/check_mode_sdc.tcl > $(BUILD)/check_mode_sdc_$$mode.log 2>&1 || status=1; \
+	done; \
+	grep -h "FAIL\|Error\|check_views:\|check_mode_sdc:" $(BUILD)/check_views_slow.log $(BUILD)/check_views_fast.log $(BUILD)/check_mode_sdc_func.log $(BUILD)/check_mode_sdc_shift.log; \
+	exit $$status
 
 .PHONY: check-views
 
