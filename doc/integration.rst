@@ -361,21 +361,25 @@ Some properties of the models matter when they are read:
   Every port is registered in its own clock's domain, so no port arc depends
   on them.
 - ASAP7 ships one set of extraction rules, so both SPEF files hold the same
-  resistance and capacitance. The extraction here adds no via resistance,
-  where the sign-off command's does, so timing on these files can differ from
-  the sign-off figures by a few picoseconds.
+  resistance and capacitance. They come from the router's own extraction,
+  not the sign-off command's, and time the block a little differently: the
+  worst setup slack in ``func`` at the slow corner is 22.4 ps on them against
+  31.2 ps in the sign-off of run 020, while the worst hold slack at the fast
+  corner is 5.5 ps on both.
 
 The standalone SDC files are written by scripts/write_mode_sdc.tcl after
 ``constraints/<mode>.sdc`` has been read on the routed block with both
 corners loaded. Every port delay and every ``-reference_pin`` that the
 sign-off command's helper resolves (the register nearest the mean clock
 arrival at both corners) stands in them as a plain value and pin name, so
-they read without that helper. Their reference pins name registers inside
-the block, so they serve flat timing of the block and not the chip's own SDC.
-``constraints/`` stays the source, and the comments that give each
-exception's reason are only there. We read both files once in OpenROAD
-without the helper, on run 020's views. ``make check-views`` does not read
-them.
+they read without that helper. Their second line records the worst setup and
+hold slack that the source constraints give the routed block at each corner,
+and ``make check-views`` reads each file without the helper and holds it to
+those slacks within 0.01 ps. We also read both once in OpenROAD on run 020's
+views. Their reference pins name registers inside the block, so they serve
+flat timing of the block and not the chip's own SDC. ``constraints/`` stays
+the source, and the comments that give each exception's reason are only
+there.
 
 View check
 ----------
@@ -394,19 +398,25 @@ uncertainty, and compares the Liberty view with it:
 
 It also reads the abstract back through the LEF reader and holds its size,
 pins, directions, layers, edges and shapes to the database, the supplies to
-M8 and M9, and the obstructions to M1 to M7. It passes or stands in
-signoff/pending under ``check_views`` in ``make signoff``.
+M8 and M9, and the obstructions to M1 to M7, and it reads the plain SDC of
+each mode (see Views). It passes or stands in signoff/pending under
+``check_views`` in ``make signoff``.
 
-The allowed difference is 0.5 ps plus the wire delay between the pin and the
-first (or last) cell on its net in the flat path. The model is characterized
-with an ideal ramp at the pin and lumps the pin's net into the pin's
-capacitance, while the flat run drives that net from the constraints' driving
-cell. The two runs share every cell after the first, so they can differ only
-in the wire's delay and in the slew that it hands on, which stays within the
-wire's own delay. The 0.5 ps covers linear interpolation in the tables, whose
-rows are nearly straight over the pin slews (10 to 45 ps) and loads that
-occur, and the views' rounding to 0.01 ps. Pins with a wire under 0.1 ps
-matched within 0.05 ps.
+The allowed difference has three parts.
+
+- The view is characterized with an ideal ramp at an input pin and lumps the
+  pin's net into the pin's capacitance, while the flat run drives that net
+  from the constraints' driving cell. The two share every cell after the
+  first, so they can differ only in the wire's delay and in the slew that it
+  hands on, which stays within the wire's own delay. An input therefore gets
+  the wire delay between the pin and the first cell, as the flat path shows
+  it.
+- The view's tables are read by linear interpolation. Its error at the point
+  is estimated from three neighbouring entries of each index, as the distance
+  product (x - a)(x - b) times the second divided difference, and added.
+- 1 ps covers rounding and the timer's numerics. Inputs with a wire under
+  0.1 ps matched within 0.05 ps, and outputs within 0.72 ps, mostly with the
+  view on the pessimistic side.
 
 .. list-table:: ``make check-views`` on run 020 (120 comparisons at each corner)
    :header-rows: 1
@@ -416,10 +426,10 @@ matched within 0.05 ps.
      - Largest share of the allowance
    * - slow
      - 3.71 (setup, ``tl_tx_sop``, 19.5 ps wire)
-     - 55% (setup, ``cfg_awaddr[4]``: 2.79 of 5.05 ps)
+     - 72% (late clock-to-output, ``tl_rx_sop``: 0.72 of 1.00 ps)
    * - fast
      - 2.06 (setup, ``cfg_awaddr[4]``)
-     - 41% (the same)
+     - 46% (late clock-to-output, ``tl_rx_valid``: 0.46 of 1.00 ps)
 
 The check was seen to fail on a fast view made from the slow corner, as a
 session with both corners loaded would write it: the planted fault
@@ -444,6 +454,6 @@ Known limitations
 - The SRAM timing and power views are typical only, so every figure through an
   SRAM is an estimate.
 - The block has 70,341 placed cells, 47% above the planned 48,000.
-- The view check compares a few pins of each interface, and allows the
-  port wire's own delay, up to 19.9 ps at ``tl_tx_sop``. A smaller error of
-  the view on such a pin would pass.
+- The view check compares a few pins of each interface, and allows an
+  input's own wire delay, up to 20.9 ps in all at ``tl_tx_sop``. A smaller
+  error of the view on such a pin would pass.

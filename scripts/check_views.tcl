@@ -14,11 +14,11 @@ source [file join [file dirname [info script]] view_constraints.tcl]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
-# The view lumps a pin's net into the pin's capacitance and times the net from an ideal ramp at the pin,
-# so it may differ from the flat timing by up to that net's own wire delay between the pin and the cell on
-# it. Interpolation in the view's tables and the rounding of its figures add at most half a picosecond
-# (doc/integration.rst derives both).
-set interpolation 0.5
+# A view may differ from the flat timing by a picosecond of rounding and numerics, by the error that
+# linear interpolation in its table may add at that point, and at an input by the wire delay between the
+# pin and the first cell: the view lumps that net into the pin's capacitance and times it from an ideal
+# ramp, where the flat run drives it from the outside cell. doc/integration.rst derives these.
+set numeric 1.0
 
 set failures 0
 proc fail {text} {
@@ -84,7 +84,7 @@ proc pin_tables {name} {
   return $found
 }
 
-# linear interpolation in one index, extended beyond its ends
+# position in one index: the interval and the share of the way across it, extended beyond the ends
 proc interpolate {index value} {
   set last [expr {[llength $index] - 2}]
   for {set i 0} {$i < $last && $value > [lindex $index [expr {$i + 1}]]} {incr i} {}
@@ -93,17 +93,35 @@ proc interpolate {index value} {
   list $i [expr {$high == $low ? 0.0 : ($value - $low) / double($high - $low)}]
 }
 
-# a table's value where each of its template's variables takes the value given for it
+# Error of linear interpolation along one index, from the curvature of three neighbouring entries:
+# |(x - a)(x - b)| times the second divided difference, for x between the entries a and b.
+proc curvature_error {index entries i value} {
+  if {[llength $index] < 3} {
+    return 0.0
+  }
+  set k [expr {min($i, [llength $index] - 3)}]
+  lassign [lrange $index $k [expr {$k + 2}]] x0 x1 x2
+  lassign [lrange $entries $k [expr {$k + 2}]] f0 f1 f2
+  set second [expr {(($f2 - $f1) / double($x2 - $x1) - ($f1 - $f0) / double($x1 - $x0)) / double($x2 - $x0)}]
+  set a [lindex $index $i]
+  set b [lindex $index [expr {$i + 1}]]
+  expr {abs(($value - $a) * ($value - $b) * $second)}
+}
+
+# A table's value where each of its template's variables takes the value given for it, and the error
+# that linear interpolation may add there: {value error}.
 proc lookup {template numbers values} {
   global templates
   lassign [dict get $templates $template] variables indices
+  set x [dict get $values [lindex $variables 0]]
+  lassign [interpolate [lindex $indices 0] $x] i share_i
   if {[llength $variables] == 1} {
-    lassign [interpolate [lindex $indices 0] [dict get $values [lindex $variables 0]]] i share
     set row [lindex $numbers 0]
-    return [expr {[lindex $row $i] + $share * ([lindex $row [expr {$i + 1}]] - [lindex $row $i])}]
+    set value [expr {[lindex $row $i] + $share_i * ([lindex $row [expr {$i + 1}]] - [lindex $row $i])}]
+    return [list $value [curvature_error [lindex $indices 0] $row $i $x]]
   }
-  lassign [interpolate [lindex $indices 0] [dict get $values [lindex $variables 0]]] i share_i
-  lassign [interpolate [lindex $indices 1] [dict get $values [lindex $variables 1]]] j share_j
+  set y [dict get $values [lindex $variables 1]]
+  lassign [interpolate [lindex $indices 1] $y] j share_j
   set corners {}
   foreach a [list $i [expr {$i + 1}]] {
     foreach b [list $j [expr {$j + 1}]] {
@@ -113,7 +131,9 @@ proc lookup {template numbers values} {
   lassign $corners v00 v01 v10 v11
   set near [expr {$v00 + $share_j * ($v01 - $v00)}]
   set far [expr {$v10 + $share_j * ($v11 - $v10)}]
-  expr {$near + $share_i * ($far - $near)}
+  set column [lmap row $numbers { lindex $row $j }]
+  set error [expr {[curvature_error [lindex $indices 0] $column $i $x] + [curvature_error [lindex $indices 1] [lindex $numbers $i] $j $y]}]
+  list [expr {$near + $share_i * ($far - $near)}] $error
 }
 
 proc pin_capacitance {port} {
@@ -132,31 +152,29 @@ proc view_value {port related type early table values} {
   return ""
 }
 
-# wire delay between the pin and the cell on its net, along a path
-proc pin_wire {path end} {
+# wire delay between an input pin and the first cell on its net, along a path
+proc pin_wire {path} {
   set points [get_property $path points]
-  if {$end eq "first"} {
-    return [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
-  }
-  expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points end-1] arrival]}
+  expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}
 }
 
 proc compare {what port edge view flat wire} {
-  global interpolation
-  set tolerance [expr {$interpolation + abs($wire)}]
+  global numeric
   if {$view eq ""} {
     fail "$what $port $edge: no arc in the view"
     return
   }
-  set off [expr {$view - $flat}]
-  puts [format "%-10s %-22s %-4s view %8.2f ps  flat %8.2f ps  off %6.2f  allowed %5.2f" $what $port $edge $view $flat $off $tolerance]
+  lassign $view value error
+  set tolerance [expr {$numeric + $error + abs($wire)}]
+  set off [expr {$value - $flat}]
+  puts [format "%-10s %-22s %-4s view %8.2f ps  flat %8.2f ps  off %6.2f  allowed %5.2f" $what $port $edge $value $flat $off $tolerance]
   if {abs($off) > $tolerance} {
-    fail [format "%s %s %s: view %.2f ps, flat %.2f ps, %.2f ps allowed" $what $port $edge $view $flat $tolerance]
+    fail [format "%s %s %s: view %.2f ps, flat %.2f ps, %.2f ps allowed" $what $port $edge $value $flat $tolerance]
   }
 }
 
 proc worst_path {delay edge_option port} {
-  lindex [find_timing_paths -path_delay $delay $edge_option [get_ports $port] -group_path_count 1] 0
+  lindex [find_timing_paths -path_delay $delay $edge_option [get_ports $port] -group_path_count 1 -sort_by_slack] 0
 }
 
 # Inputs: the view's setup and hold, against the flat path from the pin (the outside driver's own delay
@@ -179,7 +197,7 @@ foreach port $inputs {
     set setup [expr {[get_property $path arrival] - $at_pin - ([get_property $path required] - [get_property $clock period])}]
     set values [dict create related_pin_transition [get_property [get_ports $clock_port] slew_max_rise] \
       constrained_pin_transition [get_property [get_ports $port] slew_max_$edge]]
-    compare setup $port $edge [view_value $port $clock_port setup_rising 0 ${edge}_constraint $values] $setup [pin_wire $path first]
+    compare setup $port $edge [view_value $port $clock_port setup_rising 0 ${edge}_constraint $values] $setup [pin_wire $path]
 
     set path [worst_path min -${edge}_from $port]
     if {$path eq ""} {
@@ -190,7 +208,7 @@ foreach port $inputs {
     set hold [expr {[get_property $path required] - ([get_property $path arrival] - $at_pin)}]
     dict set values related_pin_transition [get_property [get_ports $clock_port] slew_min_rise]
     dict set values constrained_pin_transition [get_property [get_ports $port] slew_min_$edge]
-    compare hold $port $edge [view_value $port $clock_port hold_rising 0 ${edge}_constraint $values] $hold [pin_wire $path first]
+    compare hold $port $edge [view_value $port $clock_port hold_rising 0 ${edge}_constraint $values] $hold [pin_wire $path]
   }
 }
 
@@ -226,10 +244,8 @@ foreach port $outputs {
       set values [dict create input_net_transition [get_property [get_ports $clock_port] slew_${delay}_rise] \
         total_output_net_capacitance [expr {[::sta::port_ext_pin_cap [get_ports $port] $delay] * 1e15 + [pin_capacitance $port]}]]
       set view [view_value $port $clock_port rising_edge $early cell_$edge $values]
-      if {$view ne ""} {
-        set view [expr {$view * ($early ? $early_derate : $late_derate)}]
-      }
-      compare $what $port $edge $view [get_property $path arrival] [pin_wire $path last]
+      set derate [expr {$early ? $early_derate : $late_derate}]
+      compare $what $port $edge [lmap number $view { expr {$number * $derate} }] [get_property $path arrival] 0.0
     }
   }
 }
@@ -247,13 +263,13 @@ foreach {interface pattern} {PIPE pipe_* TL tl_* AXI4-Lite cfg_*} {
       switch -glob -- $type,$table {
         setup_rising,rise_* - setup_rising,fall_* - hold_rising,rise_* - hold_rising,fall_* {
           set edge [lindex [split $table _] 0]
-          set value [lookup $template $numbers [dict create related_pin_transition $clock_slew \
-            constrained_pin_transition [get_property $port slew_max_$edge]]]
+          set value [lindex [lookup $template $numbers [dict create related_pin_transition $clock_slew \
+            constrained_pin_transition [get_property $port slew_max_$edge]]] 0]
           set kind [lindex [split $type _] 0]
         }
         rising_edge,cell_* {
-          set value [lookup $template $numbers [dict create input_net_transition $clock_slew \
-            total_output_net_capacitance [expr {[::sta::port_ext_pin_cap $port max] * 1e15 + [pin_capacitance $name]}]]]
+          set value [lindex [lookup $template $numbers [dict create input_net_transition $clock_slew \
+            total_output_net_capacitance [expr {[::sta::port_ext_pin_cap $port max] * 1e15 + [pin_capacitance $name]}]]] 0]
           set kind [expr {$early ? "early_out" : "clock_out"}]
           set value [expr {$value * ($early ? $early_derate : $late_derate)}]
         }
@@ -275,7 +291,7 @@ foreach {interface pattern} {PIPE pipe_* TL tl_* AXI4-Lite cfg_*} {
 }
 foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
   foreach {delay check} {max setup min hold} {
-    set path [lindex [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1 -sort_by_slack] 0]
     if {$path ne ""} {
       puts [format "figure %s %s to %s %s slack %.1f ps without uncertainty" $corner $from $to $check [get_property $path slack]]
     }

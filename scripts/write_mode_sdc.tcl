@@ -1,6 +1,6 @@
 # A mode's constraints as plain SDC, with the port delays and reference pins that the sign-off command's
-# helper resolves on the routed block written out. MODE names the mode, DATABASE the database,
-# SPEF_SLOW and SPEF_FAST the parasitics, SDC the file and HEADER its first line.
+# helper resolves on the routed block written out, and the worst slacks that they give there. MODE names the
+# mode, DATABASE the database, SPEF_SLOW and SPEF_FAST the parasitics, SDC the file and HEADER its first line.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -27,11 +27,21 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. constraints $::env(MODE).sdc]
 set_propagated_clock [all_clocks]
 
+# the worst slacks go into the file, so that a reader of the plain SDC can see that it times alike
+set slacks {}
+foreach {check delay} {setup max hold min} {
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+    lappend slacks [format "%s %s %.2f" $check $corner [get_property $path slack]]
+  }
+}
+
 set scratch $::env(SDC).raw
 write_sdc -digits 4 $scratch
 set input [open $scratch]
 set output [open $::env(SDC) w]
 puts $output "# $::env(HEADER)"
+puts $output "# Worst slack on the routed block (ps): [join $slacks {, }]"
 while {[gets $input line] >= 0} {
   if {![regexp {^# (generated-by|libraries): } $line]} {
     puts $output $line
