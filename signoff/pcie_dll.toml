@@ -175,3 +175,11 @@ build = "cp build/views/pcie_dll_slow.lib build/views/pcie_dll_fast.lib"
 command = "make check-views"
 says = "FAIL: clock_out"
 needs = ["build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/views/pcie_dll_slow.lib", "build/views/pcie_dll_fast.lib", "build/views/pcie_dll.lef", "build/views/pcie_dll_slow.spef", "build/views/pcie_dll_fast.spef"]
+
+# An abstract whose obstruction covers the M8 supply straps instead of M7
+[[fault]]
+name = "abstract_blocks_straps"
+build = "sed -i 's/^    LAYER M7 ;$/    LAYER M8 ;/' build/views/pcie_dll.lef"
+command = "make check-views"
+says = "FAIL: the abstract blocks M8"
+needs = ["build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/views/pcie_dll_slow.lib", "build/views/pcie_dll_fast.lib", "build/views/pcie_dll.lef", "build/views/pcie_dll_slow.spef", "build/views/pcie_dll_fast.spef"]
