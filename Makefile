@@ -57,12 +57,16 @@ early: $(BUILD)/placed.def
 
 # sign-off: everything from the sources to GDS, the sign-off command's whole run, and the project's own checks
 .PHONY: signoff
+# SIGNOFF_ARGS passes more options to the command, such as --record. Every own check runs even after a failure.
+SIGNOFF_ARGS ?=
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	scripts/pending_gate.sh check_targets $(MAKE) check-targets
-	scripts/pending_gate.sh check_views $(MAKE) check-views
-	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim
-	scripts/pending_gate.sh reset_sim $(MAKE) reset-sim
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	scripts/pending_gate.sh check_targets $(MAKE) check-targets || status=1; \
+	scripts/pending_gate.sh check_views $(MAKE) check-views || status=1; \
+	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim || status=1; \
+	scripts/pending_gate.sh reset_sim $(MAKE) reset-sim || status=1; \
+	exit $$status
 
 # protocol models, outside CI
 include model/model.mk
