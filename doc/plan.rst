@@ -857,8 +857,11 @@ Recovery, and counts in ``ERR_RECEIVER``. A lane error in L0 outside a data
 stream counts but does not send the LTSSM to Recovery. Each beat counts once,
 and nothing counts outside L0. A TLP
 in progress at a framing error is aborted and treated as a bad TLP (NAK, not
-counted in ``ERR_LCRC``). A change of encoding resets the deframer and aborts a
-TLP in progress.
+counted in ``ERR_LCRC``). This includes a TLP whose STP is in the beat of the
+error, which has its place in the receive buffer from the STP like any other.
+The deframer reports its abort with the next beat, after its start, so that
+the rewind or void entry is made for that TLP's own index slot. A change of
+encoding resets the deframer and aborts a TLP in progress.
 
 TLPs alternate between two check engines at each STP, duplicates included, so
 the tail of one TLP and the head of the next in one beat go to different

@@ -177,10 +177,12 @@ module tb_rx;
   // DW stream to the DUT
   logic [31:0] stream_data[$];
   logic [3:0]  stream_k[$];
+  bit          stream_error[$];
 
   task automatic push_dw(input logic [31:0] value, input logic [3:0] k);
     stream_data.push_back(value);
     stream_k.push_back(k);
+    stream_error.push_back(1'b0);
   endtask
 
   task automatic push_idle(input int count);
@@ -295,10 +297,13 @@ module tb_rx;
     end else begin
       logic [127:0] data;
       logic [15:0] k;
+      bit lane_error;
+      lane_error = force_beat_error;
       for (int i = 0; i < 4; i++) begin
         if (stream_data.size() > 0) begin
           data[32*i +: 32] = stream_data.pop_front();
           k[4*i +: 4] = stream_k.pop_front();
+          lane_error |= stream_error.pop_front();
         end else begin
           data[32*i +: 32] = 32'h0;
           k[4*i +: 4] = 4'h0;
@@ -309,7 +314,7 @@ module tb_rx;
       rx_beat_block_start <= mode_130 && (block_beat == 0);
       rx_beat_data <= data;
       rx_beat_k <= k;
-      rx_beat_error <= force_beat_error;
+      rx_beat_error <= lane_error;
       force_beat_error = 1'b0;
       block_beat = (block_beat + 1) % 4;
     end
@@ -512,6 +517,13 @@ module tb_rx;
     end
   end
 
+  // a TLP's end never shares a beat with its start, which the buffer's per-engine record cannot take
+  always @(posedge clk) begin
+    if (!rst && dut.seg_start && dut.seg_end && dut.seg_start_engine == dut.seg_end_engine) begin
+      check(1'b0, "start and end of one engine in a beat");
+    end
+  end
+
   // microsecond tick
   int tick_count = 0;
   always @(posedge clk) begin
@@ -586,6 +598,7 @@ module tb_rx;
     mode_130 = encoding_130;
     stream_data = {};
     stream_k = {};
+    stream_error = {};
     expected = {};
     acknak_seen = {};
     fc_seen = {};
@@ -965,6 +978,87 @@ module tb_rx;
     wait_delivered(2000, "TLP after PAD inside a DLLP");
   endtask
 
+  // TLP cut by a framing error in the beat of its STP, or in 128b/130b the next beat
+  // The abort must close the TLP that has just started, not the last one of its engine, and its replay must
+  // be delivered with no other TLP before it. A good TLP ending in the DW before the STP (lead) also puts the
+  // previous TLP's end in the beat.
+  int cuts = 0;
+
+  task automatic cut_tlp(input int stp, input int error_dw, input bit lead);
+    dw_queue_t body;
+    string name;
+    int errors_before;
+    int naks_before;
+    int seq;
+    int first;
+    wait_stream_empty();
+    wait_cycles(400);
+    naks_before = naks_sent;
+    errors_before = receiver_errors;
+    if (lead) begin
+      send_good(4 + (stp + 2) % 4);
+    end else begin
+      push_idle(stp);
+    end
+
+    body = make_body($urandom_range(12, 6), 1'b1);
+    seq = next_seq;
+    push_tlp(seq, body, TLP_GOOD);
+    first = stream_data.size() - (body.size() + 2);
+    if (mode_130) begin
+      stream_error[first + 4 - stp] = 1'b1;
+      name = $sformatf("STP in DW %0d, lane error in the next beat", stp);
+    end else begin
+      logic [7:0] symbol;
+      int b;
+      symbol = (cuts % 2 == 0) ? K_PAD : K_COM;
+      b = cuts % 4;
+      stream_data[first + error_dw - stp][8*b +: 8] = symbol;
+      stream_k[first + error_dw - stp][b] = 1'b1;
+      name = $sformatf("STP in DW %0d, %s in byte %0d of DW %0d", stp, (symbol == K_PAD) ? "PAD" : "COM", b, error_dw);
+      if (lead) begin
+        name = {name, " after an END"};
+      end
+    end
+    cuts++;
+    wait_stream_empty();
+    wait_cycles(30);
+    check(receiver_errors == errors_before + 1, {name, ": framing error"});
+    check(naks_sent == naks_before + 1 && last_nak_seq == 12'(seq - 1), {name, ": NAK"});
+
+    if (mode_130) begin
+      os_beats = 4;
+      wait_cycles(6);
+    end
+    wait_delivered(2000, {name, ": TLP before the cut"});
+    push_tlp(seq, body, TLP_GOOD);
+    expected.push_back(body);
+    next_seq = (next_seq + 1) % 4096;
+    send_good($urandom_range(12, 3));
+    wait_delivered(2000, {name, ": replay delivered"});
+  endtask
+
+  task automatic cut_in_first_beat();
+    wait_stream_empty();
+    wait_delivered(2000, "idle before cut TLPs");
+
+    // 128b/130b reads no token inside a TLP and flags lane errors by beat, so its earliest cut is the next beat
+    if (mode_130) begin
+      for (int stp = 0; stp < 4; stp++) begin
+        cut_tlp(stp, 4, 1'b0);
+      end
+    end else begin
+      for (int stp = 0; stp < 3; stp++) begin
+        for (int error_dw = stp + 1; error_dw < 4; error_dw++) begin
+          cut_tlp(stp, error_dw, 1'b0);
+          if (stp > 0) begin
+            cut_tlp(stp, error_dw, 1'b1);
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic run_encoding(input bit encoding_130);
     $display("encoding %s", encoding_130 ? "128b/130b" : "8b/10b");
     start_link(encoding_130);
@@ -986,6 +1080,7 @@ module tb_rx;
     if (!encoding_130) begin
       pad_between_packets();
     end
+    cut_in_first_beat();
     framing_error();
   endtask
 
