@@ -65,7 +65,7 @@ First review
      - high
      - A required UpdateFC ranks with ACK/NAK above replay and new TLPs.
      - ``workload`` (``rx_link_pct`` with transmit saturated), open:
-       94.47 against 99, with the partner waiting on posted data credits
+       96.50 against 99, with the partner waiting on posted data credits
    * - DR-7
      - A NAK during a replay restarted the TLP being replayed.
      - high
@@ -164,11 +164,11 @@ Second review
        first defined could not show the loss.
      - high
      - UpdateFC is due when freed but unadvertised credits reach a threshold;
-       ``rx_link_pct`` counts delivered TLP bytes against the partner's
-       slot bytes while it has TLPs waiting.
-     - ``workload``, open (94.47 against 99 at commit ``39ffe39``); probe
-       ``+workload_bad_tlps`` (55 corrupted TLPs) pulls ``rx_link_pct`` from
-       95.71 to 86.66 (bench runs of commit ``42c7160``)
+       ``rx_link_pct`` counts the partner's bytes that carry first sends
+       and DLLPs against all its bytes while it has TLPs waiting, so credit
+       waits and replays show.
+     - ``workload``, open (96.50 against 99); probe ``+workload_bad_tlps``
+       (55 corrupted TLPs) pulls ``rx_link_pct`` from 96.50 to 88.21
    * - R2-6
      - At low rates a TX FIFO kept full by idle tokens makes the replay's first
        beat wait for ``pclk``.

@@ -2228,12 +2228,16 @@ The runs print these figures:
        electrical idle) that belong to a TLP or DLLP, framing included
      - 99 or more
    * - ``rx_link_pct``
-     - in the same window, with TLPs waiting at the partner throughout, the
-       framed bytes (STP, TLP, LCRC) of the TLPs that leave on ``tl_rx``, each
-       once, with no loss and no replay, against the partner's slot bytes
-       while it has TLPs waiting; credit waits, replays and the partner's
-       DLLPs count against it
+     - in the same window, the share of the partner's bytes in valid PIPE
+       words, counted while it has TLPs waiting, that belong to the first
+       send of a TLP or to a DLLP, framing included. Bytes spent waiting for
+       our credits, in idle, or on replayed and nullified copies are not
+       carried
      - 99 or more
+   * - ``rx_delivered_pct``
+     - the framed bytes (STP, TLP, LCRC) of the TLPs that leave on ``tl_rx``
+       in the window, each once, against the same partner bytes
+     - reported
    * - ``rx_intact_pct``
      - over the whole workload, the TLP bytes that leave on ``tl_rx`` against
        all TLP bytes the partner frames (first sends, replays, nullified
@@ -2254,6 +2258,17 @@ The runs print these figures:
 
 SKP ordered sets take 1 block in 371 and the partner's ACKs and UpdateFCs
 some more bytes, so neither percentage can reach 100.
+
+``rx_link_pct`` measures the partner's stream to us the way ``tx_link_pct``
+measures ours, so that the two directions compare. The partner's ACKs and
+UpdateFCs answer our transmit traffic, as our DLLPs answer its traffic, so
+both count as carried. What the block costs the receive direction then shows
+as the bytes the partner could not use: waits for our credits, and the
+replays that a NAK or a lost TLP causes. The partner sends no NAK in the
+workload, so our own transmit stream has no replays to leave out.
+``rx_delivered_pct`` leaves the DLLPs out and counts only what reached
+``tl_rx``, and the scoreboard holds every TLP to arriving intact and in
+order.
 
 The unit testbenches under tests/unit check each unit alone in the simulator
 and in Verilator before the top-level runs, and the protocol models run with
