@@ -2165,7 +2165,8 @@ through a reference package.
    * - ``workload``
      - 32 GT/s
      - sustained full-duplex traffic, ``tx_link_pct`` and ``rx_link_pct``,
-       and the activity for power
+       the receive credit loop part by part (``LOOP`` lines), and the
+       activity for power
    * - ``errors``
      - 16 GT/s
      - LCRC and DLLP CRC errors, an LCRC error on a TLP in the odd bank right
