@@ -175,6 +175,7 @@ Second review
      - high
      - The last two TX FIFO entries are kept for a replay's first beat, and
        idle fill stops at 12 entries.
-     - ``nak_latency`` at 2.5 and 32 GT/s; below 32 GT/s the bench allows
-       the idle fill on top of 13 cycles, so the full-FIFO case at 2.5 GT/s
-       is not measured against 13 at the ports
+     - ``nak_latency`` at 2.5 and 32 GT/s, ``resets`` at 5 GT/s and
+       ``replay`` at 8 GT/s, with an ACK due. Below 32 GT/s the ports bound
+       the loop only by 13 cycles plus the 14 entries that may be ahead of
+       the replayed beat, so the full-FIFO case is not measured against 13

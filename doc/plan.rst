@@ -1314,11 +1314,11 @@ words and the margin grows.
 Lane latencies
 ~~~~~~~~~~~~~~
 
-The NAK-to-replay figure is defined at the two FIFO boundaries. The testbench
-measures it on the lane interface's core side, where cycle 0 is the cycle
-before the receive beat register holds the beat with the NAK's last DW and
-cycle 12 ends with the TX FIFO write of the beat with the replayed STP. At the
-ports the two boundaries are offset by these latencies:
+The NAK-to-replay figure is defined at the two FIFO boundaries, where cycle 0
+is the cycle before the receive beat register holds the beat with the NAK's
+last DW and cycle 12 ends with the TX FIFO write of the beat with the replayed
+STP. The testbench sees only the ports, where the two boundaries are offset by
+these latencies:
 
 .. list-table::
    :header-rows: 1
@@ -1343,6 +1343,17 @@ skew. The entries ahead on transmit are not fixed. With idle fill the FIFO
 holds about 12 entries when a replay's first beat is written, and up to 15.
 So a port-to-port measurement must subtract the FIFO level at the write, or
 it reports the queue as part of the loop.
+
+The ports do not show that level. A beat written behind other entries leaves
+``pipe_tx`` at the same moment whether it was written early or late, as long as
+it is there before its turn. At 32 GT/s an entry lasts about one core cycle
+and the FIFO as ``pclk`` sees it holds three to five beats, so the fixed
+latencies above give the loop within a cycle or two. Below 32 GT/s an entry
+lasts 4 to 17 core cycles and the FIFO sits at its limit, 12 entries of idle
+fill or 14 behind a DLLP, so the ports bound the loop only from above. The
+testbench therefore holds the loop to 13 cycles at 32 GT/s, and at 2.5, 5
+and 8 GT/s to 13 cycles plus the 14 entries that may be ahead of the replayed
+beat.
 
 Link training
 -------------
@@ -2176,7 +2187,8 @@ through a reference package.
    * - ``nak_latency``
      - 2.5 and 32 GT/s
      - ``nak_replay_cycles`` between packets with an ACK due, a SKP due and
-       the TX FIFO at its idle fill. A NAK behind a TLP on the link. A NAK
+       the TX FIFO at its limit (the same at 5 GT/s in ``resets`` and at 8
+       GT/s in ``replay``). A NAK behind a TLP on the link. A NAK
        with a second DLLP in the same beat (UpdateFC, bad-CRC ACK, good ACK).
        A NAK and a timer expiry in the middle of a replay
    * - ``replay``

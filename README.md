@@ -80,8 +80,9 @@ Each stands in `signoff/pending` with its figure. Known weaknesses that no check
   EIOS at 2.5 GT/s and at 8 GT/s and above. Link disable sends the sequence of the rate.
 - The link disable sequence (16 TS1 with Disable Link, EIOS, electrical idle) is checked by the training unit
   testbench only; the top-level bench does not count it at the PIPE ports yet.
-- The NAK-to-replay limit is measured against 13 cycles only at 32 GT/s; at 2.5 GT/s the bench adds the TX
-  FIFO's idle fill to the limit, so the full-FIFO case there is not measured at the ports.
+- The NAK-to-replay limit is measured against 13 cycles only at 32 GT/s. At 2.5, 5 and 8 GT/s the TX FIFO is
+  at its limit when the replayed beat is written, and a beat written behind other entries leaves the ports at
+  the same time whenever it was written, so the bench bounds the loop there by 13 cycles plus 14 entries.
 - Six drawn mutants survive, within the command's bars. Four change logic that we found unreachable or
   redundant for every input the specification allows: the replay reserve flag of the transmit arbiter
   (`reserve_ok`, never set with legal TLPs), the ordered-set grant in the cycle a data stream opens, the PAD
