@@ -99,12 +99,12 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=train",
+      "+test=train +pclk_jitter_ps=400",
       "+test=workload",
       "+test=errors",
       "+test=nak_latency",
       "+test=resets",
-      "+test=l1",
+      "+test=l1 +pclk_jitter_ps=400",
       "+test=rx_backpressure",
       "+test=axi",
       "+test=replay",

@@ -2161,7 +2161,9 @@ whole PIPE words, inverted lanes, SKP ordered sets that its PHY adds or
 removes, its own credits and timers, withheld ACKs or UpdateFCs, bad LCRCs,
 nullified TLPs, bad DLLP CRCs, NAKs and raw DLLP pairs at a chosen DW offset.
 Both sides use the CRC, scrambler and token functions of ``pcie_pkg``
-through a reference package.
+through a reference package. The partner also counts as a violation an
+electrical idle of less than 20 ns between two transmissions, which is how a
+TX FIFO that runs dry shows at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -2172,7 +2174,11 @@ through a reference package.
    * - ``train``
      - 2.5 to 32 GT/s
      - training to L0 with the ordered-set fields, speed change with EQ TS2
-       presets, all four equalization phases, traffic both ways afterwards
+       presets, all four equalization phases, traffic both ways afterwards.
+       Every rising ``pclk`` edge lands up to 400 ps off its place, so that
+       each crossing is taken a cycle early or late at random, as a
+       metastable synchronizer may resolve, and the TX FIFO's start after
+       empty meets the spread of its pointer synchronizer
    * - ``workload``
      - 32 GT/s
      - sustained full-duplex traffic, ``tx_link_pct`` and ``rx_link_pct``,
@@ -2208,7 +2214,8 @@ through a reference package.
        completions up to the reserve, nothing lost
    * - ``l1``
      - 32 GT/s
-     - L1 entry and exit with both interrupts, and an unanswered request
+     - L1 entry and exit with both interrupts, and an unanswered request,
+       with ``pclk`` edges moved as in ``train``
    * - ``resets``
      - 5 GT/s
      - each reset alone in mid-traffic, and an access in the first cycle after
