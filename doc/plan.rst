@@ -2156,7 +2156,9 @@ rate and power-down changes with ``pipe_phy_status``, trains the link as the
 downstream port exactly as the section Link training describes, and runs its
 own data link layer: sequence numbers, LCRC, ACK/NAK, replay, flow control,
 DL_Init and PM DLLPs. It checks every framing and protocol rule on what the
-block sends and counts each violation. The testbench can give it lane skew in
+block sends and counts each violation. Its PHY drives random data on
+``pipe_rx_data`` whenever ``pipe_rx_data_valid`` is low, in every run, since
+a real PHY leaves those bits undefined. The testbench can give it lane skew in
 whole PIPE words, inverted lanes, SKP ordered sets that its PHY adds or
 removes, its own credits and timers, withheld ACKs or UpdateFCs, bad LCRCs,
 nullified TLPs, bad DLLP CRCs, NAKs and raw DLLP pairs at a chosen DW offset.
