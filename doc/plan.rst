@@ -2161,7 +2161,8 @@ block sends and counts each violation. Its PHY drives random data on
 a real PHY leaves those bits undefined. The testbench can give it lane skew in
 whole PIPE words, inverted lanes, SKP ordered sets that its PHY adds or
 removes, its own credits and timers, withheld ACKs or UpdateFCs, bad LCRCs,
-nullified TLPs, bad DLLP CRCs, NAKs and raw DLLP pairs at a chosen DW offset.
+nullified TLPs, bad DLLP CRCs, NAKs, raw DLLP pairs at a chosen DW offset, PIPE
+decode errors and a bad sync header (11b) on one lane.
 Both sides use the CRC, scrambler and token functions of ``pcie_pkg``
 through a reference package. The partner also counts as a violation an
 electrical idle of less than 20 ns between two transmissions, which is how a
@@ -2190,8 +2191,10 @@ TX FIFO that runs dry shows at the ports.
      - 16 GT/s
      - LCRC and DLLP CRC errors, an LCRC error on a TLP in the odd bank right
        after a good TLP with ``tl_rx_ready`` low, nullified TLPs followed by
-       a good TLP with the same sequence number, duplicates, and the two
-       sequence cases of the protocol model (2048 behind, 2047 ahead)
+       a good TLP with the same sequence number, duplicates, the two
+       sequence cases of the protocol model (2048 behind, 2047 ahead), and
+       a bad sync header on one lane amid TLPs (one count in
+       ``ERR_RECEIVER``, Recovery, every TLP delivered)
    * - ``nak_latency``
      - 2.5 and 32 GT/s
      - ``nak_replay_cycles`` between packets with an ACK due, a SKP due and

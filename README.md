@@ -89,7 +89,6 @@ Each stands in `signoff/pending` with its figure. Known weaknesses that no check
   term of the link-number match, and the TX FIFO read start after empty, whose two-cycle wait the simulator's
   fixed synchronizer delays cannot show. Two need a bench that can see them: the pclk-side seek request after
   reset, and a repeated TS word count in lane 2 of the training-set detector.
-- The bench never injects a bad sync header.
 - At 70,341 placed cells the block is 47% above the planned 48,000, at the smallest accepted deskew
   depth.
 
