@@ -781,10 +781,11 @@ in the NAK-to-replay schedule.
      - deframer: token positions, TLP segments, DLLP slots registered
    * - 3
      - DLLP CRC, decode and choice registered. TLP data realigned into the
-       bank write registers, data half of the LCRC step. Start, index slot
+       bank write queues, data half of the LCRC step. Start, index slot
        and duplicate test at STP
    * - 4
-     - bank write. State half of the LCRC step, compare, verdict registered
+     - bank write, or up to two cycles later while the reader holds the
+       bank. State half of the LCRC step, compare, verdict registered
    * - 5
      - sequence check, then commit, rewind or void into the index write
        register
@@ -907,20 +908,41 @@ an index of 64 entries {start[8:0], len_dw[6:0], seq[11:0]} in slot order.
 TLPs are stored without their LCRC from a beat address, realigned to byte 0,
 with the last beat padded. The writing engine can complete two beats in one
 cycle (a full beat and the TLP's padded last beat) at consecutive addresses,
-so in different banks. The link cannot be stalled, so writes always win.
+so in different banks.
+
+Each bank has a write queue of two entries, and the SRAM writes the oldest
+entry in every cycle in which the reader does not take the bank. The reader
+goes first because it must keep up with the link. A TLP that has passed its
+checks still holds its credits until it leaves on ``tl_rx``, so a reader that
+falls behind the arrivals makes the partner wait for credits. With writes
+always first, the two address streams met whenever the arrivals skipped a
+cycle or wrote two beats, and in the workload run the reader lost 2,691 of
+20,000 cycles to writes. It delivered 0.865 beats a cycle, while the link at
+full use brings 0.90, so checked TLPs queued for about 300 cycles before
+``tl_rx``.
 
 .. list-table::
    :header-rows: 1
 
    * - Meeting
      - Outcome
-   * - write and read on one bank in a cycle
+   * - read and queued write on one bank in a cycle
+     - the read is done and the write waits a cycle
+   * - read on a bank whose oldest write has already waited, or that has two
+       writes queued
      - the write is done and the read waits a cycle
    * - index write and index read in a cycle
      - the write is done and the read waits a cycle
    * - reader and the index slot being written
      - only committed slots are read, so the reader never reads a slot in
        the cycle it is written
+
+A bank takes at most one new beat a cycle, and a bank with two writes queued
+always writes, so the queue never overflows. A beat reaches its SRAM at most
+three cycles after it is queued (cycle 6 for a beat of cycle 3), while the
+reader reads a TLP's first beat in cycle 10 at the earliest, so it never reads
+a beat that is still queued. Only TLPs with a few DW of payload (DR-1) bring
+more than one stored beat a cycle, and then the reader waits for the writes.
 
 At its STP (cycle 3) a TLP that is not a duplicate gets the current write
 pointer as its start and the next index slot. It is refused a place, so
@@ -1107,12 +1129,62 @@ at most 64 x 0.93 x 4 / 5 = 48 headers arrive in a round trip.
 
 With the reset values the thresholds are PH 12, PD 64, NPH 8 and NPD 8. An
 UpdateFC for posted data goes out when 64 credits are freed, and the partner
-still holds at least 320 - 64 - 60 = 196 credits while it travels, so it never
-waits for posted data credits. The header windows are smaller than two round
-trips, so with the shortest TLPs the header credits pace the partner whatever
-the threshold, and the threshold of half the window sends an update every
-half window. The value advertised is the one shown two cycles before the
-``fc_done`` pulse.
+still holds at least 320 - 64 - 60 = 196 credits while it travels. The header
+windows are smaller than two round trips, so with the shortest TLPs the header
+credits pace the partner whatever the threshold, and the threshold of half the
+window sends an update every half window. The value advertised is the one
+shown two cycles before the ``fc_done`` pulse.
+
+The round trip above leaves out the time that a TLP spends in our receive
+buffer, which the loop also contains. We measured the whole loop in the
+``workload`` run, where posted writes of 8 to 64 DW stream both ways at
+32 GT/s against 344 posted data credits and 40 posted headers. The steps, per
+TLP over the middle half of the run, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Mean (cycles)
+     - Most (cycles)
+   * - partner's credit gate to the STP in the deframer
+     - 7
+     - 8
+   * - STP to verdict
+     - 13
+     - 22
+   * - verdict to the first beat on ``tl_rx``
+     - 10
+     - 21
+   * - first to last beat on ``tl_rx``
+     - 9
+     - 16
+   * - last beat to the return on ``tl_rx_fc_pd`` (testbench)
+     - 3
+     - 3
+   * - return to a required UpdateFC (threshold 64)
+     - 42
+     - 215
+   * - required to taken by the arbiter
+     - 6
+     - 19
+   * - taken to the partner's credit gate
+     - 16
+     - 19
+   * - whole loop
+     - 107
+     - 268
+
+The partner uses 0.78 data credits a cycle on this mix, so 344 credits last
+some 440 cycles against the longest loop of 268, and the 40 headers last 475
+cycles. An UpdateFC that falls due while a TLP is being sent goes at that
+TLP's end, ahead of the next TLP, which gives the 19 cycles of a long TLP.
+Credits returned in the two cycles before a done pulse miss the value sent and
+wait for the next threshold, which gives the longest waits from a return to
+its required UpdateFC. When the reader still lost its bank to every write, the
+step from verdict to ``tl_rx`` took 300 cycles, the loop 398 on average and
+518 at most, and the partner waited for posted data credits in 3.1% of its
+slots.
 
 DL_Init
 ~~~~~~~
@@ -2066,8 +2138,8 @@ test enable is ``scan_en``, which holds every gate open in shift.
    * - replay output queue, one per entry
      - ``clk_core``
      - the entry loads
-   * - receive buffer bank write registers, ``tl_rx`` output and skid
-       registers
+   * - receive buffer write queue entries (two per bank), ``tl_rx`` output
+       and skid registers
      - ``clk_core``
      - the register loads
    * - LTSSM training-set fields
