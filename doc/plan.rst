@@ -928,8 +928,7 @@ full use brings 0.90, so checked TLPs queued for about 300 cycles before
      - Outcome
    * - read and queued write on one bank in a cycle
      - the read is done and the write waits a cycle
-   * - read on a bank whose oldest write has already waited, or that has two
-       writes queued
+   * - read on a bank that has two writes queued
      - the write is done and the read waits a cycle
    * - index write and index read in a cycle
      - the write is done and the read waits a cycle
@@ -938,11 +937,16 @@ full use brings 0.90, so checked TLPs queued for about 300 cycles before
        the cycle it is written
 
 A bank takes at most one new beat a cycle, and a bank with two writes queued
-always writes, so the queue never overflows. A beat reaches its SRAM at most
-three cycles after it is queued (cycle 6 for a beat of cycle 3), while the
-reader reads a TLP's first beat in cycle 10 at the earliest, so it never reads
-a beat that is still queued. Only TLPs with a few DW of payload (DR-1) bring
-more than one stored beat a cycle, and then the reader waits for the writes.
+always writes, so the queue never overflows. A write waits one cycle at most,
+because the reader never takes one bank in two cycles running. Its next beat
+is the next address, also across TLPs, since a TLP starts where the one before
+it ended, and skipping a void entry costs the reader a cycle. A beat therefore
+reaches its SRAM at most three cycles after it is queued (cycle 6 for a beat
+of cycle 3), while the reader reads a TLP's first beat in cycle 10 at the
+earliest, so it never reads a beat that is still queued. Only TLPs with a few
+DW of payload (DR-1) bring more than one stored beat a cycle. Back-to-back
+TLPs of 9 DW, for example, store 3 beats for every 2.75 on the link, so a bank
+queue fills and the reader waits for the writes.
 
 At its STP (cycle 3) a TLP that is not a duplicate gets the current write
 pointer as its start and the next index slot. It is refused a place, so
