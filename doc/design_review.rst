@@ -27,8 +27,9 @@ First review
      - high
      - Two independent 128-bit banks, interleaved by the beat address's
        lowest bit, so a buffer writes two beats in one cycle. A receive write
-       waits in a two-entry queue for its bank while the reader takes it, at
-       most one cycle, so the unstallable link never loses a beat.
+       waits for its bank while the reader takes it, at most one cycle, with a
+       spill register behind the write register, so the unstallable link
+       never loses a beat.
      - ``short_tlps`` (back-to-back short TLPs at full rate, none lost);
        ``workload`` figures
    * - DR-2

@@ -781,7 +781,7 @@ in the NAK-to-replay schedule.
      - deframer: token positions, TLP segments, DLLP slots registered
    * - 3
      - DLLP CRC, decode and choice registered. TLP data realigned into the
-       bank write queues, data half of the LCRC step. Start, index slot
+       bank write registers, data half of the LCRC step. Start, index slot
        and duplicate test at STP
    * - 4
      - bank write, or up to two cycles later while the reader holds the
@@ -910,43 +910,44 @@ with the last beat padded. The writing engine can complete two beats in one
 cycle (a full beat and the TLP's padded last beat) at consecutive addresses,
 so in different banks.
 
-Each bank has a write queue of two entries, and the SRAM writes the oldest
-entry in every cycle in which the reader does not take the bank. The reader
-goes first because it must keep up with the link. A TLP that has passed its
-checks still holds its credits until it leaves on ``tl_rx``, so a reader that
-falls behind the arrivals makes the partner wait for credits. With writes
-always first, the two address streams met whenever the arrivals skipped a
-cycle or wrote two beats, and in the workload run the reader lost 2,691 of
-20,000 cycles to writes. It delivered 0.865 beats a cycle, while the link at
-full use brings 0.90, so checked TLPs queued for about 300 cycles before
-``tl_rx``.
+Each bank has a write register with a spill register behind it, and the SRAM
+writes the older waiting beat in every cycle in which the reader does not take
+the bank. A beat that arrives while the write register's beat still waits
+pushes that beat into the spill register. The reader goes first because it
+must keep up with the link. A TLP that has passed its checks still holds its
+credits until it leaves on ``tl_rx``, so a reader that falls behind the
+arrivals makes the partner wait for credits. With writes always first, the two
+address streams met whenever the arrivals skipped a cycle or wrote two beats,
+and in the workload run the reader lost 2,691 of 20,000 cycles to writes. It
+delivered 0.865 beats a cycle, while the link at full use brings 0.90, so
+checked TLPs queued for about 300 cycles before ``tl_rx``.
 
 .. list-table::
    :header-rows: 1
 
    * - Meeting
      - Outcome
-   * - read and queued write on one bank in a cycle
+   * - read and waiting write on one bank in a cycle
      - the read is done and the write waits a cycle
-   * - read on a bank that has two writes queued
-     - the write is done and the read waits a cycle
+   * - read on a bank whose write and spill registers are both full
+     - the older write is done and the read waits a cycle
    * - index write and index read in a cycle
      - the write is done and the read waits a cycle
    * - reader and the index slot being written
      - only committed slots are read, so the reader never reads a slot in
        the cycle it is written
 
-A bank takes at most one new beat a cycle, and a bank with two writes queued
-always writes, so the queue never overflows. A write waits one cycle at most,
-because the reader never takes one bank in two cycles running. Its next beat
-is the next address, also across TLPs, since a TLP starts where the one before
-it ended, and skipping a void entry costs the reader a cycle. A beat therefore
-reaches its SRAM at most three cycles after it is queued (cycle 6 for a beat
+A bank takes at most one new beat a cycle, and a bank with both registers full
+always writes, so no beat is lost. A write waits one cycle at most, because
+the reader never takes one bank in two cycles running. Its next beat is the
+next address, also across TLPs, since a TLP starts where the one before it
+ended, and skipping a void entry costs the reader a cycle. A beat therefore
+reaches its SRAM at most three cycles after it is loaded (cycle 6 for a beat
 of cycle 3), while the reader reads a TLP's first beat in cycle 10 at the
-earliest, so it never reads a beat that is still queued. Only TLPs with a few
-DW of payload (DR-1) bring more than one stored beat a cycle. Back-to-back
-TLPs of 9 DW, for example, store 3 beats for every 2.75 on the link, so a bank
-queue fills and the reader waits for the writes.
+earliest, so it never reads a beat that still waits. Only TLPs with a few DW
+of payload (DR-1) bring more than one stored beat a cycle. Back-to-back TLPs
+of 9 DW, for example, store 3 beats for every 2.75 on the link, so both
+registers of a bank fill and the reader waits for the writes.
 
 At its STP (cycle 3) a TLP that is not a duplicate gets the current write
 pointer as its start and the next index slot. It is refused a place, so
@@ -2142,8 +2143,8 @@ test enable is ``scan_en``, which holds every gate open in shift.
    * - replay output queue, one per entry
      - ``clk_core``
      - the entry loads
-   * - receive buffer write queue entries (two per bank), ``tl_rx`` output
-       and skid registers
+   * - receive buffer bank write and spill registers, ``tl_rx`` output and
+       skid registers
      - ``clk_core``
      - the register loads
    * - LTSSM training-set fields

@@ -506,10 +506,10 @@ module tb_rx;
   int two_dllp_beats = 0;
   int two_boundary_beats = 0;
   int odd_bank_rejects = 0;
-  int full_queue_reads = 0;
+  int full_bank_reads = 0;
   always @(posedge clk) begin
     if (!rst) begin
-      full_queue_reads += int'(dut.buffer.current_valid && dut.buffer.current_left != 5'd0
+      full_bank_reads += int'(dut.buffer.current_valid && dut.buffer.current_left != 5'd0
                                && dut.buffer.bank_busy[dut.buffer.current_addr[0]]);
       void_entries += int'(dut.buffer.commit_void);
       rewinds += int'(dut.buffer.rewind);
@@ -1063,22 +1063,22 @@ module tb_rx;
   endtask
 
   // Back-to-back TLPs of 9 DW store 3 beats for every 2.75 on the link, more than the reader's one a
-  // cycle, so a bank queue fills and must take its bank from the reader.
-  task automatic full_queue(input int count);
+  // cycle, so a bank's write and spill registers fill and must take the bank from the reader.
+  task automatic full_bank(input int count);
     int reads_before;
-    reads_before = full_queue_reads;
+    reads_before = full_bank_reads;
     for (int n = 0; n < count; n++) begin
       send_good(9);
     end
     wait_delivered(2000, "back-to-back 9-DW TLPs delivered");
-    check(full_queue_reads > reads_before, "a full bank queue held its bank");
+    check(full_bank_reads > reads_before, "full write and spill registers held their bank");
   endtask
 
   task automatic run_encoding(input bit encoding_130);
     $display("encoding %s", encoding_130 ? "128b/130b" : "8b/10b");
     start_link(encoding_130);
     random_traffic(300);
-    full_queue(40);
+    full_bank(40);
     dllp_pairs();
     nak_with_neighbours();
     lcrc_odd_bank();
@@ -1108,8 +1108,8 @@ module tb_rx;
     trace = $test$plusargs("trace");
     run_encoding(1'b1);
     run_encoding(1'b0);
-    $display("coverage: %0d void entries, %0d rewinds, %0d double writes, %0d beats with two DLLPs, %0d with an end and a start, %0d rejects in the odd bank, %0d reads held by a full bank queue",
-             void_entries, rewinds, double_writes, two_dllp_beats, two_boundary_beats, odd_bank_rejects, full_queue_reads);
+    $display("coverage: %0d void entries, %0d rewinds, %0d double writes, %0d beats with two DLLPs, %0d with an end and a start, %0d rejects in the odd bank, %0d reads held by a full bank",
+             void_entries, rewinds, double_writes, two_dllp_beats, two_boundary_beats, odd_bank_rejects, full_bank_reads);
     check(void_entries > 0 && rewinds > 0 && double_writes > 0 && two_dllp_beats > 0 && two_boundary_beats > 0
           && odd_bank_rejects > 0, "coverage of buffer cases");
     $display("%0d passed, %0d failed", passed, failed);
