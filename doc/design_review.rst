@@ -66,8 +66,8 @@ First review
      - UpdateFC ranked below new TLPs, so a long transmit stream starved it.
      - high
      - A required UpdateFC ranks with ACK/NAK above replay and new TLPs.
-     - ``workload`` (``rx_link_pct`` with transmit saturated), open:
-       96.50 against 99, with the partner waiting on posted data credits
+     - ``workload`` (``rx_link_pct`` with transmit saturated): 99.59
+       (bench run at commit f32c8d1)
    * - DR-7
      - A NAK during a replay restarted the TLP being replayed.
      - high
@@ -169,8 +169,11 @@ Second review
        ``rx_link_pct`` counts the partner's bytes that carry first sends
        and DLLPs against all its bytes while it has TLPs waiting, so credit
        waits and replays show.
-     - ``workload``, open (96.50 against 99); probe ``+workload_bad_tlps``
-       (55 corrupted TLPs) pulls ``rx_link_pct`` from 96.50 to 88.21
+     - ``workload``: 99.59 at commit f32c8d1, once the delivery reader goes
+       ahead of a waiting receive write (it was 96.50, with the partner
+       waiting on posted data credits in 3.1% of its slots); probe
+       ``+workload_bad_tlps`` (55 corrupted TLPs) pulled ``rx_link_pct``
+       from 96.50 to 88.21 at commit 1122f09
    * - R2-6
      - At low rates a TX FIFO kept full by idle tokens makes the replay's first
        beat wait for ``pclk``.
