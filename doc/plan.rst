@@ -2255,7 +2255,7 @@ TX FIFO that runs dry shows at the ports.
      - 2.5 to 32 GT/s
      - training to L0 with the ordered-set fields, speed change with EQ TS2
        presets, all four equalization phases, traffic both ways afterwards.
-       Every rising ``pclk`` edge lands up to 400 ps off its place, so that
+       Every rising ``pclk`` edge lands 400 ps early or late at random, so that
        each crossing is taken a cycle early or late at random, as a
        metastable synchronizer may resolve, and the TX FIFO's start after
        empty meets the spread of its pointer synchronizer
@@ -2297,7 +2297,8 @@ TX FIFO that runs dry shows at the ports.
    * - ``l1``
      - 32 GT/s
      - L1 entry and exit with both interrupts, and an unanswered request,
-       with ``pclk`` edges moved as in ``train``
+       then 20 more round trips, each a TX FIFO start from empty, with
+       ``pclk`` edges moved as in ``train``
    * - ``resets``
      - 5 GT/s
      - each reset alone in mid-traffic, and an access in the first cycle after
