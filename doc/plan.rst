@@ -2421,9 +2421,11 @@ along the north edge (42 um tall). They are placed in R0 or MY only, because
 R90 would turn their M4 supply stripes parallel to the M5 straps. The receive
 buffer's four SRAMs sit west of the centre and the replay buffer's east of it,
 as face-to-face pairs (MY, channel, R0). All pins of a macro lie on its west
-edge, so a pair's pins face each other across a 12 um channel. Each pair is
-one bank, and its channel holds the bank's shared address and control, its
-write registers and room for hold buffers. Each index SRAM sits at its group's
+edge, so a pair's pins face each other across a 12 um channel. A pair holds
+the same 64-bit half of both banks, and its channel holds that half's write
+registers, read select and room for hold buffers. Only the two banks'
+addresses and controls then cross an SRAM, on M6, the one horizontal layer
+above the macros. Each index SRAM sits at its group's
 inner end, next to the control logic. The TL pins lie over their buffer
 groups and route over the SRAMs on M5 to M7. The centre, at full height
 between the two groups, holds the framer, deframer, data-link units and
@@ -2438,7 +2440,9 @@ Pins
 
 PIPE is on the south edge, lanes 0 to 3 from west to east in the PHY's order.
 The TLP streams are on the north edge, ``tl_rx_*`` over the receive buffer
-and ``tl_tx_*`` over the replay buffer. AXI4-Lite is on the east edge and scan
+and ``tl_tx_*`` over the replay buffer and the intake east of it. The
+``tl_tx_fc_*`` credit outputs form a group of their own at the replay
+buffer's inner end, next to the credit unit. AXI4-Lite is on the east edge and scan
 on the west edge. ``clk_core``, ``clk_cfg``, ``rst_core_n`` and ``rst_cfg_n``
 are at the north centre, ``pclk`` and ``rst_pclk_n`` at the south centre.
 Every port is registered at the block's edge. Port budgets count from the

@@ -1,6 +1,8 @@
 # SRAM row along the north edge. The receive buffer lies west of the centre and the replay buffer east of it.
-# A bank is the pair of 256x64 macros that share an address; the pair faces across a channel (MY west, R0
-# east), since both have every pin on the west edge. Each index SRAM sits at its group's inner end.
+# A bank is the pair of 256x64 macros that share an address. The two macros that face across a channel (MY
+# west, R0 east, since both have every pin on the west edge) hold the same half of the two banks, so that the
+# read select and the write data of a half stay in one channel and only the address crosses an SRAM. Each
+# index SRAM sits at its group's inner end.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -54,6 +56,12 @@ proc banks {insts} {
   return [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $pairs]
 }
 
+# the same half of both banks, first macro by name with first
+proc halves {banks} {
+  lassign $banks first second
+  list [list [lindex $first 0] [lindex $second 0]] [list [lindex $first 1] [lindex $second 1]]
+}
+
 # the receive buffer belongs to the receive unit, the replay buffer to the transmit data link
 set replay_unit transmit_link.*
 set receive_unit receive.*
@@ -86,7 +94,7 @@ set pair_width [expr {2 * $wide + $channel}]
 set x [expr {$centre - $centre_half_width - $narrow}]
 place [lindex $receive_index 0] $x MY
 set x [expr {$x - $index_gap}]
-foreach pair [banks $receive] {
+foreach pair [halves [banks $receive]] {
   set x [expr {$x - $pair_width}]
   place [lindex $pair 0] $x MY
   place [lindex $pair 1] [expr {$x + $wide + $channel}] R0
@@ -97,7 +105,7 @@ foreach pair [banks $receive] {
 set x [expr {$centre + $centre_half_width}]
 place [lindex $replay_index 0] $x R0
 set x [expr {$x + $narrow + $index_gap}]
-foreach pair [banks $replay] {
+foreach pair [halves [banks $replay]] {
   place [lindex $pair 0] $x MY
   place [lindex $pair 1] [expr {$x + $wide + $channel}] R0
   set x [expr {$x + $pair_width + $pair_gap}]

@@ -51,9 +51,15 @@ pin_group bottom [expr {$centre - 8.0}] [expr {$centre + 8.0}] $shared
 
 # receive stream over the receive buffer (west), transmit stream over the replay buffer (east)
 set rx_stream [concat [ports_named tl_rx_*] {tl_link_up}]
-set tx_stream [ports_named tl_tx_*]
 pin_group top 12.0 [expr {$centre - 14.0}] $rx_stream
-pin_group top [expr {$centre + 14.0}] [expr {$die_width - 30.0}] $tx_stream
+
+# The credit outputs come from the credit unit at the centre, and the stream goes to the intake at the east end,
+# so each is a group of its own. In one group the credits sat at the east end and ran over the whole replay
+# buffer on M6 (run 020).
+set tx_credits [ports_named tl_tx_fc_*]
+set tx_stream [lsearch -all -inline -not -glob [ports_named tl_tx_*] tl_tx_fc_*]
+pin_group top [expr {$centre + 14.0}] [expr {$die_width - 2.0}] $tx_stream
+pin_group top [expr {$centre + 14.0}] [expr {$die_width - 30.0}] $tx_credits
 
 # clk_core, clk_cfg and the core and cfg resets at the north centre
 pin_group top [expr {$centre - 6.0}] [expr {$centre + 6.0}] {clk_core clk_cfg rst_core_n rst_cfg_n}

@@ -62,24 +62,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# each MY buffer SRAM faces the nearest R0 one east of it across a channel, and the two belong to different
+# banks (one half of each)
 set pairs 0
 foreach west $macros {
   if {[[$west getMaster] getName] ne "fakeram_256x64" || [$west getOrient] ne "MY"} {
     continue
   }
+  set facing ""
   foreach east $macros {
     if {[[$east getMaster] getName] eq "fakeram_256x64" && [$east getOrient] eq "R0"
-        && [[$west findITerm "addr_in\[0\]"] getNet] eq [[$east findITerm "addr_in\[0\]"] getNet]} {
-      set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-      if {$channel < 8.0 || $channel > 16.0} {
-        fail "bank [$west getName] / [$east getName] has a channel of $channel um"
-      }
-      incr pairs
+        && [[$east getBBox] xMin] >= [[$west getBBox] xMax]
+        && ($facing eq "" || [[$east getBBox] xMin] < [[$facing getBBox] xMin])} {
+      set facing $east
     }
   }
+  if {$facing eq ""} {
+    fail "SRAM [$west getName] faces no R0 SRAM"
+    continue
+  }
+  set channel [um [expr {[[$facing getBBox] xMin] - [[$west getBBox] xMax]}]]
+  if {$channel < 8.0 || $channel > 16.0} {
+    fail "SRAMs [$west getName] / [$facing getName] have a channel of $channel um"
+  }
+  if {[[$west findITerm "addr_in\[0\]"] getNet] eq [[$facing findITerm "addr_in\[0\]"] getNet]} {
+    fail "SRAMs [$west getName] / [$facing getName] face each other from one bank"
+  }
+  incr pairs
 }
 if {$pairs != 4} {
-  fail "found $pairs face-to-face SRAM banks, expected 4"
+  fail "found $pairs face-to-face SRAM pairs, expected 4"
 }
 
 # pins: sides, clocks at the centres, lanes west to east
