@@ -60,4 +60,4 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl
 
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0
-export ROUTING_LAYER_ADJUSTMENT = 0.3
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
