@@ -47,9 +47,9 @@ export SLEW_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 # A bound on skew makes the builder balance the branches behind clock gates with the rest. Leaf clusters
 # of 28 sinks keep the tree at seven levels; left free, the builder took 15 and an eighth level (50 ps).
-# The bound includes the builder's reserve for routing, up to 58 ps here, so a bound of 40 ps left the tree no
-# room: it balanced to 7.5 ps over eleven levels and 395 ps of insertion (run 023). At 70 ps, under the 80 ps
-# target, the tree kept seven levels and 21 ps of skew.
+# The builder keeps 48 to 58 ps of the bound back for what legalizing and routing add (CTS-0911). At 40 ps
+# that left it no room: it built nine to eleven levels and 55 to 95 ps more insertion (runs 023 and 027).
+# At 70 ps, under the 80 ps limit, it builds six or seven levels with about 20 ps of skew.
 export CTS_ARGS = -max_skew 70 -sink_clustering_size 28
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
