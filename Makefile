@@ -24,7 +24,7 @@ $(BUILD)/stamps/place.in: FORCE
 $(BUILD)/stamps/cts.in: FORCE
 	$(STAMP) $@ flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_table.tcl constraints/func.sdc
 $(BUILD)/stamps/route.in: FORCE
-	$(STAMP) $@ flow/config.mk flow/global_route_pre.tcl
+	$(STAMP) $@ flow/config.mk flow/global_route_pre.tcl flow/clock_eco.tcl flow/skew_table.tcl
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/stamps/floorplan.done

@@ -61,3 +61,6 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl
 # routing
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+# The routed tree is matched to the skew table on the router's own extraction, since the early branch runs
+# on whatever layers the router finds free over the SRAMs (run 020).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/clock_eco.tcl
