@@ -248,3 +248,83 @@ bench and documents.
      - 0
      - 17,057
      - 017-first-signoff
+   * - 023
+     - b5245ce+
+     - GDS
+     - +26.5 (flow)
+     - 0
+     - +20.0
+     - 94 gcell edges by one track (GRT-9010)
+     - 0
+     - 17,125
+     - 023-clock-tree-bound
+   * - 024
+     - c863c71+
+     - global route
+     - +23.0 (flow)
+     - 0
+     - +20.0
+     - 10 gcell edges by one track (GRT-9010)
+     - not routed
+     - not kept
+     - 024-overflow-and-sram-clocks
+   * - 025
+     - c863c71+
+     - global route
+     - +20.8 (flow)
+     - 0
+     - +20.0
+     - 8 gcell edges by one track (GRT-9010)
+     - not routed
+     - not kept
+     - 024-overflow-and-sram-clocks
+   * - 026
+     - c863c71+
+     - global route
+     - +38.8 (flow)
+     - 0
+     - +20.0
+     - 6 gcell edges by one track (GRT-9010)
+     - not routed
+     - not kept
+     - 024-overflow-and-sram-clocks
+   * - 027
+     - c863c71+
+     - global route
+     - +20.2 (flow)
+     - 0
+     - +20.0
+     - 5 gcell edges by one track (GRT-9010)
+     - not routed
+     - not kept
+     - 024-overflow-and-sram-clocks
+   * - 028
+     - c863c71+
+     - global route
+     - +14.5 (flow)
+     - 0
+     - +20.0
+     - 21 gcell edges by one track (GRT-9010)
+     - not routed
+     - not kept
+     - 024-overflow-and-sram-clocks
+   * - 029
+     - c863c71+
+     - GDS
+     - +19.9 (flow, global route)
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - not kept
+     - 024-overflow-and-sram-clocks
+   * - 030
+     - 4296206
+     - GDS, sign-off slack, clocks, electrical
+     - +30.9 (command)
+     - 0
+     - +13.4 (command, FF)
+     - 0
+     - 0
+     - 17,140
+     - 024-overflow-and-sram-clocks
