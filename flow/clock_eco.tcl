@@ -116,6 +116,7 @@ proc reroute {nets before} {
     }
   }
   global_route -end_incremental
+  # the route stage's own arguments, which its script keeps in all_args
   detailed_route {*}$::all_args
 }
 
@@ -135,8 +136,8 @@ foreach row $rows error $errors {
 }
 
 # Whole delay cells first. A pin late by more than half a cell loses the delay cell next to its buffer, where
-# that cell is not the first one on the branch, so that the shared branch net keeps its wires. A pin early by
-# more than half a cell gets one after its buffer.
+# that cell is not the first one on the branch, so that the shared branch net keeps its wires. A pin more
+# than 10 ps early gets one after its buffer.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set before [locations]
 global_route -start_incremental
