@@ -48,7 +48,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # A bound on skew makes the builder balance the branches behind clock gates with the rest. Leaf clusters
 # of 28 sinks keep the tree at seven levels; left free, the builder took 15 and an eighth level (50 ps).
 # The builder keeps 48 to 58 ps of the bound back for what legalizing and routing add (CTS-0911). At 40 ps
-# that left it no room: it built nine to eleven levels and 55 to 95 ps more insertion (runs 023 and 027).
+# that left it no room: it built nine to eleven levels and 55 to 95 ps more insertion (runs 023 and 029).
 # At 70 ps, under the 80 ps limit, it builds six or seven levels with about 20 ps of skew.
 export CTS_ARGS = -max_skew 70 -sink_clustering_size 28
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
