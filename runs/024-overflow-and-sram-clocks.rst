@@ -23,7 +23,7 @@ wide just inside the pin edges of the replay buffer's middle SRAMs (x = 289
 to 293 um and 323 to 326 um, over the whole SRAM height). The SRAMs block M1
 to M4, so M6 is the one horizontal layer above them, and its straps take a
 further 7% of its tracks. We counted the global-route guides that cross the
-middle of the second replay SRAM on M6: 370 nets, against roughly 400 tracks.
+middle of the second replay SRAM on M6: 336 nets, against roughly 400 tracks.
 By their pins they were:
 
 .. list-table::
@@ -40,7 +40,7 @@ By their pins they were:
    * - ``cfg_*`` nets from the register block at the centre to the east edge
      - 19
    * - others
-     - 127
+     - 93
 
 The floorplan paired a bank's two SRAMs across one channel. The read select
 and the write data of a beat use the same half of both banks, so every bit had
@@ -54,7 +54,7 @@ What we changed
 * The SRAMs that face each other across a channel now hold the same 64-bit
   half of both banks (``flow/macros.tcl``), so the read select and the write
   registers of a half sit in one channel and only the banks' addresses cross
-  an SRAM. The crossing count at x = 297 um fell to 176.
+  an SRAM. The count of M6 nets crossing x = 297 um fell to 142.
 * ``tl_tx_fc_*`` is a pin group of its own, which the placer puts at the west
   end of the transmit region next to the credit unit. The stream group may run
   to the die's east end, over the intake east of the replay buffer.
@@ -216,16 +216,32 @@ command passed ``slack`` (36 of 36), ``clocks`` (22 of 22) and ``electrical``
    PASS  clocks       22 of 22 items passed, 2271 s
    figures: period_ns=0.94118 setup_slack_ns=0.030857 hold_slack_ns=0.013428
 
-The
-floorplan and placement checks pass, and the floorplan check fails on run
-020's placement, whose four face-to-face pairs each hold one bank.
+A second run of the command, ``--only
+placement,macros,grid,routing,antenna,ir,drc,lvs``, passed all seven that
+apply:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 91 s
+   PASS  macros       11 of 11 items passed, 117 s
+   PASS  lvs          7 of 7 items passed, 322 s
+   PASS  routing      6 of 6 items passed, 1008 s
+   PASS  ir           2 of 2 items passed, 1816 s
+   PASS  drc          3 of 3 items passed, 2386 s
+
+Static IR drop is 2.10% on VDD (14.7 mV) and 1.91% on VSS, as in run 020. The
+project's floorplan and placement checks pass, and the floorplan check fails
+on run 020's placement, whose four face-to-face pairs each hold one bank. A
+clean rebuild of commit c83dfdc on one thread gave the same target-check
+figures, and the placed netlist is equivalent to the RTL (``make equivalence``).
 
 Not checked
 -----------
 
-The sign-off command ran only ``slack``, ``clocks`` and ``electrical`` on run
-030. IR drop, DRC, LVS, the gate-level simulations, the scan shift and the
-reset check were not run on the new floorplan, whose SRAM row keeps the same
-positions and grid but pairs other macros across the channels. The run 024 to
-028 trials were not routed. SRAM timing rests on the typical-only SRAM views,
-so those figures are estimates.
+The sign-off command ran on run 030 with the checks above only. Its bench,
+gate-level simulations, own equivalence run, crossings and goals, the CI's early run,
+the scan shift and the reset check were not run on the new layout. The DRC
+deck ran on 71 of the die's 351 windows, as the command draws them. The run
+024 to 028 trials were not routed. SRAM timing rests on the typical-only SRAM
+views, so those figures are estimates.
