@@ -64,8 +64,9 @@ pin_group top [expr {$centre + 14.0}] [expr {$die_width - 30.0}] $tx_credits
 # clk_core, clk_cfg and the core and cfg resets at the north centre
 pin_group top [expr {$centre - 6.0}] [expr {$centre + 6.0}] {clk_core clk_cfg rst_core_n rst_cfg_n}
 
-# AXI4-Lite on the east edge
-pin_group right 2.0 [expr {$die_height - 2.0}] [ports_named cfg_*]
+# AXI4-Lite on the east edge, clear of the north-east corner, where the transmit stream's last pins come down
+# and the AXI read data ran along the top row beside them, one track over on two gcell edges (run 031)
+pin_group right 2.0 [expr {$die_height - 12.0}] [ports_named cfg_*]
 
 # scan on the west edge
 pin_group left 2.0 [expr {$die_height - 2.0}] [concat {scan_en} [ports_named scan_in*] [ports_named scan_out*]]
