@@ -50,7 +50,7 @@ $(BUILD)/stamps/cts.done: $(BUILD)/stamps/place.done $(BUILD)/stamps/cts.in
 	touch $@
 
 $(BUILD)/stamps/route.done: $(BUILD)/stamps/cts.done $(BUILD)/stamps/route.in
-	rm -f $(RESULTS_DIR)/[5-6]_*
+	rm -f $(RESULTS_DIR)/[5-6]_* $(LAYOUT_DIR)/reports/asap7/pcie_dll/base/congestion*.rpt
 	$(ORFS) do-route
 	touch $@
 
