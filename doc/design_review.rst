@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan went through two independent reviews, each working from the
+The plan went through three independent reviews, each working from the
 requirements and the plan alone. Each review worked concrete cases through
 the plan and reported only faults that a case showed. The plan was changed as the fix
 column says, and each row names the testbench run (``+test=NAME``), model or
@@ -184,3 +184,29 @@ Second review
        ``replay`` at 8 GT/s, with an ACK due. Below 32 GT/s the ports bound
        the loop only by 13 cycles plus the 14 entries that may be ahead of
        the replayed beat, so the full-FIFO case is not measured against 13
+
+Third review
+------------
+
+The third review covered the receive buffer only. Its cases run in the unit
+testbench of the receive path (``tests/unit/rx``), named by task.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A 64-DW TLP's sop is taken on ``tl_rx`` and ``tl_rx_ready`` stays low
+       across a link down and DL_Init. If ``dl_down`` clears the write side
+       at once, the partner's first TLP is written over the unread beats and
+       leaves as the rest of the cut TLP.
+     - medium
+     - The RTL already refused places until the reader had finished the TLP,
+       but the plan did not say so. The plan and the interface now state the
+       rule and the drop and replay it causes.
+     - ``down_inside_tlp``

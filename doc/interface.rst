@@ -299,7 +299,14 @@ carries good TLPs alone, each once, in the order the link partner sent them.
      - Posted or non-posted data credits freed in this cycle
    * - ``tl_link_up``
      - out
-     - Data link active (DL_Active). TLPs flow only while it is high.
+     - Data link active (DL_Active). TLPs flow only while it is high, apart
+       from the end of a TLP that has started on ``tl_rx``.
+
+When the data link goes down, a TLP that has started on ``tl_rx`` is finished
+with all its beats, for as long as ``tl_rx_ready`` takes, and every TLP that
+has not started is lost. No TLP from the link gets a place in the receive
+buffer until that TLP has been finished, so the partner's first TLPs after
+DL_Init may be dropped (counted in ``DROPPED``) and replayed.
 
 Receive credits belong to the transaction layer's queues. The block advertises
 the values of ``FC_INIT_P`` and ``FC_INIT_NP`` at DL_Init, completions as

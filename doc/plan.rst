@@ -994,8 +994,24 @@ a read only when its data will have a register, so at most two beats wait
 (output register and skid register). ``tl_rx_end_dw`` is (len_dw - 1) mod 4.
 With ``tl_rx_ready`` high the reader gives one beat a cycle for TLPs of two
 beats or more and one TLP every two cycles for one-beat TLPs, because the
-index is read once a TLP. On ``dl_down`` the reader finishes the TLP it has
-started on ``tl_rx`` and then clears its pointers.
+index is read once a TLP.
+
+On ``dl_down`` the reader finishes the TLP it has started on ``tl_rx`` and
+then clears its pointers. A TLP has started once its first beat has been read
+from its bank, and TLPs that have not started are discarded. Until the
+pointers are cleared no TLP gets a place, however long ``tl_rx_ready`` stays
+low and even when DL_Init has reached FC2 again. The write side restarts at
+beat 0 while the unfinished TLP can lie anywhere, so a TLP placed earlier
+could be written over beats that the reader has still to deliver. Waiting
+also keeps the credits right, because the partner starts again from the full
+init values, which count on an empty buffer.
+
+Meanwhile the partner's TLPs are handled like any TLP without a place. The
+first one in order counts in ``DROPPED`` and gets no acknowledgement, the
+ones behind it ask for one NAK, and the partner replays them all once TLPs
+get places again. If the transaction layer keeps ``tl_rx_ready`` low for
+good, the partner's replay timer expires until REPLAY_NUM rolls over and the
+partner retrains the link, as it would for any receiver that has stopped.
 
 Sequence check and ACK/NAK scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1204,7 +1220,9 @@ UpdateFC or a good TLP has been received. TLPs are accepted from FC2 on.
 ``tl_link_up`` is high from the cycle after DL_Active is entered. DL_Active
 stays through Recovery and L1. ``dl_down`` returns the data link to
 DL_Inactive and clears NEXT_RCV_SEQ, NAK_SCHEDULED, the requests, the credits,
-both buffers and the sequence numbers of the transmit side.
+both buffers and the sequence numbers of the transmit side. The receive buffer
+is cleared once its reader has finished the TLP it has started on ``tl_rx``
+(section Receive buffer).
 
 Lanes
 -----

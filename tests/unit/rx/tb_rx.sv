@@ -327,6 +327,7 @@ module tb_rx;
   int ready_percent = 100;
   int extra_header_returns = 0;
   int delivered_posted = 0;
+  bit hold_after_sop = 1'b0;
   always @(posedge clk) begin
     tl_rx_fc_ph <= 1'b0;
     tl_rx_fc_pd <= 8'd0;
@@ -339,6 +340,10 @@ module tb_rx;
           check(1'b0, "sop inside a TLP");
         end
         receiving = {};
+        if (hold_after_sop) begin
+          ready_percent = 0;
+          hold_after_sop = 1'b0;
+        end
       end
       last = tl_rx_eop ? int'(tl_rx_end_dw) : 3;
       for (int i = 0; i <= last; i++) begin
@@ -611,9 +616,14 @@ module tb_rx;
     wait_cycles(5);
     rst = 1'b0;
     wait_cycles(3);
+    initialize_link();
+  endtask
+
+  // data link up from DL_Inactive, as after a retrain
+  task automatic initialize_link();
     dl_down = 1'b0;
     link_l0 = 1'b1;
-    if (encoding_130) begin
+    if (mode_130) begin
       os_beats = 4;
     end
     wait_cycles(8);
@@ -630,6 +640,15 @@ module tb_rx;
     @(posedge clk);
     check(tl_link_up, "tl_link_up");
     wait_stream_empty();
+  endtask
+
+  // link down and retrain
+  task automatic retrain();
+    dl_down = 1'b1;
+    link_l0 = 1'b0;
+    wait_cycles(20);
+    next_seq = 0;
+    initialize_link();
   endtask
 
   // random TLPs back to back, DLLPs between some of them
@@ -855,6 +874,50 @@ module tb_rx;
     check(drops == drops_before, "credited traffic fits with tl_rx_ready low");
     ready_percent = 100;
     wait_delivered(5000, "credited traffic delivered");
+  endtask
+
+  // A TLP whose sop has been taken when the link goes down is finished after the retrain. The partner's
+  // first TLP after DL_Init is refused a place until then, and its replay must follow intact.
+  task automatic down_inside_tlp();
+    dw_queue_t body;
+    int drops_before;
+    int waited;
+    wait_stream_empty();
+    wait_delivered(2000, "idle before link down");
+    ready_percent = 100;
+    hold_after_sop = 1'b1;
+    send_good(67);
+    waited = 0;
+    while (ready_percent != 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(ready_percent == 0, "sop taken before link down");
+    wait_cycles(30);
+
+    retrain();
+    drops_before = drops;
+    body = make_body(40, 1'b1);
+    push_tlp(next_seq, body, TLP_GOOD);
+    expected.push_back(body);
+    wait_stream_empty();
+    wait_cycles(60);
+    ready_percent = 100;
+    waited = 0;
+    while (expected.size() > 1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(expected.size() == 1, "TLP cut by link down finished");
+
+    // the partner replays a TLP that got no place
+    check(drops == drops_before + 1, "first TLP after retrain dropped while the reader finishes");
+    if (drops != drops_before) begin
+      wait_cycles(20);
+      push_tlp(next_seq, body, TLP_GOOD);
+    end
+    next_seq = (next_seq + 1) % 4096;
+    wait_delivered(2000, "first TLP after retrain intact");
   endtask
 
   // framing error reaches the LTSSM
@@ -1097,6 +1160,8 @@ module tb_rx;
       pad_between_packets();
     end
     cut_in_first_beat();
+    down_inside_tlp();
+    random_traffic(20);
     framing_error();
   endtask
 
