@@ -145,8 +145,9 @@ Second review
      - A nullified TLP followed by a good TLP with the same sequence number:
        the rewind of the first moves the second's head.
      - high
-     - A rejected TLP whose successor has started is written void in the
-       index and skipped in order. Nullified TLPs are dropped without a NAK.
+     - A rejected TLP whose successor has started is not rewound. Nullified
+       TLPs are dropped without a NAK. (Its void index entry later gave way
+       to a gap, R3-2.)
      - ``errors`` (nullified then good TLP, same sequence number)
    * - R2-3
      - NAK(5) followed by another DLLP in one beat addressed the replay index
@@ -210,3 +211,20 @@ testbench of the receive path (``tests/unit/rx``), named by task.
        but the plan did not say so. The plan and the interface now state the
        rule and the drop and replay it causes.
      - ``down_inside_tlp``
+   * - R3-2
+     - With ``tl_rx_ready`` low behind a 64-DW TLP, one bad TLP and 18 TLPs
+       ahead of NEXT_RCV_SEQ left 18 void entries (306 beats) that the reader
+       could not free, so the partner's replay was dropped at its twelfth TLP
+       and recovered only by the replay timer.
+     - medium
+     - Rejected TLPs get no index entry and free their slot at once. Their
+       beats stay as a gap that the next delivered TLP frees, and the
+       rejection of the newest placed TLP rewinds to the end of the last
+       delivered one.
+     - ``rejected_run`` with 64-DW writes (beats) and 3-DW requests (slots)
+   * - R3-3
+     - The end of a void entry for a TLP dropped for room was not defined.
+     - low
+     - Void entries are gone with R3-2. A dropped TLP's written beats join
+       the gap.
+     - ``no_room``, ``rejected_run``

@@ -784,11 +784,11 @@ in the NAK-to-replay schedule.
        bank write registers, data half of the LCRC step. Start, index slot
        and duplicate test at STP
    * - 4
-     - bank write, or up to two cycles later while the reader holds the
+     - bank write, or up to three cycles later while the reader holds the
        bank. State half of the LCRC step, compare, verdict registered
    * - 5
-     - sequence check, then commit, rewind or void into the index write
-       register
+     - sequence check, then commit into the index write register, or
+       rewind
    * - 6
      - index SRAM write
    * - 7, 8
@@ -861,7 +861,7 @@ in progress at a framing error is aborted and treated as a bad TLP (NAK, not
 counted in ``ERR_LCRC``). This includes a TLP whose STP is in the beat of the
 error, which has its place in the receive buffer from the STP like any other.
 The deframer reports its abort with the next beat, after its start, so that
-the rewind or void entry is made for that TLP's own index slot. A change of
+the rejection is made for that TLP and not for the one before it. A change of
 encoding resets the deframer and aborts a TLP in progress.
 
 TLPs alternate between two check engines at each STP, duplicates included, so
@@ -938,20 +938,20 @@ checked TLPs queued for about 300 cycles before ``tl_rx``.
        the cycle it is written
 
 A bank takes at most one new beat a cycle, and a bank with both registers full
-always writes, so no beat is lost. A write waits one cycle at most, because
-the reader never takes one bank in two cycles running. Its next beat is the
-next address, also across TLPs, since a TLP starts where the one before it
-ended, and skipping a void entry costs the reader a cycle. A beat therefore
-reaches its SRAM at most three cycles after it is loaded (cycle 6 for a beat
-of cycle 3), while the reader reads a TLP's first beat in cycle 10 at the
-earliest, so it never reads a beat that still waits. Only TLPs with a few DW
-of payload (DR-1) bring more than one stored beat a cycle. Back-to-back TLPs
+always writes, so no beat is lost. The reader's next beat is the next
+address, also across TLPs, so it takes the other bank, except where it passes
+a gap left by rejected TLPs (see below) and may take one bank in two cycles
+running. A beat therefore reaches its SRAM at most four cycles after it is
+loaded (cycle 7 for a beat of cycle 3), while the reader reads a TLP's first
+beat in cycle 10 at the earliest, so it never reads a beat that still waits.
+Only TLPs with a few DW of payload (DR-1) bring more than one stored beat a
+cycle. Back-to-back TLPs
 of 9 DW, for example, store 3 beats for every 2.75 on the link, so both
 registers of a bank fill and the reader waits for the writes.
 
 At its STP (cycle 3) a TLP that is not a duplicate gets the current write
-pointer as its start and the next index slot. It is refused a place, so
-nothing is written and it is not acknowledged, when 64 slots are in use or
+pointer as its start and one of the 64 index slots. It is refused a place, so
+nothing is written and it is not acknowledged, when all 64 slots are in use or
 before DL_Init has reached FC2. Each beat it writes must find room among the
 512 beats, and a TLP whose beat does not fit stops writing and is marked
 dropped. The verdict and sequence check come in cycle 5:
@@ -964,19 +964,49 @@ dropped. The verdict and sequence check come in cycle 5:
      - Buffer action
    * - delivered
      - good LCRC, seq = NEXT_RCV_SEQ, placed and not dropped
-     - index entry {start, len_dw, seq} written
+     - index entry {start, len_dw, seq} written as the next entry, and its
+       end (start + ceil(len_dw / 4)) kept as the last delivered end
    * - rejected, no successor
      - no later TLP got a place since this one
-     - write pointer and slot pointer rewind to its start and slot
+     - slot freed, write pointer rewinds to the last delivered end
    * - rejected, successor placed
      - a later TLP got its place in an earlier cycle
-     - void entry {end, 0, seq} written, where end is the beat after its own
-       space
+     - slot freed, its beats stay as a gap
+
+Only delivered TLPs get index entries, so entries are written and read in
+the order of delivery and the reader never meets a TLP it must skip. A
+rejected TLP frees its slot at once. Its beats cannot be given back while a
+later TLP is being written behind them, so they stay as a gap until one of
+two things happens. When a later TLP is delivered, the reader frees every
+beat up to that TLP's end as it finishes it, gap included. When the newest
+placed TLP is rejected, every TLP placed since the last delivered one has been
+rejected too, so the write pointer goes back to the last delivered end and
+the whole gap is reused at once. Most gaps end the second way, because after
+a bad or lost TLP the partner's later TLPs are all ahead of NEXT_RCV_SEQ until
+its replay. The first way is taken by a good TLP behind a nullified copy and
+by a replay that overlaps TLPs still being checked.
 
 A later TLP that gets its place in the cycle of the rewind takes the rewound
-start. A rewind never touches a beat of another TLP, because the banks are
-written independently. The reader skips a void entry in order. It frees the
-beats up to the entry's end and the slot, and delivers nothing.
+start. A rewind never touches a beat of a delivered TLP, and a rejected
+TLP's beats that still wait in a bank write register are written before any
+beat that reuses their place, because each bank writes in order. A TLP
+dropped for room leaves the beats it managed to write in the gap like any
+other rejected TLP.
+
+An entry behind a gap can free all 512 beats at once. Every entry holds at
+least one beat, so the reader takes a difference of zero between the entry's
+end and its free pointer as 512.
+
+Example. With ``tl_rx_ready`` low, a 64-DW posted write T0 (17 beats) is
+delivered and the reader stops behind its first beats. T1 then has a bad
+LCRC and T2 to T19 arrive ahead of NEXT_RCV_SEQ, so all of them are
+rejected. T1 to T18 free their slots as they are rejected, and T19, the
+newest, rewinds the write pointer to T0's end. The buffer holds T0 alone
+again, and the replay of T1 to T19 (323 beats, 19 slots) fits behind it with
+no drop and one NAK. Keeping the rejected TLPs until the stuck reader reached
+them would have held 306 beats, so the replay would run out of room at T12
+and its loss would bring a second NAK. With 3-DW requests the slots would run
+out the same way.
 
 A TLP whose seq is before NEXT_RCV_SEQ at its STP ((NEXT_RCV_SEQ - seq) mod
 4096 from 1 to 2048) is a duplicate and gets no place. Its LCRC is still
@@ -1108,6 +1138,9 @@ Completions are advertised as infinite (0), as an endpoint must, and never get
 an UpdateFC.
 
 Everything the credits allow the partner to send must fit the receive buffer.
+A rejected TLP holds no slot, and its beats come back at the next rewind or
+with the next delivered TLP, so a replay needs no more room than the TLPs
+took when first sent.
 The transaction layer bounds the completions of its own requests by
 ``CPL_RESERVE`` (entries and beats), and the register bank refuses credit
 values that could over-commit the buffer (pcie_dll interface, section

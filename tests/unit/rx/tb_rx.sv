@@ -479,8 +479,8 @@ module tb_rx;
 
   always @(posedge clk) begin
     if (trace && dut.seg_start) begin
-      $display("%0t start seq %0d alloc %0d dup %0d slot_base %0d release %0d wp %0d free %0d", $time, dut.seg_start_seq,
-               dut.buffer.start_allocate, dut.buffer.start_duplicate, dut.buffer.slot_base, dut.buffer.release_slot,
+      $display("%0t start seq %0d alloc %0d dup %0d slots %0d release %0d wp %0d free %0d", $time, dut.seg_start_seq,
+               dut.buffer.start_allocate, dut.buffer.start_duplicate, dut.buffer.alloc_slot, dut.buffer.release_slot,
                dut.buffer.write_ptr, dut.buffer.free_ptr);
     end
   end
@@ -505,8 +505,9 @@ module tb_rx;
   end
 
   // coverage of the buffer's special cases
-  int void_entries = 0;
+  int gaps = 0;
   int rewinds = 0;
+  int gap_rewinds = 0;
   int double_writes = 0;
   int two_dllp_beats = 0;
   int two_boundary_beats = 0;
@@ -516,12 +517,13 @@ module tb_rx;
     if (!rst) begin
       full_bank_reads += int'(dut.buffer.current_valid && dut.buffer.current_left != 5'd0
                                && dut.buffer.bank_busy[dut.buffer.current_addr[0]]);
-      void_entries += int'(dut.buffer.commit_void);
+      gaps += int'(dut.buffer.reject && !dut.buffer.rewind);
       rewinds += int'(dut.buffer.rewind);
+      gap_rewinds += int'(dut.buffer.rewind && dut.buffer.settled_end != dut.buffer.closing_start[1]);
       double_writes += int'(dut.buffer.write_first && dut.buffer.write_second);
       two_dllp_beats += int'(dut.dllp_valid == 2'b11);
       two_boundary_beats += int'(dut.seg_start && dut.seg_end && dut.seg_end_engine != dut.seg_start_engine);
-      odd_bank_rejects += int'((dut.buffer.rewind || dut.buffer.commit_void) && dut.buffer.closing_start[1][0]);
+      odd_bank_rejects += int'(dut.buffer.reject && dut.buffer.closing_start[1][0]);
     end
   end
 
@@ -750,7 +752,7 @@ module tb_rx;
     wait_delivered(2000, "good TLP before the bad one intact");
   endtask
 
-  // bad TLP whose successor starts in the same beat: void entry
+  // bad TLP whose successor starts in the same beat: a gap before the good copy
   task automatic lcrc_void();
     dw_queue_t bad_body;
     int bad_seq;
@@ -918,6 +920,59 @@ module tb_rx;
     end
     next_seq = (next_seq + 1) % 4096;
     wait_delivered(2000, "first TLP after retrain intact");
+  endtask
+
+  // A 64-DW write that the reader stops in with tl_rx_ready low, then TLPs of which the first is bad and
+  // the rest are ahead of NEXT_RCV_SEQ. Their beats and slots must come back for the replay, which has to
+  // fit without a drop or a second NAK. Posted writes of 64 DW run out of beats and 3-DW requests out of
+  // slots.
+  task automatic rejected_run(input int count, input int length);
+    dw_queue_t bodies[$];
+    int first_seq;
+    int drops_before;
+    int naks_before;
+    int waited;
+    wait_stream_empty();
+    wait_delivered(2000, "idle before rejected run");
+    wait_cycles(400);
+    ready_percent = 0;
+    drops_before = drops;
+    naks_before = naks_sent;
+    first_seq = next_seq;
+    for (int n = 0; n < count; n++) begin
+      bodies.push_back(make_body((n == 0) ? 67 : length, (n == 0) || length > 3));
+      push_tlp((first_seq + n) % 4096, bodies[n], (n == 1) ? TLP_BAD : TLP_GOOD);
+    end
+    wait_stream_empty();
+    wait_cycles(40);
+    check(naks_sent == naks_before + 1, "NAK for the rejected run");
+
+    for (int n = 1; n < count; n++) begin
+      push_tlp((first_seq + n) % 4096, bodies[n], TLP_GOOD);
+    end
+    wait_stream_empty();
+    wait_cycles(40);
+    check(drops == drops_before, $sformatf("replay of %0d rejected %0d-DW TLPs fits behind a stuck reader", count - 1, length));
+    check(naks_sent == naks_before + 1, "no second NAK for the replay");
+    for (int n = 0; n < count; n++) begin
+      expected.push_back(bodies[n]);
+    end
+    ready_percent = 100;
+    waited = 0;
+    while (expected.size() != 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(expected.size() == 0, "rejected run delivered in order after one replay");
+
+    // a second replay as the partner's timer would send it, so that the bench stays in step
+    if (expected.size() != 0) begin
+      for (int n = count - expected.size(); n < count; n++) begin
+        push_tlp((first_seq + n) % 4096, bodies[n], TLP_GOOD);
+      end
+    end
+    next_seq = (first_seq + count) % 4096;
+    wait_delivered(5000, "rejected run delivered");
   endtask
 
   // framing error reaches the LTSSM
@@ -1152,6 +1207,8 @@ module tb_rx;
     no_room(3, 70);
     no_room(69, 30);
     credits_fill();
+    rejected_run(20, 67);
+    rejected_run(40, 3);
     random_traffic(50);
     update_threshold();
     beat_error();
@@ -1173,9 +1230,9 @@ module tb_rx;
     trace = $test$plusargs("trace");
     run_encoding(1'b1);
     run_encoding(1'b0);
-    $display("coverage: %0d void entries, %0d rewinds, %0d double writes, %0d beats with two DLLPs, %0d with an end and a start, %0d rejects in the odd bank, %0d reads held by a full bank",
-             void_entries, rewinds, double_writes, two_dllp_beats, two_boundary_beats, odd_bank_rejects, full_bank_reads);
-    check(void_entries > 0 && rewinds > 0 && double_writes > 0 && two_dllp_beats > 0 && two_boundary_beats > 0
+    $display("coverage: %0d gaps, %0d rewinds, %0d over a gap, %0d double writes, %0d beats with two DLLPs, %0d with an end and a start, %0d rejects in the odd bank, %0d reads held by a full bank",
+             gaps, rewinds, gap_rewinds, double_writes, two_dllp_beats, two_boundary_beats, odd_bank_rejects, full_bank_reads);
+    check(gaps > 0 && rewinds > 0 && gap_rewinds > 0 && double_writes > 0 && two_dllp_beats > 0 && two_boundary_beats > 0
           && odd_bank_rejects > 0, "coverage of buffer cases");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
