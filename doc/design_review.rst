@@ -228,3 +228,9 @@ testbench of the receive path (``tests/unit/rx``), named by task.
      - Void entries are gone with R3-2. A dropped TLP's written beats join
        the gap.
      - ``no_room``, ``rejected_run``
+   * - R3-4
+     - Index writes go before index reads, so the plan's one TLP every two
+       cycles for one-beat TLPs does not hold while they arrive.
+     - low
+     - The plan states the rate during a burst.
+     - text only

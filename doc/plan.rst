@@ -1024,7 +1024,12 @@ a read only when its data will have a register, so at most two beats wait
 (output register and skid register). ``tl_rx_end_dw`` is (len_dw - 1) mod 4.
 With ``tl_rx_ready`` high the reader gives one beat a cycle for TLPs of two
 beats or more and one TLP every two cycles for one-beat TLPs, because the
-index is read once a TLP.
+index is read once a TLP. Index writes go first, though, so while TLPs arrive
+the reader reads the index only in the cycles that the writes leave.
+Back-to-back 3-DW TLPs at 32 GT/s (5 DW framed) bring 0.94 x 4 / 5 = 0.75
+index writes a cycle, which leaves the reader about one TLP in four cycles
+until the burst ends. The rest wait in the buffer, within their credits, and
+the reader is back to one TLP in two cycles once the burst is over.
 
 On ``dl_down`` the reader finishes the TLP it has started on ``tl_rx`` and
 then clears its pointers. A TLP has started once its first beat has been read
