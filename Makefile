@@ -40,7 +40,16 @@ SIGNOFF_CONFIG := signoff/pcie_dll.toml
 
 # continuous integration: sources, bench, coverage and mutants, then the flow through placement and its checks
 .PHONY: ci ci-bench ci-flow early
-ci: ci-bench ci-flow
+ci: ci-bench unit ci-flow
+
+# unit testbenches of the receive path, training, transmit framer, lanes and transmit data link
+.PHONY: unit
+unit:
+	BUILD_DIR=$(abspath $(BUILD))/unit/rx sh tests/unit/rx/run.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/train sh tests/unit/train/run.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/tx bash tests/unit/tx/run.sh
+	mkdir -p $(BUILD)/unit/lanes && sh tests/unit/lanes/run_verilator.sh $(abspath $(BUILD))/unit/lanes
+	$(MAKE) -f tests/unit/dltx/Makefile BUILD=$(abspath $(BUILD))/unit/dltx
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)

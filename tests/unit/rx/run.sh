@@ -7,4 +7,5 @@ mkdir -p "$BUILD_DIR"
 cd "$ROOT"
 verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal --top-module tb_rx -Mdir "$BUILD_DIR" -o tb_rx \
   -f tests/unit/rx/files.f
-"$BUILD_DIR/tb_rx"
+"$BUILD_DIR/tb_rx" | tee "$BUILD_DIR/run.log"
+grep -q "^[0-9]* passed, 0 failed$" "$BUILD_DIR/run.log"
