@@ -110,5 +110,5 @@ update-views: views
 .PHONY: views update-views
 
 # the run that built the layout, and the last commit that changed its sources, for generated documents
-LAYOUT_RUN ?= 020
+LAYOUT_RUN ?= 033
 LAYOUT_NAME = run $(LAYOUT_RUN), the layout of the sources at commit $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl)
