@@ -294,6 +294,14 @@ replay's first TLP can wait one cycle behind the tail of the TLP before it.
 It also waits for a TLP in progress to end, since 128b/130b framing cannot cut
 a TLP short.
 
+In the cycle that opens the data stream the arbiter takes no beat from the
+ordered-set generator, but whether it would take one makes no difference for
+any input. The LTSSM raises ``link_l0`` only after the generator has reported
+itself quiet (no command and no beat offered), and it gives the generator no
+command in L0, so ``os_valid`` is low whenever the stream opens. A mutant that
+raises ``os_ready`` in that cycle therefore survives every bench, as it did
+all twelve runs of the sign-off bench. No assertion checks the argument yet.
+
 The arbiter counts TX FIFO space as ``tx_fifo_free`` from the lanes minus the
 beats it granted in the last four cycles, which the lanes have not counted
 yet (three cycles to the lane distribution register and one for the lanes'
@@ -1776,6 +1784,18 @@ lane numbers 0 to 3 on lanes 0 to 3, since lane reversal is not supported.
 Idle counts as received when every lane has seen eight consecutive idle
 symbols (two words of data 00h, no K symbol, not in an ordered-set block, SKP
 ordered sets between them ignored).
+
+After Linkwidth.Start a lane's link number matches only when it equals N and is
+not PAD. The PAD term is redundant for a legal partner. A PAD link symbol
+always reads F7h, because in 8b/10b the lanes take no K symbol other than K23.7
+in that place as a training set, and N is never F7h. Linkwidth.Start takes N at
+2.5 GT/s from a symbol that is not PAD, and a downstream port that supports 8
+GT/s or more assigns link numbers 0 to 31 only (PCI Express Base Specification,
+section Training Sequences, the TS1 ordered set table). A partner limited to
+2.5 GT/s could send D23.7 for N, which we exclude above. So no legal input
+tells the PAD term apart, and a mutant that drops it survives, as it did all
+twelve runs of the sign-off bench, whose partner assigns N = 1. No assertion
+checks the argument yet.
 
 In L0 the framer runs the data stream, and the data link starts DL_Init at the
 first entry after Detect. The LTSSM goes to Recovery.RcvrLock when any of
