@@ -1415,6 +1415,42 @@ Each entry more or less moves these figures by one word, over the allowed
 range of 6 to 12 entries. The depth does not change throughput, because the
 core reads 1.0625 beats per ns against at most one word per ns written.
 
+The block is built with ``LANE_DESKEW_DEPTH`` = 6, the smallest depth
+accepted, which absorbs two words fewer at every rate. The receiver must
+absorb the lane-to-lane skew that PCI Express Base Specification, section
+Lane to Lane De-skew, allows at its pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Absorbed with 6 entries
+     - Base specification
+   * - 32 GT/s
+     - 2 words, 2 ns
+     - 5 ns
+   * - 16 GT/s
+     - 4 words, 8 ns
+     - 5 ns
+   * - 8 GT/s
+     - 5 words, 20 ns
+     - 6 ns
+   * - 5 GT/s
+     - 5 words, 40 ns
+     - 8 ns
+   * - 2.5 GT/s
+     - 5 words, 80 ns
+     - 20 ns
+
+At 32 GT/s the depth falls short, which is a known miss: the base
+specification's 5 ns needs 4 + 5 = 9 entries, and even the planned 8 absorb
+only 4 ns. Skew that the PHY adds between its lanes comes on top of the
+channel's, so the margin at the other rates is smaller than the table shows.
+The ``train`` run ends with the link trained at 32 GT/s with its lanes two
+words apart, the most that 6 entries absorb there. Beyond that the result is
+not specified (the core period kept as margin may still absorb a third word
+in simulation), so no run tests it.
+
 TX FIFO depth
 ~~~~~~~~~~~~~
 
