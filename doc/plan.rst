@@ -2416,9 +2416,11 @@ TX FIFO that runs dry shows at the ports.
      - each reset alone in mid-traffic, and an access in the first cycle after
        it ends
    * - ``cfg_reset``
-     - 2.5 GT/s
+     - 2.5 and 32 GT/s
      - ``rst_cfg_n`` alone during training, and the microsecond tick
-       measured
+       measured. ``CONTROL.link_enable`` cleared in L0 at 32 and at 2.5
+       GT/s: 16 TS1 with Disable Link, the rate's EIOS, electrical idle and
+       Detect.Quiet held while the partner tries to train
    * - ``axi``
      - 2.5 GT/s
      - reset values, byte strobes, refused credit writes, the outcome rules of
