@@ -2420,7 +2420,9 @@ TX FIFO that runs dry shows at the ports.
      - ``rst_cfg_n`` alone during training, and the microsecond tick
        measured. ``CONTROL.link_enable`` cleared in L0 at 32 and at 2.5
        GT/s: 16 TS1 with Disable Link, the rate's EIOS, electrical idle and
-       Detect.Quiet held while the partner tries to train
+       Detect.Quiet held while the partner tries to train. At 2.5 GT/s,
+       PAD inside a TLP (a framing error) and PAD in each byte between
+       packets (idle)
    * - ``axi``
      - 2.5 GT/s
      - reset values, byte strobes, refused credit writes, the outcome rules of
