@@ -2370,7 +2370,9 @@ TX FIFO that runs dry shows at the ports.
        Every rising ``pclk`` edge lands 400 ps early or late at random, so that
        each crossing is taken a cycle early or late at random, as a
        metastable synchronizer may resolve, and the TX FIFO's start after
-       empty meets the spread of its pointer synchronizer
+       empty meets the spread of its pointer synchronizer.
+       A second bring-up with the lanes two words apart, the skew limit at
+       32 GT/s
    * - ``workload``
      - 32 GT/s
      - sustained full-duplex traffic, ``tx_link_pct`` and ``rx_link_pct``,
@@ -2410,7 +2412,9 @@ TX FIFO that runs dry shows at the ports.
      - 32 GT/s
      - L1 entry and exit with both interrupts, and an unanswered request,
        then 20 more round trips, each a TX FIFO start from empty, with
-       ``pclk`` edges moved as in ``train``
+       ``pclk`` edges moved as in ``train``. Each lane out of lock for one
+       block, and a retrain whose only eight identical TS2 straddle a
+       data-valid gap
    * - ``resets``
      - 5 GT/s
      - each reset alone in mid-traffic, and an access in the first cycle after
