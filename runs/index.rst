@@ -328,3 +328,23 @@ bench and documents.
      - 0
      - 17,140
      - 024-overflow-and-sram-clocks
+   * - 031
+     - 6ffad1a
+     - GDS, sign-off slack, clocks, electrical
+     - +25.2 (command)
+     - 0
+     - +8.2 (command)
+     - 2 gcell edges by one track (GRT-9010)
+     - 0
+     - not kept
+     - 031-final-layout
+   * - 032
+     - 6ffad1a+
+     - GDS
+     - +20.4 (flow)
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 17,248
+     - 031-final-layout
