@@ -63,3 +63,59 @@ within 4.1 ps of the table on the router's extraction, and within 15 ps at the
 slow corner in the target check (doc/skew_table.rst). The own checks passed on
 run 033: targets, views, scan shift through all 16 chains and the reset check
 on the RTL and the final netlist.
+
+Sign-off of run 033
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` rebuilt run 033 from a clean checkout
+at commit e15d43f, with the same layout as the build at b775844 (equal target
+figures and SRAM offsets, and the committed views equal to the rebuild), and
+ran the sign-off command whole and the own checks:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed   (all 93.3 %, control 90 %)
+   PASS  goals        3 of 3 items passed
+   FAIL  faults       6 of 7 items passed
+           fail reset_scan_out_ungated: the command exited with 0 and did not print 'scan_out[0] is unknown after reset'
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pcie_dll (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+   check_targets: PASS   check_views: PASS   scan_sim: PASS   reset_sim: PASS
+
+The failed item is a test of the project's own reset check, not of the
+design. Its planted fault fed ``scan_out[0]`` from its chain's last flop past
+the ``scan_en`` gate, and on run 033's placement chain 0 ends on a flop that
+is known after reset, so the check rightly passed. The fault now feeds the
+port from a TX FIFO storage flop, which holds its unknown start value until
+written (commit 87eaec4). ``signoff run --only faults`` at that commit, on the
+same build, caught all seven faults. No whole run has judged that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off of run 033)
+     - Value
+   * - Setup, ``func`` SS, TT, FF (ps)
+     - +58.0, +220.3, +282.8
+   * - Hold, SS, TT, FF (ps)
+     - +25.2, +11.7, +4.1
+   * - Setup, ``shift`` SS (ns)
+     - +5.35
+   * - Utilization
+     - 53.9%
+   * - IR drop VDD, VSS
+     - 2.10% (14.7 mV), 1.91% (13.4 mV)
+   * - Power in the workload
+     - 81.7 mW
+   * - ``bench_rx_link_pct``, ``bench_tx_link_pct``
+     - 99.59, 99.13
+   * - Coverage, lines and branches
+     - 97.0%, 95.2%
+   * - Cells: synthesized, placed
+     - 59,321, 71,721
+
+On the sign-off command's own SS and FF parasitics, the target script put the
+ten SRAM clocks at -96.9 to -104.3 ps (slow) and -55.3 to -59.7 ps (fast)
+against the table's -100 ps.

@@ -348,3 +348,13 @@ bench and documents.
      - 0
      - 17,248
      - 031-final-layout
+   * - 033
+     - e15d43f
+     - GDS, whole sign-off (FAIL on one planted fault, see record)
+     - +58.0 (command)
+     - 0
+     - +4.1 (command, FF)
+     - 0
+     - 0
+     - 17,093
+     - 031-final-layout
