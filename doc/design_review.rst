@@ -210,7 +210,9 @@ testbench of the receive path (``tests/unit/rx``), named by task.
      - The RTL already refused places until the reader had finished the TLP,
        but the plan did not say so. The plan and the interface now state the
        rule and the drop and replay it causes.
-     - ``down_inside_tlp``
+     - ``down_inside_tlp``, once as the test reaches it and once with the
+       cut TLP at beat 520 or more and slot 66 or more, where a buffer
+       without the refusal stores the new TLP and then loses it
    * - R3-2
      - With ``tl_rx_ready`` low behind a 64-DW TLP, one bad TLP and 18 TLPs
        ahead of NEXT_RCV_SEQ left 18 void entries (306 beats) that the reader

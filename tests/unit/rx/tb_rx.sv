@@ -879,13 +879,37 @@ module tb_rx;
   endtask
 
   // A TLP whose sop has been taken when the link goes down is finished after the retrain. The partner's
-  // first TLP after DL_Init is refused a place until then, and its replay must follow intact.
-  task automatic down_inside_tlp();
+  // first TLP after DL_Init is refused a place until then, and its replay must follow intact. Until the
+  // reader's flush, the free beat pointer and the released slot stay at the cut TLP's start, while the
+  // write side starts again at 0. A buffer without the refusal therefore finds no room for the new TLP,
+  // and drops it by accident, unless the cut TLP starts at beat 520 or more of the 10-bit pointer and in
+  // slot 66 or more of the 7-bit index; there the new TLP is stored and acknowledged, and then lost when
+  // the flush clears the index. With fill set, the cut TLP is placed there: 64-DW TLPs take the beat
+  // pointer to 520..639, then 3-DW TLPs (one beat and one slot each) take the slot to 66..127.
+  task automatic down_inside_tlp(input bit fill);
     dw_queue_t body;
     int drops_before;
     int waited;
+    int pads;
     wait_stream_empty();
     wait_delivered(2000, "idle before link down");
+    pads = 0;
+    while (fill && !(dut.buffer.write_ptr >= 10'd520 && dut.buffer.write_ptr < 10'd640) && pads < 80) begin
+      send_good(64);
+      wait_stream_empty();
+      wait_delivered(2000, "64-DW fill before link down");
+      pads++;
+    end
+    while (fill && dut.buffer.alloc_slot < 7'd66 && pads < 220) begin
+      send_good(3);
+      wait_stream_empty();
+      wait_delivered(2000, "3-DW fill before link down");
+      pads++;
+    end
+    if (fill) begin
+      check(dut.buffer.write_ptr >= 10'd520 && dut.buffer.write_ptr < 10'd767 && dut.buffer.alloc_slot >= 7'd66,
+            $sformatf("cut TLP placed at beat %0d, slot %0d", dut.buffer.write_ptr, dut.buffer.alloc_slot));
+    end
     ready_percent = 100;
     hold_after_sop = 1'b1;
     send_good(67);
@@ -1217,7 +1241,9 @@ module tb_rx;
       pad_between_packets();
     end
     cut_in_first_beat();
-    down_inside_tlp();
+    down_inside_tlp(1'b0);
+    random_traffic(10);
+    down_inside_tlp(1'b1);
     random_traffic(20);
     framing_error();
   endtask

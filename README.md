@@ -99,8 +99,7 @@ Known weaknesses, which no check fails on:
 - After a link down, if the transaction layer returns the credits of the TLP that the reader finishes once
   DL_Init is done, the block advertises up to 1 header and 16 data credits more than the buffer holds.
 - The top-level bench never sends a K symbol inside a TLP in the beat of its STP; the receive unit testbench
-  covers that case. The unit check of the link-down case fails on a buffer without the refusal in 128b/130b,
-  but not in 8b/10b, for a reason not found.
+  covers that case.
 - The plain SDC of each mode names the slow library's buffer in `set_driving_cell`, so a session with only the
   fast library cannot read it as it is, and the Liberty views cover the functional mode only.
 - The SRAM views are typical only, so every figure that involves an SRAM is an estimate.
