@@ -42,8 +42,11 @@ set input [open $scratch]
 set output [open $::env(SDC) w]
 puts $output "# $::env(HEADER)"
 puts $output "# Worst slack on the routed block (ps): [join $slacks {, }]"
+# set_driving_cell names the cell without its library, so that a session with one corner's libraries
+# loaded, the slow or the fast one alone, finds the same buffer there
 while {[gets $input line] >= 0} {
   if {![regexp {^# (generated-by|libraries): } $line]} {
+    regsub {^(set_driving_cell) -library [^ ]+ } $line {\1 } line
     puts $output $line
   }
 }

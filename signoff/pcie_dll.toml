@@ -183,3 +183,11 @@ build = "sed -i 's/^    LAYER M7 ;$/    LAYER M8 ;/' build/views/pcie_dll.lef"
 command = "make check-views"
 says = "FAIL: the abstract blocks M8"
 needs = ["build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/views/pcie_dll_slow.lib", "build/views/pcie_dll_fast.lib", "build/views/pcie_dll.lef", "build/views/pcie_dll_slow.spef", "build/views/pcie_dll_fast.spef"]
+
+# A plain SDC whose driving cells name the slow library, which a session with the fast library alone cannot read
+[[fault]]
+name = "plain_sdc_slow_library"
+build = "sed -i -E 's/^set_driving_cell /set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 /' build/views/pcie_dll_func.sdc"
+command = "make check-views"
+says = "does not read in a session with fast loaded"
+needs = ["build/layout/results/asap7/pcie_dll/base/6_final.odb", "build/views/pcie_dll_slow.lib", "build/views/pcie_dll_fast.lib", "build/views/pcie_dll.lef", "build/views/pcie_dll_slow.spef", "build/views/pcie_dll_fast.spef", "build/views/pcie_dll_func.sdc", "build/views/pcie_dll_shift.sdc"]

@@ -100,8 +100,7 @@ Known weaknesses, which no check fails on:
   DL_Init is done, the block advertises up to 1 header and 16 data credits more than the buffer holds.
 - The top-level bench never sends a K symbol inside a TLP in the beat of its STP; the receive unit testbench
   covers that case.
-- The plain SDC of each mode names the slow library's buffer in `set_driving_cell`, so a session with only the
-  fast library cannot read it as it is, and the Liberty views cover the functional mode only.
+- The Liberty views cover the functional mode only.
 - The SRAM views are typical only, so every figure that involves an SRAM is an estimate.
 - At 71,721 standard cells the block is 49% above the first estimate of 48,000 placed cells; the plan now takes
   the measured size.
