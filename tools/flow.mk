@@ -131,16 +131,19 @@ $(VIEWS_DIR)/pcie_dll_%.sdc: $(VIEWS_DIR)/pcie_dll_slow.spef $(VIEWS_DIR)/pcie_d
 	MODE=$* DATABASE=$(FINAL_ODB) SPEF_SLOW=$(VIEWS_DIR)/pcie_dll_slow.spef SPEF_FAST=$(VIEWS_DIR)/pcie_dll_fast.spef SDC=$@ HEADER="$(VIEW_HEADER)" $(PLACE_ROUTE) -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail $(VIEWS_DIR)/sdc_$*.log; exit 1)
 
 # the Liberty views against flat timing of the routed block, the abstract against the database, and the
-# plain SDC of each mode against the source constraints
+# plain SDC of each mode against the source constraints, with both corners loaded and with each alone
 check-views:
 	status=0; \
 	for corner in slow fast; do \
 	  DATABASE=$(FINAL_ODB) VIEWS=$(VIEWS_DIR) LEF=$(VIEWS_DIR)/pcie_dll.lef CORNER=$$corner $(PLACE_ROUTE) -exit scripts/check_views.tcl > $(BUILD)/check_views_$$corner.log 2>&1 || status=1; \
 	done; \
 	for mode in func shift; do \
-	  MODE=$$mode DATABASE=$(FINAL_ODB) SPEF_SLOW=$(VIEWS_DIR)/pcie_dll_slow.spef SPEF_FAST=$(VIEWS_DIR)/pcie_dll_fast.spef SDC=$(VIEWS_DIR)/pcie_dll_$$mode.sdc $(PLACE_ROUTE) -exit scripts/check_mode_sdc.tcl > $(BUILD)/check_mode_sdc_$$mode.log 2>&1 || status=1; \
+	  for corners in both slow fast; do \
+	    loaded=$$corners; [ $$corners = both ] && loaded="slow fast"; \
+	    MODE=$$mode CORNERS="$$loaded" DATABASE=$(FINAL_ODB) SPEF_SLOW=$(VIEWS_DIR)/pcie_dll_slow.spef SPEF_FAST=$(VIEWS_DIR)/pcie_dll_fast.spef SDC=$(VIEWS_DIR)/pcie_dll_$$mode.sdc $(PLACE_ROUTE) -exit scripts/check_mode_sdc.tcl > $(BUILD)/check_mode_sdc_$${mode}_$$corners.log 2>&1 || status=1; \
+	  done; \
 	done; \
-	grep -h "FAIL\|Error\|check_views:\|check_mode_sdc:" $(BUILD)/check_views_slow.log $(BUILD)/check_views_fast.log $(BUILD)/check_mode_sdc_func.log $(BUILD)/check_mode_sdc_shift.log; \
+	grep -h "FAIL\|Error\|check_views:\|check_mode_sdc:" $(BUILD)/check_views_slow.log $(BUILD)/check_views_fast.log $(foreach m,func shift,$(foreach c,both slow fast,$(BUILD)/check_mode_sdc_$(m)_$(c).log)); \
 	exit $$status
 
 .PHONY: check-views
