@@ -90,7 +90,8 @@ the ``scan_en`` gate, and on run 033's placement chain 0 ends on a flop that
 is known after reset, so the check rightly passed. The fault now feeds the
 port from a TX FIFO storage flop, which holds its unknown start value until
 written (commit 87eaec4). ``signoff run --only faults`` at that commit, on the
-same build, caught all seven faults. No whole run has judged that commit.
+same build, caught all seven faults. Run 034 (034-release-1.0) judged the
+final commit whole.
 
 .. list-table::
    :header-rows: 1

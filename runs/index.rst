@@ -358,3 +358,13 @@ bench and documents.
      - 0
      - 17,093
      - 031-final-layout
+   * - 034
+     - b93f240
+     - GDS, whole sign-off (PASS) and release run
+     - +58.0 (command)
+     - 0
+     - +4.1 (command, FF)
+     - 0
+     - 0
+     - 17,093
+     - 034-release-1.0

@@ -18,12 +18,18 @@ of the flow in [runs/index.rst](runs/index.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit e15d43f, built and judged by `make signoff SIGNOFF_ARGS=--record` from a clean checkout (run 033, recorded in runs/signoff.csv). **The block is not signed off.** That whole run of the sign-off command ended SIGNOFF FAIL on one item: the planted fault of the reset check (`reset_scan_out_ungated`) was not caught, because it fed `scan_out[0]` from its chain's last flop, which is known after reset on run 033's placement. The other 29 checks passed, and the project's own checks passed (targets, views, scan shift, reset). The fault now feeds the port from a TX FIFO storage flop (commit 87eaec4), and `signoff run --only faults` there catches all seven faults, but no whole run has judged that commit, and the release bars (`signoff run --release`) were not run. Every target of the specification is met on the routed design (table below).
+Release 1.0 is commit b93f240, and the block is signed off there. Run 034 built it from a clean checkout with
+an empty build folder by `make signoff SIGNOFF_ARGS=--record`: the sign-off command ended **SIGNOFF PASS** (30
+checks passed; frozen, antenna, levels and record not applicable), and the project's own checks passed
+(targets, views, scan shift, reset). The release bars, `signoff run signoff/pcie_dll.toml --release` in the
+same checkout as a run of its own, ended **SIGNOFF PASS** too (31 checks passed, the record among them). The
+layout is byte for byte run 033's, and every figure below equals run 033's; runs/034-release-1.0.rst holds
+excerpts of both runs' reports.
 
 ## Targets and results
 
-Every figure comes from run 033, the layout built by `make signoff` from a clean checkout at commit
-e15d43f, and from the sign-off command's whole run in it (recorded in runs/signoff.csv) or the project's own
+Every figure comes from run 034, the layout built by `make signoff` from a clean checkout at commit
+b93f240, and from the sign-off command's whole run in it (recorded in runs/signoff.csv) or the project's own
 checks in the same run, as the last column says. Timing is on the command's own extracted parasitics. SRAM
 timing and power rest on the typical-only SRAM views (derated by 10% for timing), so every figure that
 involves an SRAM is an estimate.
@@ -65,7 +71,8 @@ involves an SRAM is an estimate.
 | Integration notes | [doc/integration.rst](doc/integration.rst) | written from the views of run 033 |
 
 Databases, GDS, netlists and SPEF are built, not committed. `make check-views` holds the Liberty views to flat
-timing of the routed block at both corners and the abstract to the database.
+timing of the routed block at both corners, the abstract to the database, and each plain SDC to the source
+constraints' slacks with both corners loaded and with each alone.
 
 ## Status
 
@@ -80,7 +87,7 @@ Closed: the specification and its three reviews, the protocol models (`make mode
 self-checking testbench (twelve runs, all passing) and five unit testbenches, the constraints of both modes,
 the layout flow from synthesis to GDS with no overflow after global routing and no router violation, the
 clock ECO that matches the SRAM clocks to the skew table on the routed block, the views for chip integration,
-and every own check.
+every own check, and the sign-off of release 1.0 (run 034). Nothing stands in `signoff/pending`.
 
 Known weaknesses, which no check fails on:
 
