@@ -87,6 +87,25 @@ of 124 to 1,103 flops, and the reset check on the RTL and the final netlist):
    RESET PASS
    reset_sim: PASS
 
+The target script, run once more on the sign-off command's own SS and FF
+parasitics of the release run (``SPEF_SLOW`` and ``SPEF_FAST`` set to
+``build/signoff/pcie_dll/parasitics/SS.spef`` and ``FF.spef``), put the ten
+SRAM clocks where run 033 had them:
+
+.. code-block:: text
+
+   offset receive.buffer.g_bank[0].g_half[0].memory.macro/clk: table -100 ps, slow -99.5 ps, fast -58.5 ps
+   offset receive.buffer.g_bank[0].g_half[1].memory.macro/clk: table -100 ps, slow -104.3 ps, fast -57.8 ps
+   offset receive.buffer.g_bank[1].g_half[0].memory.macro/clk: table -100 ps, slow -100.4 ps, fast -59.3 ps
+   offset receive.buffer.g_bank[1].g_half[1].memory.macro/clk: table -100 ps, slow -104.2 ps, fast -57.9 ps
+   offset transmit_link.u_buffer.g_bank[0].sram_high.macro/clk: table -100 ps, slow -98.1 ps, fast -57.3 ps
+   offset transmit_link.u_buffer.g_bank[0].sram_low.macro/clk: table -100 ps, slow -101.4 ps, fast -55.3 ps
+   offset transmit_link.u_buffer.g_bank[1].sram_high.macro/clk: table -100 ps, slow -96.9 ps, fast -56.4 ps
+   offset transmit_link.u_buffer.g_bank[1].sram_low.macro/clk: table -100 ps, slow -101.3 ps, fast -55.3 ps
+   offset receive.buffer.index_memory.macro/clk: table -100 ps, slow -101.8 ps, fast -59.7 ps
+   offset transmit_link.u_buffer.index_sram.macro/clk: table -100 ps, slow -98.9 ps, fast -59.5 ps
+   check_targets: 0 failures
+
 ``--record`` wrote runs/signoff.csv with the same 25 figures as run 033, so
 the committed file did not change.
 
@@ -149,6 +168,51 @@ power rest on their typical-only views, the design rule deck ran on a drawn
 fifth of the die's windows, the equivalence of the final netlist rests in 106
 of 44,602 compare points on random simulation, and four mutants survive (the
 README lists them).
+
+Further design rule draws
+-------------------------
+
+The sign-off command's design rule deck runs on a drawn fifth of the die's
+351 windows of 10 um (71 of them) in each run, and ``--seed`` draws others.
+On the release build, five more draws ran as runs of their own, each with its
+own ``--out`` (``signoff run signoff/pcie_dll.toml --only drc --seed N -j 2``
+for N = 11 to 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Violations
+     - Markers of the rules that stock blocks break too (not judged)
+   * - default (record and release runs)
+     - 71
+     - 0
+     - 44,579
+   * - seed 11
+     - 71
+     - 0
+     - 46,769
+   * - seed 12
+     - 71
+     - 0
+     - 45,007
+   * - seed 13
+     - 71
+     - 0
+     - 45,057
+   * - seed 14
+     - 71
+     - 0
+     - 43,508
+   * - seed 15
+     - 71
+     - 0
+     - 43,398
+
+The command does not report which windows it drew, so how many of the 351
+windows the six draws covered together is not known; draws at random would
+cover about three quarters of them.
 
 Figures
 -------

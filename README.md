@@ -109,6 +109,9 @@ Known weaknesses, which no check fails on:
   covers that case.
 - The Liberty views cover the functional mode only.
 - The SRAM views are typical only, so every figure that involves an SRAM is an estimate.
+- The sign-off command's design rule deck checks a drawn fifth of the die's 351 windows in a run. Five more
+  draws on the release build (`--only drc --seed 11` to `15`) found 0 violations each (runs/034-release-1.0.rst);
+  the command does not say which windows it drew, so the share of the die checked in all is not known.
 - At 71,721 standard cells the block is 49% above the first estimate of 48,000 placed cells; the plan now takes
   the measured size.
 
