@@ -24,7 +24,7 @@ checks passed; frozen, antenna, levels and record not applicable), and the proje
 (targets, views, scan shift, reset). The release bars, `signoff run signoff/pcie_dll.toml --release` in the
 same checkout as a run of its own, ended **SIGNOFF PASS** too (31 checks passed, the record among them). The
 layout is byte for byte run 033's, and every figure below equals run 033's; runs/034-release-1.0.rst holds
-excerpts of both runs' reports.
+excerpts of both runs' reports. Commits after b93f240 change only documents and run records.
 
 ## Targets and results
 
