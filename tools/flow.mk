@@ -85,19 +85,22 @@ $(BUILD)/placed.def: $(BUILD)/stamps/place.done
 
 # project checks on the final database: targets that sign-off does not measure, the scan shift through every
 # chain, and the four-state reset check on the RTL and the final netlist
-FINAL_ODB := $(RESULTS_DIR)/6_final.odb
-$(BUILD)/final.spef: $(BUILD)/stamps/finish.done
+# FINISHED, RESULTS_DIR, BUILD and RTL_LIST point them at another final database (the ECO's)
+FINISHED ?= $(BUILD)/stamps/finish.done
+RTL_LIST ?= rtl/files.f
+FINAL_ODB = $(RESULTS_DIR)/6_final.odb
+$(BUILD)/final.spef: $(FINISHED)
 	DATABASE=$(FINAL_ODB) SPEF=$@ $(PLACE_ROUTE) -exit scripts/write_spef.tcl > $(BUILD)/write_spef.log 2>&1 || (tail $(BUILD)/write_spef.log; exit 1)
 
 check-targets: $(BUILD)/final.spef
 	DATABASE=$(FINAL_ODB) SPEF_SLOW=$(BUILD)/final.spef SPEF_FAST=$(BUILD)/final.spef SKEW_TABLE=flow/skew_table.tcl REPORT=$(BUILD)/targets.txt $(PLACE_ROUTE) -exit scripts/check_targets.tcl > $(BUILD)/check_targets.log 2>&1 || (grep -h "FAIL\|Error" $(BUILD)/check_targets.log; exit 1)
 	cat $(BUILD)/targets.txt
 
-scan-sim: $(BUILD)/stamps/finish.done
+scan-sim: $(FINISHED)
 	tools/scan_sim.sh $(BUILD)/scan_sim $(FINAL_ODB)
 
-reset-sim: $(BUILD)/stamps/finish.done
-	tools/reset_sim.sh $(BUILD)/reset_sim rtl/files.f $(RESULTS_DIR)/6_final.v
+reset-sim: $(FINISHED)
+	tools/reset_sim.sh $(BUILD)/reset_sim $(RTL_LIST) $(RESULTS_DIR)/6_final.v
 
 .PHONY: check-targets scan-sim reset-sim
 
