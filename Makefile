@@ -37,6 +37,7 @@ finish: $(BUILD)/stamps/finish.done
 PLACED_UTILIZATION := 46 54
 
 SIGNOFF_CONFIG := signoff/pcie_dll.toml
+ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 
 # continuous integration: sources, bench, coverage and mutants, then the flow through placement and its checks
 .PHONY: ci ci-bench ci-flow early
@@ -51,8 +52,15 @@ unit:
 	mkdir -p $(BUILD)/unit/lanes && sh tests/unit/lanes/run_verilator.sh $(abspath $(BUILD))/unit/lanes
 	$(MAKE) -f tests/unit/dltx/Makefile BUILD=$(abspath $(BUILD))/unit/dltx
 
-ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+# Release 1.0's sources are locked, so its bench runs alone, while coverage and mutants run on the ECO's patched
+# copy, which is the RTL that changes. Both runs go side by side and each fails the target.
+ci-bench: eco-sources
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j $(THREADS) > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1 -j $(THREADS) > $(BUILD)/ci_eco1.log 2>&1 || status=1; \
+	wait $$release || status=1; \
+	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log; \
+	exit $$status
 
 # each own check passes, or stands in signoff/pending with its reason
 ci-flow: place
@@ -64,18 +72,54 @@ ci-flow: place
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-# sign-off: everything from the sources to GDS, the sign-off command's whole run, and the project's own checks
+# sign-off: everything from the sources to GDS, release 1.0 and its ECO, the sign-off command's whole run on
+# each, and the project's own checks on each final database
 .PHONY: signoff
 # SIGNOFF_ARGS passes more options to the command, such as --record. Every own check runs even after a failure.
 SIGNOFF_ARGS ?=
-signoff: finish views
+signoff: finish views eco-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/pending_gate.sh check_targets $(MAKE) check-targets || status=1; \
 	scripts/pending_gate.sh check_views $(MAKE) check-views || status=1; \
 	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim || status=1; \
 	scripts/pending_gate.sh reset_sim $(MAKE) reset-sim || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	scripts/pending_gate.sh eco1_check_targets $(MAKE) eco-check-targets || status=1; \
+	scripts/pending_gate.sh eco1_check_views $(MAKE) eco-check-views || status=1; \
+	scripts/pending_gate.sh eco1_scan_sim $(MAKE) eco-scan-sim || status=1; \
+	scripts/pending_gate.sh eco1_reset_sim $(MAKE) eco-reset-sim || status=1; \
 	exit $$status
+
+# ECO 1 (release 1.1): release 1.0's rtl/ and tb/ with eco/*.patch applied, in a copy under build/eco1/src
+ECO := eco1
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+TB_FILES := $(wildcard tb/*.sv tb/*.svh tb/*/*.sv)
+
+$(ECO_BUILD)/stamps/sources.in: FORCE
+	$(STAMP) $@ rtl/files.f $(RTL_FILES) $(TB_FILES) $(ECO_PATCHES)
+
+$(ECO_BUILD)/src/rtl/files.f: $(ECO_BUILD)/stamps/sources.in
+	rm -rf $(ECO_BUILD)/src.new
+	mkdir -p $(ECO_BUILD)/src.new
+	cp -r rtl tb $(ECO_BUILD)/src.new/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_BUILD)/src.new < $$patch || exit 1; done
+	rm -rf $(ECO_BUILD)/src
+	mv $(ECO_BUILD)/src.new $(ECO_BUILD)/src
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's#^#$(ECO_BUILD)/src/#' $(ECO_BUILD)/src/rtl/files.f > $(ECO_BUILD)/rtl.f
+
+eco-sources: $(ECO_BUILD)/src/rtl/files.f
+
+.PHONY: eco-sources
+
+# the project's checks and the hand-off views on the ECO's final database, through the same rules
+ECO_VARS = BUILD=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/layout FINISHED=$(ECO_BUILD)/stamps/eco.done RTL_LIST=$(ECO_BUILD)/rtl.f
+ECO_TARGETS := eco-views eco-check-targets eco-check-views eco-scan-sim eco-reset-sim eco-picture
+$(ECO_TARGETS): eco-%: $(ECO_BUILD)/stamps/eco.done
+	$(MAKE) --no-print-directory $* $(ECO_VARS)
+
+.PHONY: $(ECO_TARGETS)
 
 # protocol models, outside CI
 include model/model.mk
@@ -93,7 +137,7 @@ picture: $(BUILD)/stamps/finish.done
 # views of the routed block for chip integration, in build/views
 VIEW_SCRIPTS := scripts/layout_views.tcl scripts/corner_views.tcl scripts/view_constraints.tcl \
   scripts/write_block_views.tcl scripts/write_timing_view.tcl scripts/write_mode_sdc.tcl
-$(BUILD)/stamps/views.in: $(BUILD)/stamps/finish.done FORCE
+$(BUILD)/stamps/views.in: $(FINISHED) FORCE
 	$(STAMP) $@ $(FINAL_ODB) $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.gds $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc
 
 VIEWS := $(addprefix $(VIEWS_DIR)/,pcie_dll.odb pcie_dll.def pcie_dll.gds pcie_dll.lef pcie_dll.v pcie_dll_pg.v \

@@ -311,10 +311,33 @@ DL_Init may be dropped (counted in ``DROPPED``) and replayed.
 Receive credits belong to the transaction layer's queues. The block advertises
 the values of ``FC_INIT_P`` and ``FC_INIT_NP`` at DL_Init, completions as
 infinite, and returns to the link partner the credits that arrive on
-``tl_rx_fc_*``. The transaction layer must bound its own outstanding requests
-so that their completions fit ``CPL_RESERVE``, which the block uses only to
-refuse register values that would over-commit the receive buffer. The register limits below keep
-everything the credits allow within the receive buffer (64 TLPs, 512 beats).
+``tl_rx_fc_*``.
+
+The transaction layer must return the credits of every posted and non-posted
+TLP that has started on ``tl_rx``, once it has freed the TLP, whether it used
+or discarded it, and also when the data link has gone down in between. The
+block counts as owed the credits of each such TLP from the cycle its first
+beat appears on ``tl_rx`` until they come back. A return counts toward the
+advertised credits only while the data link is past DL_Inactive. After a link
+down, DL_Init starts only when nothing is owed, so every credit returned
+afterwards belongs to the new link, and the partner's InitFC values describe
+an empty queue. A transaction layer that holds a TLP of the old link therefore
+delays DL_Init until it frees it. A return of credits that are not owed is an
+error of the transaction layer.
+
+Release 1.0 had no owed count and ignored returns only while the LTSSM held
+the data link down. A TLP that finished on ``tl_rx`` after a link down and was
+freed after the next DL_Init therefore added up to 1 header and 16 data
+credits to what the partner could send, beyond the size of the queue.
+
+A reset of ``rst_core_n`` clears the owed count with the other credits. The
+transaction layer is reset with ``rst_core_n`` and must not return credits of
+TLPs that it got before that reset.
+
+The transaction layer must bound its own outstanding requests so that their
+completions fit ``CPL_RESERVE``, which the block uses only to refuse register
+values that would over-commit the receive buffer. The register limits below
+keep everything the credits allow within the receive buffer (64 TLPs, 512 beats).
 A TLP that still finds no room is dropped without an acknowledgement and
 counted in ``DROPPED``. The link partner then replays it.
 

@@ -1143,12 +1143,33 @@ Receive credits and the receive buffer
 Receive credits belong to the transaction layer's queues. Posted and
 non-posted credits are counted as in PCI Express Base Specification, section
 2.6.1.2. CREDITS_ALLOCATED starts from ``FC_INIT_P`` and ``FC_INIT_NP`` while
-``dl_down`` is set and grows by the returns on ``tl_rx_fc_*``.
+``dl_down`` is set and grows by the returns on ``tl_rx_fc_*`` once the data
+link has left DL_Inactive.
 CREDITS_RECEIVED grows with each TLP delivered to ``tl_rx``: one header, and
 ceil(Length / 4) data credits when the TLP has data. Messages and memory writes
 are posted, completions are not counted, and everything else is non-posted.
 Completions are advertised as infinite (0), as an endpoint must, and never get
 an UpdateFC.
+
+A third pair of counts, the owed credits, holds the posted and non-posted
+credits of every TLP that has started on ``tl_rx`` and whose credits have not
+come back on ``tl_rx_fc_*``. It grows when the first beat of a TLP is loaded
+into the ``tl_rx`` output register, shrinks with every return, and only a core
+reset clears it, so it carries across a link down. DL_Inactive moves to FC1
+only when every owed count is zero (section DL_Init). The transaction layer
+keeps the TLPs that reached it before a link down, or frees them, but in
+either case returns their credits, and until then the partner is not told the
+init values again. For example, with ``FC_INIT_P`` at its reset value of 24
+headers and 320 data credits, a posted write of 256 bytes that is held on ``tl_rx`` by a low
+``tl_rx_ready`` when the link goes down is finished after the link down and
+owes 1 header and 16 data credits. If the link trains again before the
+transaction layer frees the write, the data link waits in DL_Inactive. Once
+the credits are back, InitFC1 advertises 24 and 320 against an empty queue.
+
+Release 1.0 had no owed count. It ignored returns only while ``dl_down`` was
+set, so the write of the example, freed after DL_Init, raised the posted limit
+to 25 headers and 336 data credits against a queue of 24 and 320, and a
+partner that used every credit overran the transaction layer's queue.
 
 Everything the credits allow the partner to send must fit the receive buffer.
 A rejected TLP holds no slot, and its beats come back at the next rewind or
@@ -1257,7 +1278,9 @@ DL_Init
 ~~~~~~~
 
 The data link follows PCI Express Base Specification, sections 3.2 and 3.4.
-DL_Inactive moves to DL_Init FC1 when ``link_l0`` is high and ``dl_down`` low.
+DL_Inactive moves to DL_Init FC1 when ``link_l0`` is high, ``dl_down`` low and
+no receive credit is owed by the transaction layer (section Receive credits
+and the receive buffer).
 In FC1 the DLLP builder sends InitFC1 of the three types in turn, and the
 state moves to FC2 when InitFC1 or InitFC2 of all three types has been received and
 each type's InitFC1 has been sent once. In FC2 it sends InitFC2 in turn and
