@@ -304,7 +304,9 @@ carries good TLPs alone, each once, in the order the link partner sent them.
 
 When the data link goes down, a TLP that has started on ``tl_rx`` is finished
 with all its beats, for as long as ``tl_rx_ready`` takes, and every TLP that
-has not started is lost. No TLP from the link gets a place in the receive
+has not started is lost. A TLP counts as started once the reader has read its
+first beat from the buffer, so one or more short TLPs behind the one on the
+port can still begin on ``tl_rx`` after ``tl_link_up`` has fallen. No TLP from the link gets a place in the receive
 buffer until that TLP has been finished, so the partner's first TLPs after
 DL_Init may be dropped (counted in ``DROPPED``) and replayed.
 
@@ -322,8 +324,22 @@ advertised credits only while the data link is past DL_Inactive. After a link
 down, DL_Init starts only when nothing is owed, so every credit returned
 afterwards belongs to the new link, and the partner's InitFC values describe
 an empty queue. A transaction layer that holds a TLP of the old link therefore
-delays DL_Init until it frees it. A return of credits that are not owed is an
-error of the transaction layer.
+delays DL_Init until it frees it.
+
+After ``tl_link_up`` falls, the transaction layer must free every TLP it has
+taken from ``tl_rx`` and return its credits without waiting for ``tl_tx``,
+for ``tl_link_up`` or for the link partner. A request whose completion can no
+longer be sent is freed without it, as PCI Express discards such requests on
+a link down. It should do so within 10 us, well inside the time that system
+software allows a link to become active. A reset of the transaction layer
+other than ``rst_core_n``, such as the function reset that a Hot Reset
+causes, must either return the credits of every TLP it drops or reset the
+block's core domain with it. Otherwise DL_Init waits until ``rst_core_n``.
+
+A return of credits that are not owed is an error of the transaction layer.
+The owed count stops at zero, so such an error cannot hold DL_Init, but the
+return still counts toward the advertised credits while the data link is up,
+as in release 1.0.
 
 Release 1.0 had no owed count and ignored returns only while the LTSSM held
 the data link down. A TLP that finished on ``tl_rx`` after a link down and was

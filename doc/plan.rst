@@ -1142,9 +1142,8 @@ Receive credits and the receive buffer
 
 Receive credits belong to the transaction layer's queues. Posted and
 non-posted credits are counted as in PCI Express Base Specification, section
-2.6.1.2. CREDITS_ALLOCATED starts from ``FC_INIT_P`` and ``FC_INIT_NP`` while
-``dl_down`` is set and grows by the returns on ``tl_rx_fc_*`` once the data
-link has left DL_Inactive.
+2.6.1.2. CREDITS_ALLOCATED holds ``FC_INIT_P`` and ``FC_INIT_NP`` while the data link
+is in DL_Inactive and grows by the returns on ``tl_rx_fc_*`` from FC1 on.
 CREDITS_RECEIVED grows with each TLP delivered to ``tl_rx``: one header, and
 ceil(Length / 4) data credits when the TLP has data. Messages and memory writes
 are posted, completions are not counted, and everything else is non-posted.
@@ -1154,8 +1153,8 @@ an UpdateFC.
 A third pair of counts, the owed credits, holds the posted and non-posted
 credits of every TLP that has started on ``tl_rx`` and whose credits have not
 come back on ``tl_rx_fc_*``. It grows when the first beat of a TLP is loaded
-into the ``tl_rx`` output register, shrinks with every return, and only a core
-reset clears it, so it carries across a link down. DL_Inactive moves to FC1
+into the ``tl_rx`` output register, shrinks with every return but never below
+zero, and only a core reset clears it, so it carries across a link down. DL_Inactive moves to FC1
 only when every owed count is zero (section DL_Init). The transaction layer
 keeps the TLPs that reached it before a link down, or frees them, but in
 either case returns their credits, and until then the partner is not told the
@@ -1856,8 +1855,9 @@ tells the PAD term apart, and a mutant that drops it survives, as it did all
 twelve runs of the sign-off bench, whose partner assigns N = 1. No assertion
 checks the argument yet.
 
-In L0 the framer runs the data stream, and the data link starts DL_Init at the
-first entry after Detect. The LTSSM goes to Recovery.RcvrLock when any of
+In L0 the framer runs the data stream, and the data link starts DL_Init in
+the first cycle after Detect in which it is in L0 and owes no receive credit
+(section DL_Init), which can also be a later return to L0. The LTSSM goes to Recovery.RcvrLock when any of
 these happens:
 
 * TS1 or TS2 received on any lane,
@@ -2238,8 +2238,8 @@ takes effect, which also fixes what a reset of the cfg domain alone changes.
      - at every tick
    * - ``FC_INIT_P``, ``FC_INIT_NP``
      - receive credits
-     - loaded while ``dl_down`` is set, so at the next DL_Init. The UpdateFC
-       thresholds follow the registers at once
+     - loaded while the data link is in DL_Inactive, so at the next DL_Init.
+       The UpdateFC thresholds follow the registers at once
    * - ``CPL_RESERVE``
      - register bank
      - only in the refusal check of credit writes

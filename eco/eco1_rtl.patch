@@ -121,16 +121,25 @@ Receive credits: the credits of TLPs started on tl_rx stay owed across a link do
  
    // thresholds from the init registers: half the window, at most one round trip, at least one
    function automatic logic [11:0] threshold(input logic [11:0] init, input logic [11:0] round_trip);
-@@ -124,9 +139,33 @@
+@@ -124,12 +139,47 @@
      returned_pd <= tl_rx_fc_pd;
      returned_nph <= tl_rx_fc_nph;
      returned_npd <= tl_rx_fc_npd;
 -    returned_open <= !(rst || dl_down);
 +    returned_open <= !(rst || dl_down || dl_inactive);
-   end
- 
++  end
++
 +  // credits of TLPs started on tl_rx and not yet returned, whichever link they came on
-+  // A return that is not owed is the transaction layer's error and wraps the count.
++  // A return of credits that are not owed is the transaction layer's error. The count stops at zero, so
++  // that the error cannot hold DL_Init at the next link down.
++  function automatic logic [7:0] stop_at_zero_header(input logic [7:0] owed, input logic returned);
++    return (owed < 8'(returned)) ? 8'd0 : owed - 8'(returned);
++  endfunction
++
++  function automatic logic [11:0] stop_at_zero_data(input logic [11:0] owed, input logic [7:0] returned);
++    return (owed < 12'(returned)) ? 12'd0 : owed - 12'(returned);
++  endfunction
++
 +  logic [1:0][7:0]  owed_header;
 +  logic [1:0][11:0] owed_data;
 +  always_ff @(posedge clk) begin
@@ -145,17 +154,23 @@ Receive credits: the credits of TLPs started on tl_rx stay owed across a link do
 +        started_here = tlp_started && started_class == 2'(t + 1);
 +        returned_header = (t == 0) ? returned_ph : returned_nph;
 +        returned_data = (t == 0) ? returned_pd : returned_npd;
-+        owed_header[t] <= owed_header[t] + 8'(started_here) - 8'(returned_header);
-+        owed_data[t] <= owed_data[t] + (started_here ? started_data : 12'd0) - 12'(returned_data);
++        owed_header[t] <= stop_at_zero_header(owed_header[t] + 8'(started_here), returned_header);
++        owed_data[t] <= stop_at_zero_data(owed_data[t] + (started_here ? started_data : 12'd0), returned_data);
 +      end
 +    end
-+  end
-+
+   end
+ 
 +  assign credits_owed = (owed_header != '0) || (owed_data != '0);
 +
    // credit counters
++  // They load the init registers until DL_Init starts, which can be long after dl_down falls while credits
++  // are owed, so that InitFC1 carries the register values of that moment.
    always_ff @(posedge clk) begin
-     if (rst || dl_down) begin
+-    if (rst || dl_down) begin
++    if (rst || dl_down || dl_inactive) begin
+       allocated_header[0] <= reg_fc_init_ph;
+       allocated_data[0] <= reg_fc_init_pd;
+       allocated_header[1] <= reg_fc_init_nph;
 --- a/rtl/rx/pcie_rx.sv
 +++ b/rtl/rx/pcie_rx.sv
 @@ -151,6 +151,10 @@
