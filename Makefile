@@ -113,6 +113,16 @@ eco-sources: $(ECO_BUILD)/src/rtl/files.f
 
 .PHONY: eco-sources
 
+include tools/eco.mk
+
+# ECO 1's routed layout, from release 1.0's final database
+eco: $(ECO_BUILD)/stamps/eco.done
+
+$(ECO_BUILD)/stamps/eco.done: $(addprefix $(ECO_BUILD)/layout/6_final.,odb def v gds)
+	touch $@
+
+.PHONY: eco
+
 # the project's checks and the hand-off views on the ECO's final database, through the same rules
 ECO_VARS = BUILD=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/layout FINISHED=$(ECO_BUILD)/stamps/eco.done RTL_LIST=$(ECO_BUILD)/rtl.f
 ECO_TARGETS := eco-views eco-check-targets eco-check-views eco-scan-sim eco-reset-sim eco-picture

@@ -69,7 +69,7 @@ Receive credits: the credits of TLPs started on tl_rx stay owed across a link do
  
    output logic [2:0]       fc_req_required,
    output logic [2:0]       fc_req_routine,
-@@ -70,29 +76,38 @@
+@@ -70,30 +76,52 @@
      header <= tlp_header;
    end
  
@@ -107,21 +107,34 @@ Receive credits: the credits of TLPs started on tl_rx stay owed across a link do
      end else begin
 -      used_data = 12'((11'(length) + 11'd3) >> 2);
 +      data_used = 12'((11'(length) + 11'd3) >> 2);
-     end
--  end
++    end
 +    return {class_used, data_used};
 +  endfunction
 +
 +  logic [1:0]  used_class;
 +  logic [11:0] used_data;
++  assign {used_class, used_data} = credits_of(header);
++
++  // started TLP's class and data credits, a cycle later
++  logic        started;
 +  logic [1:0]  started_class;
 +  logic [11:0] started_data;
-+  assign {used_class, used_data} = credits_of(header);
-+  assign {started_class, started_data} = credits_of(started_header);
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      started <= 1'b0;
++    end else begin
++      started <= tlp_started;
+     end
+   end
  
++  always_ff @(posedge clk) begin
++    {started_class, started_data} <= credits_of(started_header);
++  end
++
    // thresholds from the init registers: half the window, at most one round trip, at least one
    function automatic logic [11:0] threshold(input logic [11:0] init, input logic [11:0] round_trip);
-@@ -124,12 +139,47 @@
+     logic [11:0] half;
+@@ -124,9 +152,43 @@
      returned_pd <= tl_rx_fc_pd;
      returned_nph <= tl_rx_fc_nph;
      returned_npd <= tl_rx_fc_npd;
@@ -151,7 +164,7 @@ Receive credits: the credits of TLPs started on tl_rx stay owed across a link do
 +        logic       started_here;
 +        logic       returned_header;
 +        logic [7:0] returned_data;
-+        started_here = tlp_started && started_class == 2'(t + 1);
++        started_here = started && started_class == 2'(t + 1);
 +        returned_header = (t == 0) ? returned_ph : returned_nph;
 +        returned_data = (t == 0) ? returned_pd : returned_npd;
 +        owed_header[t] <= stop_at_zero_header(owed_header[t] + 8'(started_here), returned_header);
@@ -160,17 +173,12 @@ Receive credits: the credits of TLPs started on tl_rx stay owed across a link do
 +    end
    end
  
-+  assign credits_owed = (owed_header != '0) || (owed_data != '0);
++  // a TLP started in the last cycle is owed too
++  assign credits_owed = started || (owed_header != '0) || (owed_data != '0);
 +
    // credit counters
-+  // They load the init registers until DL_Init starts, which can be long after dl_down falls while credits
-+  // are owed, so that InitFC1 carries the register values of that moment.
    always_ff @(posedge clk) begin
--    if (rst || dl_down) begin
-+    if (rst || dl_down || dl_inactive) begin
-       allocated_header[0] <= reg_fc_init_ph;
-       allocated_data[0] <= reg_fc_init_pd;
-       allocated_header[1] <= reg_fc_init_nph;
+     if (rst || dl_down) begin
 --- a/rtl/rx/pcie_rx.sv
 +++ b/rtl/rx/pcie_rx.sv
 @@ -151,6 +151,10 @@
@@ -233,7 +241,18 @@ Receive credits: the credits of TLPs started on tl_rx stay owed across a link do
  );
  
    logic [3:0][31:0] current;
-@@ -661,5 +662,6 @@
+@@ -432,8 +433,9 @@
+   logic [4:0]  next_beats;
+   logic [9:0]  freed_beats;
+   always_comb begin
++    // Once the link has gone down, no TLP starts, since the flush would cut it after its first beat.
+     issue = current_valid && (current_left != 5'd0) && !bank_busy[current_addr[0]]
+-            && (skid_room || (skid_room_loaded && loaded));
++            && (skid_room || (skid_room_loaded && loaded)) && !(flush_pending && current_first);
+     current_done = current_valid && ((current_left == 5'd0) || ((current_left == 5'd1) && issue));
+     next_take = next_valid && (!current_valid || current_done);
+     read_flush = flush_pending && !(current_valid && !current_first && current_left != 5'd0);
+@@ -661,5 +663,6 @@
    assign tl_rx_sop = out_sop;
    assign tl_rx_eop = out_eop;
    assign tl_rx_end_dw = out_end_dw;

@@ -123,8 +123,23 @@ reason = "transmit FIFO words, written in clk_core and read in pclk only behind 
 [frozen]
 start = "build/layout/results/asap7/pcie_dll/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO adds the copied cones and the new owed-credit flops, and removes the gates that only the old cones used"
+except = [
+  "_063131_", "_063132_", "_063133_", "_063134_", "_063135_", "_063136_", "_063137_", "_063138_", "_063139_",
+  "_063140_", "_063141_", "_063142_", "_063143_", "_063144_", "_063145_", "_063146_", "_063147_", "_063148_",
+  "_063149_", "_063150_", "_063151_", "_064956_", "_075199_", "_075200_", "_075201_", "_075202_", "_075203_",
+  "_075204_", "_075205_", "_075206_", "_075207_", "_075208_", "_075209_", "_075210_", "_075211_", "_075212_",
+  "_075213_", "_075214_", "_075215_", "_075216_", "_075217_", "_075218_", "_075884_", "_075885_", "_076040_",
+  "_076059_", "_076148_", "_076163_", "_076425_", "_076426_", "_076427_", "_076494_", "_076495_", "_076496_",
+  "_076557_", "_076558_", "_076559_", "_076560_", "_076561_", "_076562_", "_076563_", "_076564_", "_076565_",
+  "_076566_", "_076567_", "_076568_", "_076569_", "_076570_", "_076571_", "_076572_", "_076573_", "_076574_",
+  "_076575_", "_079394_", "_087172_", "_087190_", "_087191_", "_087192_", "_087193_", "_087194_", "_087195_",
+  "_087196_", "_087197_", "_087198_", "_087199_", "_087200_", "_087201_", "_087202_", "_087203_", "_087234_",
+  "_087235_", "_087236_", "_087237_", "_087238_", "_091363_", "_091364_", "_099231_", "_099232_", "_099233_",
+  "_099234_", "_099235_", "_099365_", "_099366_", "rebuffer3581", "rebuffer4815", "rebuffer5600",
+  "rebuffer6729", "rebuffer6822", "rebuffer7988", "rebuffer8017", "rebuffer8091", "rebuffer8092",
+  "rebuffer8093", "remap7055", "receive.fc_rx.owed_*", "receive.fc_rx.started*"
+]
+reason = "the patch adds the owed-credit counters and the started-TLP register of pcie_fc_rx, which join the clock tree, and the rewired inputs of the receive buffer's reader, of receive.dl_init.state[0] and of receive.fc_rx.returned_open leave 114 gates without a load, which the ECO removes (build/eco1/layout/removed_cells.txt)"
 
 # The bench's link-down test must catch a DL_Init that ignores the owed credits, as release 1.0's did
 [[fault]]

@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Edit list of a functional ECO: eco_cones.py ROUTED.v NEW.v LIBERTY_DIR EDITS.tcl
+
+Both netlists are simulated on the same random values of the register outputs, input ports and SRAM
+outputs. A register whose input differs, or that only the new netlist has, gets the fan-in cone of the
+new netlist, cut at every net whose values equal those of a net of the routed netlist, so that the
+routed logic is used wherever it already computes the same function. Sign-off's equivalence check
+proves the result.
+"""
+
+import glob
+import gzip
+import random
+import re
+import sys
+
+PATTERN_BITS = 4096
+MASK = (1 << PATTERN_BITS) - 1
+SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+EDIT_PREFIX = "eco1"
+
+
+def base_name(master):
+    return SUFFIX.sub("", master)
+
+
+# cell functions
+
+def read_library(directory):
+    """Output functions and pin directions of the standard cells, by cell name without its Vt suffix."""
+    functions = {}
+    outputs = {}
+    for path in sorted(glob.glob(f"{directory}/asap7sc7p5t_*_RVT_SS_nldm_*.lib*")):
+        if "FAKE" in path:
+            continue
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = direction = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    cell = base_name(found.group(1))
+                    functions.setdefault(cell, {})
+                    outputs.setdefault(cell, set())
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*direction\s*:\s*(\w+)", line)
+                if found and cell and pin:
+                    direction = found.group(1)
+                    if direction == "output":
+                        outputs[cell].add(pin)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if found and cell and pin and direction == "output":
+                    functions[cell][pin] = python_expression(found.group(1))
+    return functions, outputs
+
+
+def python_expression(text):
+    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b0\b", "0", text)
+    text = re.sub(r"\b1\b", "MASK", text)
+    return compile(text, text, "eval")
+
+
+# netlist
+
+class Netlist:
+    def __init__(self, path):
+        self.inputs = []
+        self.outputs = []
+        self.cells = {}
+        self.read(path)
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        for kind, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            for name in names.split(","):
+                name = name.strip()
+                if width:
+                    high, low = map(int, width[1:-1].split(":"))
+                    bits = [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+                else:
+                    bits = [name]
+                (self.inputs if kind == "input" else self.outputs).extend(bits)
+        cell = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+        for master, name, body in cell.findall(text):
+            if master in ("module", "input", "output", "wire"):
+                continue
+            name = name[1:] if name.startswith("\\") else name
+            pins = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^)]*?)\s*\)", body):
+                pins[pin] = self.net_list(expression)
+            self.cells[name] = (master, pins)
+
+    @staticmethod
+    def net_list(expression):
+        expression = expression.strip()
+        if expression.startswith("{"):
+            items = [item.strip() for item in expression[1:-1].split(",")]
+            return [Netlist.net_name(item) for item in reversed(items)]
+        return [Netlist.net_name(expression)]
+
+    @staticmethod
+    def net_name(item):
+        item = item.strip()
+        return item[1:].strip() if item.startswith("\\") else item
+
+
+class Design:
+    """A netlist with its cells sorted into gates and boundaries."""
+
+    def __init__(self, path, functions, outputs):
+        self.netlist = Netlist(path)
+        self.functions = functions
+        self.driver = {}
+        self.sources = {}
+        self.endpoints = {}
+        self.registers = {}
+        for name, (master, pins) in self.netlist.cells.items():
+            cell = base_name(master)
+            if cell.startswith("DFF") or cell.startswith("SDF"):
+                self.registers[name] = master
+                self.sources[pins["QN"][0]] = f"register {name}"
+                self.endpoints[f"register {name}"] = pins["D"][0]
+                continue
+            if cell not in functions or cell.startswith("ICG"):
+                kind = "sram" if cell.startswith("fakeram") else "cell"
+                for pin, nets in pins.items():
+                    for index, net in enumerate(nets):
+                        key = f"{kind} {name} {pin}" + (f"[{index}]" if len(nets) > 1 else "")
+                        if cell.startswith("ICG"):
+                            is_output = pin == "GCLK"
+                        else:
+                            is_output = pin in ("rd_out",)
+                        if is_output:
+                            self.sources[net] = key
+                        elif pin not in ("clk", "CLK"):
+                            self.endpoints[key] = net
+                continue
+            for pin, nets in pins.items():
+                if pin in outputs[cell]:
+                    self.driver[nets[0]] = (name, pin)
+        for port in self.netlist.inputs:
+            self.sources[port] = f"port {port}"
+        for port in self.netlist.outputs:
+            self.endpoints[f"port {port}"] = port
+
+    def source_values(self, seed, aliases=None):
+        aliases = aliases or {}
+        values = {"1'b0": 0, "1'b1": MASK}
+        for net, key in self.sources.items():
+            values[net] = random.Random(f"{seed} {aliases.get(key, key)}").getrandbits(PATTERN_BITS)
+        return values
+
+    def simulate(self, seed, aliases=None):
+        values = self.source_values(seed, aliases)
+        for net in self.endpoints.values():
+            self.evaluate(net, values)
+        for net in self.driver:
+            self.evaluate(net, values)
+        return values
+
+    def evaluate(self, net, values):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in values:
+                stack.pop()
+                continue
+            if top not in self.driver:
+                values[top] = 0
+                stack.pop()
+                continue
+            name, pin = self.driver[top]
+            master, pins = self.netlist.cells[name]
+            waiting = [nets[0] for input_pin, nets in pins.items()
+                       if input_pin not in self.functions[base_name(master)] and nets[0] not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            arguments = {input_pin: values[nets[0]] for input_pin, nets in pins.items()
+                         if input_pin not in self.functions[base_name(master)]}
+            arguments["MASK"] = MASK
+            values[top] = eval(self.functions[base_name(master)][pin], {}, arguments) & MASK
+            stack.pop()
+
+    def cone(self, net, gates, reused):
+        """Gates in the fan-in of net up to the boundaries and the reused nets, added to gates in the
+        order found."""
+        stack = [net]
+        while stack:
+            top = stack.pop()
+            if top in self.sources or top not in self.driver or top in reused:
+                continue
+            name, _ = self.driver[top]
+            if name in gates:
+                continue
+            gates[name] = None
+            master, pins = self.netlist.cells[name]
+            for pin, nets in pins.items():
+                if pin not in self.functions[base_name(master)]:
+                    stack.append(nets[0])
+
+
+def changed_endpoints(old, new, old_values, new_values):
+    changed = []
+    for key in sorted(set(old.endpoints) | set(new.endpoints)):
+        if key not in new.endpoints and key.startswith("port scan_"):
+            continue
+        if key not in old.endpoints or key not in new.endpoints:
+            changed.append(key)
+        elif old_values[old.endpoints[key]] != new_values[new.endpoints[key]]:
+            changed.append(key)
+    return changed
+
+
+def tcl_list(items):
+    return "{" + " ".join("{" + item + "}" if re.search(r"[\s\[\]$\\]", item) else item for item in items) + "}"
+
+
+def main():
+    old_path, new_path, library_dir, edits_path = sys.argv[1:5]
+    functions, outputs = read_library(library_dir)
+    old = Design(old_path, functions, outputs)
+    new = Design(new_path, functions, outputs)
+
+    # Synthesis may merge a register of the new netlist into an equal one. The routed register stays as it
+    # is and takes its partner's values, and the equivalence check matches the two.
+    old_values = old.simulate(1)
+    new_values = new.simulate(1)
+    aliases = {}
+    for key, net in old.endpoints.items():
+        if not key.startswith("register ") or key in new.endpoints:
+            continue
+        module = key.rsplit(".", 1)[0]
+        for partner, partner_net in old.endpoints.items():
+            if partner == key or not partner.startswith(module + ".") or partner not in new.endpoints:
+                continue
+            values = old.source_values(1, {key: partner})
+            old.evaluate(net, values)
+            old.evaluate(partner_net, values)
+            if values[net] == values[partner_net]:
+                aliases[key] = partner
+                print(f"eco_cones: kept {key.split(' ', 1)[1]}, which the new netlist merged into "
+                      f"{partner.split(' ', 1)[1]}")
+                break
+    if aliases:
+        old_values = old.simulate(1, aliases)
+
+    changed = changed_endpoints(old, new, old_values, new_values)
+    changed = [key for key in changed if key not in aliases]
+    added = [key.split(" ", 1)[1] for key in changed if key.startswith("register ") and key not in old.endpoints]
+    rewired = [key for key in changed if key in old.endpoints and key in new.endpoints]
+    removed = [key.split(" ", 1)[1] for key in changed if key.startswith("register ") and key not in new.endpoints]
+    others = [key for key in changed if key not in old.endpoints and not key.startswith("register ")]
+    if others:
+        sys.exit(f"eco_cones: changes this script does not make: {others}")
+
+    # A register that synthesis merged by its values from reset on, which random values cannot show, stays
+    # as it is. Logic that reads it differs from the new netlist's and gets that netlist's cone.
+    for register in removed:
+        print(f"eco_cones: kept {register}, which the new netlist merged into another register")
+
+    # Routed nets by their values. Nets that the random values leave constant, or nearly so, are not
+    # reused, because values that rarely change cannot tell two functions apart.
+    least = PATTERN_BITS // 64
+    routed = {}
+    for net in sorted(old.driver):
+        value = old_values.get(net)
+        if value is None or not least <= bin(value).count("1") <= PATTERN_BITS - least:
+            continue
+        routed.setdefault(value, net)
+    reused = {}
+    for net in new.driver:
+        value = new_values.get(net)
+        if value in routed:
+            reused[net] = routed[value]
+    inputs = sorted(rewired) + [f"register {register}" for register in sorted(added)]
+    for key in inputs:
+        reused.pop(new.endpoints[key], None)
+
+    gates = {}
+    for key in inputs:
+        new.cone(new.endpoints[key], gates, reused)
+
+    # new names: cells and nets of the copied cones, numbered in the new netlist's order
+    cell_names = {}
+    for name in sorted(gates, key=lambda name: list(new.netlist.cells).index(name)):
+        cell_names[name] = f"{EDIT_PREFIX}_gate_{len(cell_names) + 1}"
+    net_names = {}
+
+    used = set()
+
+    def reference(net):
+        if net in reused:
+            used.add(net)
+            return f"routed {reused[net]}"
+        if net in new.sources:
+            return new.sources[net]
+        if net in ("1'b0", "1'b1"):
+            return f"constant {net[-1]}"
+        if net not in net_names:
+            net_names[net] = f"{EDIT_PREFIX}_net_{len(net_names) + 1}"
+        return f"net {net_names[net]}"
+
+    with open(edits_path, "w") as handle:
+        handle.write("# Edit list of ECO 1, written by eco/eco_cones.py from the netlists before and after the change\n\n")
+        handle.write("# inputs that change: instance, pin, new input\n")
+        handle.write("set eco_rewired {\n")
+        for key in sorted(rewired):
+            kind, name, *pin = key.split(" ")
+            pin = pin[0] if pin else "D"
+            handle.write(f"  {tcl_list([name, pin, reference(new.endpoints[key])])}\n")
+        handle.write("}\n\n")
+        handle.write("# new registers: name, master, input\n")
+        handle.write("set eco_added {\n")
+        for register in sorted(added):
+            handle.write(f"  {tcl_list([register, new.registers[register], reference(new.endpoints['register ' + register])])}\n")
+        handle.write("}\n\n")
+        handle.write("# cone gates: name, master, then pin and reference pairs\n")
+        handle.write("set eco_gates {\n")
+        for name, edit_name in cell_names.items():
+            master, pins = new.netlist.cells[name]
+            items = [edit_name, master]
+            for pin, nets in pins.items():
+                items += [pin, reference(nets[0])]
+            handle.write(f"  {tcl_list(items)}\n")
+        handle.write("}\n")
+
+    for key in sorted(rewired):
+        print(f"eco_cones: rewired {key}")
+    print(f"eco_cones: {len(rewired)} inputs rewired, "
+          f"{len(added)} added, {len(cell_names)} gates, {len(net_names)} nets, {len(used)} routed nets reused")
+
+
+if __name__ == "__main__":
+    main()
