@@ -491,6 +491,16 @@ would leave give PH + NPH + completion entries above 64, or
 a header beat and one padding beat for every TLP. With the reset values the
 sums are exactly 64 and 2 x 40 + 320 + 16 + 96 = 512.
 
+The credit counters load ``FC_INIT_P`` and ``FC_INIT_NP`` while the LTSSM
+holds the data link down. Since DL_Init waits for owed credits, the link can
+be in L0 with the data link still in DL_Inactive, and a credit register
+written then is accepted but not used before the next link down, while the
+refusal check already compares against it. Software must therefore write the
+credit registers only while ``STATUS`` shows the LTSSM outside L0 and
+Recovery, for example with ``CONTROL.link_enable`` at 0. The same holds for
+``CONTROL.l1_request``, which must be written only while the data link is
+active, because the block does not check it.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1142,8 +1142,9 @@ Receive credits and the receive buffer
 
 Receive credits belong to the transaction layer's queues. Posted and
 non-posted credits are counted as in PCI Express Base Specification, section
-2.6.1.2. CREDITS_ALLOCATED holds ``FC_INIT_P`` and ``FC_INIT_NP`` while the data link
-is in DL_Inactive and grows by the returns on ``tl_rx_fc_*`` from FC1 on.
+2.6.1.2. CREDITS_ALLOCATED starts from ``FC_INIT_P`` and ``FC_INIT_NP`` while
+``dl_down`` is set and grows by the returns on ``tl_rx_fc_*`` once the data
+link has left DL_Inactive.
 CREDITS_RECEIVED grows with each TLP delivered to ``tl_rx``: one header, and
 ceil(Length / 4) data credits when the TLP has data. Messages and memory writes
 are posted, completions are not counted, and everything else is non-posted.
@@ -2238,8 +2239,8 @@ takes effect, which also fixes what a reset of the cfg domain alone changes.
      - at every tick
    * - ``FC_INIT_P``, ``FC_INIT_NP``
      - receive credits
-     - loaded while the data link is in DL_Inactive, so at the next DL_Init.
-       The UpdateFC thresholds follow the registers at once
+     - loaded while ``dl_down`` is set, so at the next DL_Init after a link
+       down. The UpdateFC thresholds follow the registers at once
    * - ``CPL_RESERVE``
      - register bank
      - only in the refusal check of credit writes
