@@ -62,3 +62,36 @@ eco-layout: $(addprefix $(ECO_LAYOUT)/6_final.,odb def v gds)
 eco-timing: $(ECO_LAYOUT)/timing_func.log $(ECO_LAYOUT)/timing_shift.log
 
 .PHONY: eco-layout eco-timing
+
+# the patched bench in the simulator: its file list with the patched RTL (eco.f) or with release 1.0's (release.f)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_BENCH_HEAD = echo "+incdir+$(ECO_SRC)/tb"; ls $(ECO_SRC)/tb/models/*.sv
+ECO_BENCH_TAIL = echo $(ECO_SRC)/tb/partner/pcie_ref_pkg.sv $(ECO_SRC)/tb/pcie_tb_pkg.sv $(ECO_SRC)/tb/partner/pcie_partner.sv $(ECO_SRC)/tb/pcie_dll_tb.sv | tr ' ' '\n'
+ECO_SIM = $(SIMULATOR) sim --top pcie_dll_tb --timescale 1ps/1ps --seed 1
+
+$(ECO_BUILD)/bench/eco.f $(ECO_BUILD)/bench/release.f &: $(ECO_SRC)/rtl/files.f
+	mkdir -p $(ECO_BUILD)/bench
+	( $(ECO_BENCH_HEAD); cat $(ECO_BUILD)/rtl.f; $(ECO_BENCH_TAIL) ) > $(ECO_BUILD)/bench/eco.f
+	( $(ECO_BENCH_HEAD); sed -e 's/#.*//' -e '/^ *$$/d' rtl/files.f; $(ECO_BENCH_TAIL) ) > $(ECO_BUILD)/bench/release.f
+
+# NAK-to-replay at the lane FIFOs, from the bench's probes, which the sign-off bench may not use since they
+# reach inside the design
+eco-nak-points: $(ECO_BUILD)/bench/eco.f
+	$(ECO_SIM) -f $< +define+PCIE_DLL_TB_PROBES +test=nak_points > $(ECO_BUILD)/bench/nak_points.log 2>&1 \
+	  || (grep -h "ERROR" $(ECO_BUILD)/bench/nak_points.log | head -20; exit 1)
+	grep -h "worst loop\|BENCH" $(ECO_BUILD)/bench/nak_points.log
+
+# The credit test by every way into DL_Init passes on the patched RTL and fails on release 1.0's.
+ECO_CREDIT_WAYS := disable partner pclk_reset cfg_reset
+eco-credit-ways: $(ECO_BUILD)/bench/eco.f $(ECO_BUILD)/bench/release.f
+	status=0; \
+	for way in $(ECO_CREDIT_WAYS); do \
+	  $(ECO_SIM) -f $(ECO_BUILD)/bench/eco.f +test=credits_link_down +link_down=$$way +rx_behind=3 > $(ECO_BUILD)/bench/credits_$$way.log 2>&1 \
+	    && echo "$$way: passes on the patched RTL" || { echo "$$way: FAILS on the patched RTL"; status=1; }; \
+	  $(ECO_SIM) -f $(ECO_BUILD)/bench/release.f +test=credits_link_down +link_down=$$way > $(ECO_BUILD)/bench/credits_$${way}_release.log 2>&1 \
+	    && { echo "$$way: PASSES on release 1.0, so the test misses the fault"; status=1; } \
+	    || { echo "$$way: fails on release 1.0:"; grep -h -m2 "ERROR" $(ECO_BUILD)/bench/credits_$${way}_release.log; }; \
+	done; \
+	exit $$status
+
+.PHONY: eco-nak-points eco-credit-ways
