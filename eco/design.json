@@ -110,7 +110,7 @@
       "+test=replay",
       "+test=short_tlps",
       "+test=dllp_pairs",
-      "+test=cfg_reset"
+      "+test=cfg_reset,credits_link_down +link_down=disable +rx_behind=3"
     ]
   },
   "spec": "doc/plan.rst",
