@@ -89,6 +89,8 @@ signoff: finish views eco-views
 	scripts/pending_gate.sh eco1_check_views $(MAKE) eco-check-views || status=1; \
 	scripts/pending_gate.sh eco1_scan_sim $(MAKE) eco-scan-sim || status=1; \
 	scripts/pending_gate.sh eco1_reset_sim $(MAKE) eco-reset-sim || status=1; \
+	scripts/pending_gate.sh eco1_nak_points $(MAKE) eco-nak-points || status=1; \
+	scripts/pending_gate.sh eco1_credit_ways $(MAKE) eco-credit-ways || status=1; \
 	exit $$status
 
 # ECO 1 (release 1.1): release 1.0's rtl/ and tb/ with eco/*.patch applied, in a copy under build/eco1/src

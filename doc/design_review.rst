@@ -236,3 +236,98 @@ testbench of the receive path (``tests/unit/rx``), named by task.
      - low
      - The plan states the rate during a burst.
      - text only
+
+Review of ECO 1
+---------------
+
+ECO 1 (release 1.1) changes how receive credits are counted after a link
+down: the credits of every TLP that has started on ``tl_rx`` stay owed until
+the transaction layer returns them, and DL_Init waits until none is owed. The
+change went through the same kind of review, from the requirements and the
+changed plan alone. Runs named below are bench runs of the patched sources
+(``eco/design.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - A transaction layer that frees a memory read only once its completion
+       has gone out on ``tl_tx`` keeps the read owed across a link down,
+       since ``tl_tx_ready`` stays low until DL_Active, so DL_Init never
+       starts.
+     - high
+     - The interface now requires the transaction layer to free every TLP it
+       took before ``tl_link_up`` fell, and to return its credits, without
+       waiting for ``tl_tx``, the link or the partner.
+     - text only; the bench's transaction layer follows the rule
+   * - E1-2
+     - A Hot Reset that resets the transaction layer's queue without
+       returning its credits leaves the owed count above zero for good.
+     - high
+     - The interface requires such a reset either to return the credits of
+       what it drops or to reset the block's core domain with it.
+     - text only (the partner model cannot send Hot Reset)
+   * - E1-3
+     - With credits owed, the link can sit in L0 with the data link in
+       DL_Inactive. A credit register written then is accepted but not used
+       before the next link down, while the refusal check already compares
+       against it, so ``FC_INIT_P`` and ``CPL_RESERVE`` can together
+       over-commit the receive buffer.
+     - medium
+     - Software writes the credit registers only while the LTSSM is outside
+       L0 and Recovery (interface, credit registers). Loading the counters
+       for all of DL_Inactive would fix it in the design, but it changes the
+       logic of 120 counter bits and was left out of the ECO.
+     - open; listed in the README
+   * - E1-4
+     - No lower bound on the credit registers: a header or data field of 0
+       advertises infinite credits, and posted data below 16 stalls the
+       partner's largest writes. Present in release 1.0 too.
+     - medium
+     - None in this ECO.
+     - open; listed in the README
+   * - E1-5
+     - A return of credits that are not owed wrapped the owed count, which
+       then held DL_Init at the next link down.
+     - medium
+     - The owed count stops at zero.
+     - ``credits_link_down`` checks the count's return to zero; the excess
+       return itself is not driven by the bench
+   * - E1-6
+     - No bound on how long the transaction layer may hold a TLP of the old
+       link, during which DL_Active waits.
+     - medium
+     - The interface asks for 10 us at most.
+     - text only
+   * - E1-7
+     - The plan's L0 section started DL_Init only at the first L0 entry after
+       Detect, which never happens if the credits come back later.
+     - low
+     - The plan states the level condition (L0, ``dl_down`` low, nothing
+       owed).
+     - ``credits_link_down`` with the credits returned after L0 entry
+   * - E1-8
+     - In L0 with the data link inactive, ``CONTROL.l1_request`` still sends
+       PM_Enter_L1, which PCI Express allows only in DL_Active. Present in
+       release 1.0 for a few cycles; the ECO makes the window long.
+     - low
+     - Software requests L1 only while ``STATUS`` shows the data link active
+       (interface, credit registers).
+     - open; listed in the README
+   * - E1-9
+     - The plan and the interface defined a started TLP differently. The
+       bench then found a real fault: after a link down the reader issued the
+       first beat of the next TLP in the cycle of the flush, which showed on
+       ``tl_rx`` and was cut, and with the owed count it held DL_Init for
+       good.
+     - high
+     - The reader starts no TLP once the link has gone down, and the
+       interface defines a started TLP as one whose first beat the reader
+       has read.
+     - ``cfg_reset,credits_link_down +link_down=disable +rx_behind=3``

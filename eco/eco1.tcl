@@ -347,7 +347,8 @@ foreach {first second} $ordered {
   puts "ECO scan: [$first getName] and [$second getName] behind [$host getName]"
 }
 
-# An odd flop joins behind an inverter of its own, which keeps the parity in the same way.
+# An odd flop joins alone. Its chain then has one more inversion with one more flop, so a shift still
+# comes out inverted exactly when the chain's length is odd.
 if {$single ne ""} {
   set host [lindex [nearest_flops $single [module_of [$single getName]]] 0]
   set chain [[$host findITerm QN] getNet]
@@ -357,23 +358,16 @@ if {$single ne ""} {
       lappend next $iterm
     }
   }
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco1_scan_inverter]
-  $inverter setLocation {*}[$single getLocation]
-  $inverter setPlacementStatus PLACED
-  lappend added_gates $inverter
-  set inverted [odb::dbNet_create $block eco1_scan_inverted]
   [$single findITerm SI] connect $chain
-  [$inverter findITerm A] connect [[$single findITerm QN] getNet]
-  [$inverter findITerm Y] connect $inverted
   foreach iterm $next {
     $iterm disconnect
-    $iterm connect $inverted
+    $iterm connect [[$single findITerm QN] getNet]
   }
   [$single findITerm SE] connect [[$host findITerm SE] getNet]
-  foreach net [list $chain $inverted [[$host findITerm SE] getNet] [[$single findITerm QN] getNet]] {
+  foreach net [list $chain [[$host findITerm SE] getNet] [[$single findITerm QN] getNet]] {
     touch $net
   }
-  puts "ECO scan: [$single getName] and an inverter behind [$host getName]"
+  puts "ECO scan: [$single getName] behind [$host getName]"
 }
 global_connect
 
@@ -390,6 +384,64 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
+
+# Drive of the new cells, with margin on placement parasitics. Release 1.0's cells and nets are held, so
+# that only new cells are resized and only new nets buffered.
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set new_nets {}
+foreach inst [$block getInsts] {
+  if {![dict exists $release [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set new_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_design -cap_margin 20 -slew_margin 20
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $release [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        touch [$iterm getNet]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $release [$inst getName]] 1]
+  }
+}
+check_placement
+set added_gates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $release [$inst getName]] && [lsearch -exact $added_flops $inst] < 0} {
+    lappend added_gates $inst
+  }
+}
 
 # cells that moved
 set moved {}

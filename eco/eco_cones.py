@@ -8,6 +8,7 @@ routed logic is used wherever it already computes the same function. Sign-off's 
 proves the result.
 """
 
+import difflib
 import glob
 import gzip
 import random
@@ -151,15 +152,24 @@ class Design:
         for port in self.netlist.outputs:
             self.endpoints[f"port {port}"] = port
 
-    def source_values(self, seed, aliases=None):
+    def source_values(self, seed, aliases=None, bias=0):
+        """Random values of the sources: each bit is 1 with odds one half, or with bias -2 or 2 one in
+        eight or seven in eight, which reaches terms of many inputs that even odds rarely set."""
         aliases = aliases or {}
         values = {"1'b0": 0, "1'b1": MASK}
         for net, key in self.sources.items():
-            values[net] = random.Random(f"{seed} {aliases.get(key, key)}").getrandbits(PATTERN_BITS)
+            draw = random.Random(f"{seed} {bias} {aliases.get(key, key)}")
+            value = draw.getrandbits(PATTERN_BITS)
+            for _ in range(abs(bias)):
+                if bias < 0:
+                    value &= draw.getrandbits(PATTERN_BITS)
+                else:
+                    value |= draw.getrandbits(PATTERN_BITS)
+            values[net] = value
         return values
 
-    def simulate(self, seed, aliases=None):
-        values = self.source_values(seed, aliases)
+    def simulate(self, seed, aliases=None, bias=0):
+        values = self.source_values(seed, aliases, bias)
         for net in self.endpoints.values():
             self.evaluate(net, values)
         for net in self.driver:
@@ -190,6 +200,37 @@ class Design:
             values[top] = eval(self.functions[base_name(master)][pin], {}, arguments) & MASK
             stack.pop()
 
+    def supports(self, keys):
+        """Source keys that each net's value depends on, as bit masks over keys, for every endpoint."""
+        index = {key: position for position, key in enumerate(keys)}
+        masks = {"1'b0": 0, "1'b1": 0}
+        for net, key in self.sources.items():
+            masks[net] = 1 << index[key] if key in index else 0
+        for net in self.endpoints.values():
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in masks:
+                    stack.pop()
+                    continue
+                if top not in self.driver:
+                    masks[top] = 0
+                    stack.pop()
+                    continue
+                name, pin = self.driver[top]
+                master, pins = self.netlist.cells[name]
+                inputs = [nets[0] for input_pin, nets in pins.items() if input_pin not in self.functions[base_name(master)]]
+                waiting = [item for item in inputs if item not in masks]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                mask = 0
+                for item in inputs:
+                    mask |= masks[item]
+                masks[top] = mask
+                stack.pop()
+        return masks
+
     def cone(self, net, gates, reused):
         """Gates in the fan-in of net up to the boundaries and the reused nets, added to gates in the
         order found."""
@@ -208,14 +249,15 @@ class Design:
                     stack.append(nets[0])
 
 
-def changed_endpoints(old, new, old_values, new_values):
+def changed_endpoints(old, new, old_runs, new_runs):
     changed = []
     for key in sorted(set(old.endpoints) | set(new.endpoints)):
         if key not in new.endpoints and key.startswith("port scan_"):
             continue
         if key not in old.endpoints or key not in new.endpoints:
             changed.append(key)
-        elif old_values[old.endpoints[key]] != new_values[new.endpoints[key]]:
+        elif any(old_values[old.endpoints[key]] != new_values[new.endpoints[key]]
+                 for old_values, new_values in zip(old_runs, new_runs)):
             changed.append(key)
     return changed
 
@@ -230,31 +272,55 @@ def main():
     old = Design(old_path, functions, outputs)
     new = Design(new_path, functions, outputs)
 
-    # Synthesis may merge a register of the new netlist into an equal one. The routed register stays as it
-    # is and takes its partner's values, and the equivalence check matches the two.
-    old_values = old.simulate(1)
-    new_values = new.simulate(1)
+    # even odds, then one in eight and seven in eight
+    new_runs = [new.simulate(1, None, bias) for bias in (0, -2, 2)]
+    keys = sorted(set(old.sources.values()) | set(new.sources.values()))
+    position = {key: bit for bit, key in enumerate(keys)}
+    old_support = old.supports(keys)
+    new_support = new.supports(keys)
+
+    # Synthesis may merge a register into another that equals it from reset on, which no single cycle
+    # shows. The routed register stays. Its partner is the register of its unit, nearest by name, whose
+    # values make every input that reads it agree with the new netlist.
     aliases = {}
-    for key, net in old.endpoints.items():
+    for key in old.endpoints:
         if not key.startswith("register ") or key in new.endpoints:
             continue
-        module = key.rsplit(".", 1)[0]
-        for partner, partner_net in old.endpoints.items():
-            if partner == key or not partner.startswith(module + ".") or partner not in new.endpoints:
-                continue
+        merged = 1 << position[key]
+        readers = [reader for reader, net in old.endpoints.items()
+                   if old_support[net] & merged and reader in new.endpoints]
+        unit = key.rsplit(".", 1)[0] + "."
+        candidates = [other for other in old.endpoints
+                      if other.startswith(unit) and other != key and other in new.endpoints]
+        candidates.sort(key=lambda other: -difflib.SequenceMatcher(None, key, other).ratio())
+        for partner in candidates[:8]:
             values = old.source_values(1, {key: partner})
-            old.evaluate(net, values)
-            old.evaluate(partner_net, values)
-            if values[net] == values[partner_net]:
+            for reader in readers:
+                old.evaluate(old.endpoints[reader], values)
+            if all(values[old.endpoints[reader]] == new_runs[0][new.endpoints[reader]] for reader in readers):
                 aliases[key] = partner
                 print(f"eco_cones: kept {key.split(' ', 1)[1]}, which the new netlist merged into "
                       f"{partner.split(' ', 1)[1]}")
                 break
-    if aliases:
-        old_values = old.simulate(1, aliases)
+    for alias, partner in aliases.items():
+        merged = 1 << position[alias]
+        for net, mask in old_support.items():
+            if mask & merged:
+                old_support[net] = (mask & ~merged) | (1 << position[partner])
+    old_runs = [old.simulate(1, aliases, bias) for bias in (0, -2, 2)]
 
-    changed = changed_endpoints(old, new, old_values, new_values)
+    changed = changed_endpoints(old, new, old_runs, new_runs)
     changed = [key for key in changed if key not in aliases]
+
+    # A change that only rare values show can pass the random runs, so an input of a unit with a change
+    # counts as changed too when its logic now reads other sources. Elsewhere synthesis reshapes logic
+    # without changing it, and such differences are left alone.
+    units = {key.split(" ")[1].rsplit(".", 1)[0] + "." for key in changed if key.startswith("register ")}
+    for key in sorted(set(old.endpoints) & set(new.endpoints)):
+        if key in changed or not any(key.split(" ")[1].startswith(unit) for unit in units):
+            continue
+        if old_support[old.endpoints[key]] != new_support[new.endpoints[key]]:
+            changed.append(key)
     added = [key.split(" ", 1)[1] for key in changed if key.startswith("register ") and key not in old.endpoints]
     rewired = [key for key in changed if key in old.endpoints and key in new.endpoints]
     removed = [key.split(" ", 1)[1] for key in changed if key.startswith("register ") and key not in new.endpoints]
@@ -267,20 +333,21 @@ def main():
     for register in removed:
         print(f"eco_cones: kept {register}, which the new netlist merged into another register")
 
-    # Routed nets by their values. Nets that the random values leave constant, or nearly so, are not
-    # reused, because values that rarely change cannot tell two functions apart.
+    # Routed nets by their values, at even odds and at both biased odds. Nets that the random values leave
+    # constant, or nearly so, are not reused, because values that rarely change cannot tell two functions
+    # apart. Sign-off's equivalence check proves every reuse.
     least = PATTERN_BITS // 64
     routed = {}
     for net in sorted(old.driver):
-        value = old_values.get(net)
+        value = old_runs[0].get(net)
         if value is None or not least <= bin(value).count("1") <= PATTERN_BITS - least:
             continue
-        routed.setdefault(value, net)
+        routed.setdefault(tuple(values.get(net) for values in old_runs), net)
     reused = {}
     for net in new.driver:
-        value = new_values.get(net)
-        if value in routed:
-            reused[net] = routed[value]
+        key = tuple(values.get(net) for values in new_runs)
+        if key in routed:
+            reused[net] = routed[key]
     inputs = sorted(rewired) + [f"register {register}" for register in sorted(added)]
     for key in inputs:
         reused.pop(new.endpoints[key], None)
