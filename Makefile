@@ -77,13 +77,14 @@ early: $(BUILD)/placed.def
 .PHONY: signoff
 # SIGNOFF_ARGS passes more options to the command, such as --record. Every own check runs even after a failure.
 SIGNOFF_ARGS ?=
-signoff: finish views eco-views
+signoff: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/pending_gate.sh check_targets $(MAKE) check-targets || status=1; \
 	scripts/pending_gate.sh check_views $(MAKE) check-views || status=1; \
 	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim || status=1; \
 	scripts/pending_gate.sh reset_sim $(MAKE) reset-sim || status=1; \
+	$(MAKE) eco-views || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/pending_gate.sh eco1_check_targets $(MAKE) eco-check-targets || status=1; \
 	scripts/pending_gate.sh eco1_check_views $(MAKE) eco-check-views || status=1; \
@@ -126,12 +127,21 @@ $(ECO_BUILD)/stamps/eco.done: $(addprefix $(ECO_BUILD)/layout/6_final.,odb def v
 .PHONY: eco
 
 # the project's checks and the hand-off views on the ECO's final database, through the same rules
-ECO_VARS = BUILD=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/layout FINISHED=$(ECO_BUILD)/stamps/eco.done RTL_LIST=$(ECO_BUILD)/rtl.f
-ECO_TARGETS := eco-views eco-check-targets eco-check-views eco-scan-sim eco-reset-sim eco-picture
+ECO_LAYOUT_NAME = the layout of ECO 1 (release 1.1) at commit $(shell git log -1 --format=%h -- eco rtl constraints flow tools)
+ECO_VARS = BUILD=$(ECO_BUILD) RESULTS_DIR=$(ECO_BUILD)/layout FINISHED=$(ECO_BUILD)/stamps/eco.done RTL_LIST=$(ECO_BUILD)/rtl.f \
+  LAYOUT_NAME="$(ECO_LAYOUT_NAME)"
+ECO_TARGETS := eco-views eco-check-targets eco-check-views eco-scan-sim eco-reset-sim eco-picture eco-skew-table
 $(ECO_TARGETS): eco-%: $(ECO_BUILD)/stamps/eco.done
 	$(MAKE) --no-print-directory $* $(ECO_VARS)
 
 .PHONY: $(ECO_TARGETS)
+
+# The ECO leaves the abstract and the pins as they were, and its Liberty views stand beside release 1.0's.
+eco-update-views: eco-views
+	mkdir -p views/eco1
+	cp $(ECO_BUILD)/views/pcie_dll_slow.lib $(ECO_BUILD)/views/pcie_dll_fast.lib views/eco1/
+
+.PHONY: eco-update-views
 
 # protocol models, outside CI
 include model/model.mk
@@ -139,7 +149,7 @@ include model/model.mk
 # floorplan picture for the documents: macros, cells coloured by unit and the clock tree, from the final layout
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PYTHON_EXE ?= python3
-picture: $(BUILD)/stamps/finish.done
+picture: $(FINISHED)
 	DEF=$(RESULTS_DIR)/6_final.def PNG=doc/layout.png \
 	  LEFS="$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_64x28.lef" \
 	  $(PYTHON_EXE) scripts/floorplan_image.py

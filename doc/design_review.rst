@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan went through three independent reviews, each working from the
-requirements and the plan alone. Each review worked concrete cases through
+The plan went through three independent reviews, and the change of ECO 1
+through a fourth, each working from the requirements and the plan alone. Each review worked concrete cases through
 the plan and reported only faults that a case showed. The plan was changed as the fix
 column says, and each row names the testbench run (``+test=NAME``), model or
 layout run that covers it. Where a row says "open", the covering test does

@@ -295,12 +295,13 @@ proc module_of {name} {
   return [join [lrange [split $name .] 0 end-1] .].
 }
 
-# A leaf takes at most four new flops, so that its load and skew stay near those of the tree as built.
+# A leaf takes at most two new flops, so that its load, and with it the arrival at the flops it already
+# clocks, stays near that of the tree as built.
 set leaf_added {}
 foreach flop $added_flops {
   foreach neighbour [nearest_flops $flop [module_of [$flop getName]]] {
     set clock [[$neighbour findITerm CLK] getNet]
-    if {![dict exists $leaf_added [$clock getName]] || [dict get $leaf_added [$clock getName]] < 4} {
+    if {![dict exists $leaf_added [$clock getName]] || [dict get $leaf_added [$clock getName]] < 2} {
       break
     }
   }
@@ -322,6 +323,7 @@ if {[llength $ordered] % 2} {
   set single [lindex $ordered end]
   set ordered [lrange $ordered 0 end-1]
 }
+set enable_loads {}
 foreach {first second} $ordered {
   set host [lindex [nearest_flops $first [module_of [$first getName]]] 0]
   set chain [[$host findITerm QN] getNet]
@@ -338,10 +340,8 @@ foreach {first second} $ordered {
     $iterm disconnect
     $iterm connect [[$second findITerm QN] getNet]
   }
-  foreach flop [list $first $second] {
-    [$flop findITerm SE] connect $enable
-  }
-  foreach net [list $chain $enable [[$first findITerm QN] getNet] [[$second findITerm QN] getNet]] {
+  dict lappend enable_loads [$enable getName] $first $second
+  foreach net [list $chain [[$first findITerm QN] getNet] [[$second findITerm QN] getNet]] {
     touch $net
   }
   puts "ECO scan: [$first getName] and [$second getName] behind [$host getName]"
@@ -363,11 +363,42 @@ if {$single ne ""} {
     $iterm disconnect
     $iterm connect [[$single findITerm QN] getNet]
   }
-  [$single findITerm SE] connect [[$host findITerm SE] getNet]
-  foreach net [list $chain [[$host findITerm SE] getNet] [[$single findITerm QN] getNet]] {
+  dict lappend enable_loads [[[$host findITerm SE] getNet] getName] $single
+  foreach net [list $chain [[$single findITerm QN] getNet]] {
     touch $net
   }
   puts "ECO scan: [$single getName] behind [$host getName]"
+}
+
+# The new flops take scan_en through buffers of their own, six flops a buffer, on each enable net that
+# they join, so that the enable tree as built sees one more load for every six.
+set enable_count 0
+set enable_groups {}
+dict for {enable_name flops} $enable_loads {
+  for {set first 0} {$first < [llength $flops]} {incr first 6} {
+    lappend enable_groups $enable_name [lrange $flops $first [expr {$first + 5}]]
+  }
+}
+foreach {enable_name flops} $enable_groups {
+  set enable [$block findNet $enable_name]
+  incr enable_count
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco1_scan_enable_buffer_$enable_count]
+  set buffered [odb::dbNet_create $block eco1_scan_enable_$enable_count]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm Y] connect $buffered
+  set x 0
+  set y 0
+  foreach flop $flops {
+    [$flop findITerm SE] connect $buffered
+    lassign [$flop getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  lappend added_gates $buffer
+  touch $enable
+  touch $buffered
 }
 global_connect
 

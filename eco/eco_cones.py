@@ -16,6 +16,7 @@ import re
 import sys
 
 PATTERN_BITS = 4096
+RUNS = [(1, 0), (2, 0), (1, -1), (1, 1), (1, -2), (1, 2), (1, -3), (1, 3)]
 MASK = (1 << PATTERN_BITS) - 1
 SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 EDIT_PREFIX = "eco1"
@@ -153,8 +154,8 @@ class Design:
             self.endpoints[f"port {port}"] = port
 
     def source_values(self, seed, aliases=None, bias=0):
-        """Random values of the sources: each bit is 1 with odds one half, or with bias -2 or 2 one in
-        eight or seven in eight, which reaches terms of many inputs that even odds rarely set."""
+        """Random values of the sources: each bit is 1 with odds one half, or with a bias of -N or N
+        one in 2 ** (N + 1) or the rest, which reaches terms of many inputs that even odds rarely set."""
         aliases = aliases or {}
         values = {"1'b0": 0, "1'b1": MASK}
         for net, key in self.sources.items():
@@ -272,8 +273,8 @@ def main():
     old = Design(old_path, functions, outputs)
     new = Design(new_path, functions, outputs)
 
-    # even odds, then one in eight and seven in eight
-    new_runs = [new.simulate(1, None, bias) for bias in (0, -2, 2)]
+    # runs at even odds and at odds of one in four, eight and sixteen toward either value
+    new_runs = [new.simulate(seed, None, bias) for seed, bias in RUNS]
     keys = sorted(set(old.sources.values()) | set(new.sources.values()))
     position = {key: bit for bit, key in enumerate(keys)}
     old_support = old.supports(keys)
@@ -307,19 +308,24 @@ def main():
         for net, mask in old_support.items():
             if mask & merged:
                 old_support[net] = (mask & ~merged) | (1 << position[partner])
-    old_runs = [old.simulate(1, aliases, bias) for bias in (0, -2, 2)]
+    old_runs = [old.simulate(seed, aliases, bias) for seed, bias in RUNS]
 
     changed = changed_endpoints(old, new, old_runs, new_runs)
     changed = [key for key in changed if key not in aliases]
 
-    # A change that only rare values show can pass the random runs, so an input of a unit with a change
-    # counts as changed too when its logic now reads other sources. Elsewhere synthesis reshapes logic
-    # without changing it, and such differences are left alone.
-    units = {key.split(" ")[1].rsplit(".", 1)[0] + "." for key in changed if key.startswith("register ")}
+    # A change that only rare values show can pass the random runs. An input of a unit whose routed logic
+    # changes therefore counts as changed too when it now reads a source that the changed inputs newly
+    # read. Elsewhere synthesis reshapes logic without changing it, and such differences are left alone.
+    units = set()
+    new_sources = 0
+    for key in changed:
+        if key.startswith("register ") and key in old.endpoints:
+            units.add(key.split(" ")[1].rsplit(".", 1)[0] + ".")
+            new_sources |= new_support[new.endpoints[key]] & ~old_support[old.endpoints[key]]
     for key in sorted(set(old.endpoints) & set(new.endpoints)):
         if key in changed or not any(key.split(" ")[1].startswith(unit) for unit in units):
             continue
-        if old_support[old.endpoints[key]] != new_support[new.endpoints[key]]:
+        if new_support[new.endpoints[key]] & ~old_support[old.endpoints[key]] & new_sources:
             changed.append(key)
     added = [key.split(" ", 1)[1] for key in changed if key.startswith("register ") and key not in old.endpoints]
     rewired = [key for key in changed if key in old.endpoints and key in new.endpoints]
@@ -333,9 +339,9 @@ def main():
     for register in removed:
         print(f"eco_cones: kept {register}, which the new netlist merged into another register")
 
-    # Routed nets by their values, at even odds and at both biased odds. Nets that the random values leave
-    # constant, or nearly so, are not reused, because values that rarely change cannot tell two functions
-    # apart. Sign-off's equivalence check proves every reuse.
+    # Routed nets by their values in every run. A net is reused only where it also reads the same sources,
+    # and not where the random values leave it constant, or nearly so, because values that rarely change
+    # cannot tell two functions apart. Sign-off's equivalence check proves every reuse.
     least = PATTERN_BITS // 64
     routed = {}
     for net in sorted(old.driver):
@@ -346,7 +352,7 @@ def main():
     reused = {}
     for net in new.driver:
         key = tuple(values.get(net) for values in new_runs)
-        if key in routed:
+        if key in routed and old_support.get(routed[key]) == new_support.get(net):
             reused[net] = routed[key]
     inputs = sorted(rewired) + [f"register {register}" for register in sorted(added)]
     for key in inputs:
