@@ -134,15 +134,13 @@ except = [
   "_076566_", "_076567_", "_076568_", "_076569_", "_076570_", "_076571_", "_076572_", "_076573_", "_076574_",
   "_076575_", "_079394_", "_081059_", "_087172_", "_087190_", "_087191_", "_087192_", "_087193_", "_087194_",
   "_087195_", "_087196_", "_087197_", "_087198_", "_087199_", "_087200_", "_087201_", "_087202_", "_087203_",
-  "_087234_", "_087235_", "_087236_", "_087237_", "_087238_", "_091269_", "_091306_", "_091307_", "_091308_",
-  "_091363_", "_091364_", "_091365_", "_097414_", "_097415_", "_097417_", "_097418_", "_097474_", "_097478_",
-  "_097479_", "_097485_", "_097486_", "_097487_", "_097489_", "_097490_", "_097491_", "_099231_", "_099232_",
-  "_099233_", "_099234_", "_099235_", "_099365_", "_099366_", "_099448_", "_099449_", "rebuffer3581",
-  "rebuffer4815", "rebuffer5600", "rebuffer6729", "rebuffer6822", "rebuffer7988", "rebuffer8017",
-  "rebuffer8091", "rebuffer8092", "rebuffer8093", "remap7055", "remap7090", "receive.fc_rx.owed_*",
-  "receive.fc_rx.started*"
+  "_087234_", "_087235_", "_087236_", "_087237_", "_087238_", "_091306_", "_091307_", "_091308_", "_091363_",
+  "_091364_", "_091365_", "_099231_", "_099232_", "_099233_", "_099234_", "_099235_", "_099365_", "_099366_",
+  "rebuffer3581", "rebuffer4815", "rebuffer5600", "rebuffer6729", "rebuffer6822", "rebuffer7988",
+  "rebuffer8017", "rebuffer8091", "rebuffer8092", "rebuffer8093", "remap7055", "remap7090",
+  "receive.fc_rx.owed_*", "receive.fc_rx.started*"
 ]
-reason = "the patch adds the owed-credit counters and the started-TLP register of pcie_fc_rx, which join the clock tree, and the rewired inputs of the receive buffer's reader, of receive.dl_init.state[0] and of receive.fc_rx.returned_open leave 136 gates without a load, which the ECO removes (build/eco1/layout/removed_cells.txt)"
+reason = "the patch adds the owed-credit counters and the started-TLP register of pcie_fc_rx, which join the clock tree, and the rewired inputs of the receive buffer's reader, of receive.dl_init.state[0] and of receive.fc_rx.returned_open leave 120 gates without a load, which the ECO removes (build/eco1/layout/removed_cells.txt)"
 
 # The bench's link-down test must catch a DL_Init that ignores the owed credits, as release 1.0's did
 [[fault]]
