@@ -17,6 +17,34 @@ same database byte for byte and gave every figure again. The views were written 
 ``make views``. Figures that involve an SRAM rest on the typical-only SRAM
 views, derated by 10%, and are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which changes how receive credits
+are counted after a link down (pcie_dll interface, receive credits). The
+transaction layer must now return the credits of every TLP that has started
+on ``tl_rx``, also across a link down, and free such TLPs without waiting for
+the link, because DL_Init waits until none is owed. Everything else on this
+page holds for both releases unless it says otherwise. Its figures are
+release 1.0's (run 033), and the ECO's differences are these, from the ECO's
+views and checks:
+
+- Outline, pins and the abstract are unchanged. The sign-off configuration of
+  the ECO holds ``views/pcie_dll.lef`` and ``doc/pins.rst`` equal to the views
+  rebuilt from the ECO's database.
+- The Liberty views of release 1.1 are ``views/eco1/pcie_dll_slow.lib`` and
+  ``views/eco1/pcie_dll_fast.lib``. Their latest ``clk_core`` tree arc is 9.1
+  ps later at the slow corner and 4.5 ps later at the fast one, because the
+  55 new flops hang on existing leaves of the ``clk_core`` tree, two a leaf.
+  The other clocks' arcs are unchanged.
+- ``clk_core`` insertion is 304.0 ps and its skew 31.7 ps at the slow corner
+  (``make eco-check-targets``), against 294.2 and 22.0 ps in release 1.0. The
+  ten SRAM clocks still lie within 15 ps of the skew table (doc/skew_table.rst
+  is written from the ECO's layout).
+- Scan chains 6 and 8 are 13 and 42 flops longer (1,116 and 1,145 flops), and
+  the chains hold 14,521 flops in all. A shift still comes out inverted
+  exactly when a chain's length is odd.
+
 Outline and pins
 ----------------
 
