@@ -6,15 +6,48 @@ keeps sent TLPs in a replay buffer until they are acknowledged, checks and buffe
 LCRC has checked, and trains the link from Detect to L0 at 32 GT/s with equalization. Toward the transaction
 layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The block is one flat level of
 71,721 placed cells and ten SRAM macros in a 4.5:1 strip (385.128 x 85.59 um), closed with scheduled clock
-skew on the SRAM clocks.
+skew on the SRAM clocks. Release 1.1 is release 1.0 with one functional ECO on its routed database.
 
-![Floorplan of run 033: the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit and clock buffers in black (make picture)](doc/layout.png)
+![Floorplan of release 1.1 (run 035): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit and clock buffers in black (make eco-picture)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst),
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), the clock offsets of the
 routed tree in [doc/skew_table.rst](doc/skew_table.rst), the pins in [doc/pins.rst](doc/pins.rst), and the runs
 of the flow in [runs/index.rst](runs/index.rst).
+
+## Release 1.1: ECO 1, receive credits after a link down
+
+After a link down the reader finishes the TLP that it has started on `tl_rx`. Release 1.0 ignored credit
+returns only while the LTSSM held the data link down, so when the transaction layer freed that TLP after
+DL_Init, the block advertised up to 1 header and 16 data credits beyond the transaction layer's queue. ECO 1
+counts as owed the credits of every TLP that has started on `tl_rx` until they come back, across a link
+down, and DL_Init waits until none is owed. The test with TLPs queued behind the held one then showed that
+the reader could start the next TLP's first beat in the cycle of the flush and cut it (in release 1.0 too),
+so the reader now starts no TLP once the link has gone down. The rule and what release 1.0 did are in
+doc/interface.rst and doc/plan.rst; a review of the change is in doc/design_review.rst (ECO 1).
+
+Release 1.0's RTL, testbench, constraints and layout scripts are unchanged. The RTL and test changes are
+`eco/eco1_rtl.patch` and `eco/eco1_tb.patch`, which `make eco-sources` applies to a copy in
+`build/eco1/src`. `make eco` synthesizes the copy, finds the inputs whose logic changes by comparing that
+netlist with release 1.0's routed one, copies their fan-in cones into a copy of release 1.0's
+`6_final.odb` (cut wherever the routed logic already computes the same function), sweeps the gates left
+without a load, legalizes the new cells with every release 1.0 cell locked, joins the 55 new flops to the
+clock tree and the scan chains, repairs the drive of the new cells only, reroutes only the touched nets and
+writes the GDS (eco/eco1.tcl). No SRAM clock net is touched. `signoff/pcie_dll_eco1.toml` judges the result
+with the same locked limits and a `[frozen]` table that starts from release 1.0's final database.
+
+{R035_STATUS}
+
+| Frozen figure (sign-off, `frozen`) | Goal, set from the patch | Measured |
+|---|---|---|
+| Cells added | <= 500 | {R035_cells_added} |
+| Cells removed (all listed in `[frozen] except`) | <= 150 | {R035_cells_removed} |
+| Cells moved | 0 | {R035_cells_moved} |
+| Nets rerouted | <= 900 | {R035_nets_rerouted} |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | {R035_frozen} |
+
+{R035_TABLE}
 
 ## Release 1.0
 
@@ -24,9 +57,12 @@ checks passed; frozen, antenna, levels and record not applicable), and the proje
 (targets, views, scan shift, reset). The release bars, `signoff run signoff/pcie_dll.toml --release` in the
 same checkout as a run of its own, ended **SIGNOFF PASS** too (31 checks passed, the record among them). The
 layout is byte for byte run 033's, and every figure below equals run 033's; runs/034-release-1.0.rst holds
-excerpts of both runs' reports. Commits after b93f240 change only documents and run records.
+excerpts of both runs' reports. The commits after b93f240 add ECO 1 and change none of release 1.0's
+sources, constraints, layout scripts or sign-off configuration; run 035 built release 1.0's final database
+again at release 1.1's commit, byte for byte (SHA-1 of `6_final.odb` 96a0ff85e97ea89a76450578e83c50a8c740aacc
+in both).
 
-## Targets and results
+### Release 1.0 targets and results
 
 Every figure comes from run 034, the layout built by `make signoff` from a clean checkout at commit
 b93f240, and from the sign-off command's whole run in it (recorded in runs/signoff.csv) or the project's own
@@ -68,11 +104,13 @@ involves an SRAM is an estimate.
 | Netlist, without and with supply pins | `build/views/pcie_dll.v`, `build/views/pcie_dll_pg.v` | `make views` |
 | SPEF, slow and fast corner | `build/views/pcie_dll_slow.spef`, `build/views/pcie_dll_fast.spef` | `make views` |
 | Pin table | [doc/pins.rst](doc/pins.rst) | `make update-views` |
-| Integration notes | [doc/integration.rst](doc/integration.rst) | written from the views of run 033 |
+| Integration notes | [doc/integration.rst](doc/integration.rst) | written from the views of run 033, with the changes of release 1.1 from the ECO's views |
+| Release 1.1: database, DEF, GDS, netlists, SPEF, plain SDC | `build/eco1/views/` (same names) | `make eco-views` |
+| Release 1.1: Liberty, slow and fast corner | `views/eco1/pcie_dll_slow.lib`, `views/eco1/pcie_dll_fast.lib`; the abstract and pin table are release 1.0's, held equal to the ECO's rebuild | `make eco-update-views` |
 
-Databases, GDS, netlists and SPEF are built, not committed. `make check-views` holds the Liberty views to flat
-timing of the routed block at both corners, the abstract to the database, and each plain SDC to the source
-constraints' slacks with both corners loaded and with each alone.
+Databases, GDS, netlists and SPEF are built, not committed. `make check-views` (and `make eco-check-views` for
+release 1.1) holds the Liberty views to flat timing of the routed block at both corners, the abstract to the
+database, and each plain SDC to the source constraints' slacks with both corners loaded and with each alone.
 
 ## Status
 
@@ -83,7 +121,10 @@ between packets in 8b/10b is idle in any byte, and clearing `CONTROL.link_enable
 and the EIOS of the rate before electrical idle (state Disabled). The third review of the plan covered the
 changed receive buffer (doc/design_review.rst).
 
-Closed: the specification and its three reviews, the protocol models (`make model`), the RTL at full size, the
+Release 1.1 (ECO 1) changes the receive credits after a link down and the reader's flush, as patches in eco/
+on release 1.0's sources, and was reviewed as a change of the plan (doc/design_review.rst, ECO 1).
+
+Closed for release 1.0: the specification and its three reviews, the protocol models (`make model`), the RTL at full size, the
 self-checking testbench (twelve runs, all passing) and five unit testbenches, the constraints of both modes,
 the layout flow from synthesis to GDS with no overflow after global routing and no router violation, the
 clock ECO that matches the SRAM clocks to the skew table on the routed block, the views for chip integration,
@@ -103,8 +144,31 @@ Known weaknesses, which no check fails on:
   cycles). A probe outside the bench, not committed, saw 11 cycles at those rates, and the transmit
   arbiter's replay reserve (`reserve_ok`) was never set.
 - Four drawn mutants survive, within the command's bars (28 of 30 and 18 of 20 caught). The plan argues that no legal input reaches two of them: the ordered-set grant in the cycle a data stream opens, and the PAD term of the link-number match. The replay reserve flag of the transmit arbiter (`reserve_ok`) is never set with legal TLPs, and an inverted shift of the deframer on a lane error inside a beat (`start_shift`) is not seen by the bench.
-- After a link down, if the transaction layer returns the credits of the TLP that the reader finishes once
-  DL_Init is done, the block advertises up to 1 header and 16 data credits more than the buffer holds.
+- Release 1.0 only: after a link down, if the transaction layer returns the credits of the TLP that the reader
+  finishes once DL_Init is done, the block advertises up to 1 header and 16 data credits more than the queue
+  holds. Release 1.1 fixes it.
+
+Known weaknesses of release 1.1, besides those above that it keeps:
+
+- With credits owed, the link can sit in L0 with the data link in DL_Inactive for as long as the transaction
+  layer holds a TLP of the old link. A credit register written then is accepted but used only after the next
+  link down, and `CONTROL.l1_request` then still sends PM_Enter_L1. The interface asks software to write
+  them only outside L0 and Recovery, and only in DL_Active; the block does not check it (review E1-3, E1-8).
+- The credit registers have no lower bound: 0 advertises infinite credits (review E1-4, release 1.0 too).
+- A transaction layer reset other than `rst_core_n`, such as a Hot Reset's function reset, must return the
+  credits of what it drops, or DL_Init waits until `rst_core_n` (review E1-2). The partner model cannot send
+  Hot Reset, so no run covers it.
+- NAK to replay at the lane FIFOs, from RTL probes outside the sign-off bench (`make eco-nak-points`): 11
+  core cycles between packets at every rate; at 32 GT/s up to 3 more behind a SKP ordered set already under
+  way, reported apart as the plan reads requirement 6. The TX FIFO holds 12 to 14 entries at the write at
+  2.5 GT/s but only 7 to 10 at 16 and 32 GT/s, so the full-FIFO case is not reached there, and the replay
+  reserve (`reserve_ok`) is never set. The probes do not exist in the netlists, so the figure is the RTL's.
+- The ECO finds the changed inputs by eight random simulations of both netlists and by the sources that the
+  changed logic newly reads, and reuses routed nets whose values agree in all eight. Neither is a proof; the
+  sign-off command's equivalence check of the final netlist with the patched synthesis is.
+- On the patched RTL a fifth mutant survives among the control draw (17 of 20): a stuck `~reading` term in
+  the replay controller's `replaying` flag, which the other terms of that expression mask in every run.
+- The sign-off bench's runs take about 55 s together on a loaded machine, over the command's 40 s guide.
 - The top-level bench never sends a K symbol inside a TLP in the beat of its STP; the receive unit testbench
   covers that case.
 - The Liberty views cover the functional mode only.
@@ -121,19 +185,26 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the sources, the bench, coverage and mutants (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the five unit testbenches (`make unit`), then synthesis and the layout flow through
-placement with the project's checks on the placed database (constraints, macros, supplies, floorplan and scan
-targets), equivalence of the placed netlist with the RTL, and the sign-off command's early run on the placed
-DEF.
+It applies the ECO's patches to a copy (`make eco-sources`) and runs the sign-off command on release 1.0's
+sources and bench (`lock`, `design`, `bench`) and, side by side, on the patched copy with coverage and mutants
+(`lock`, `design`, `bench`, `coverage`, `mutants` of `signoff/pcie_dll_eco1.toml`), so that a patch that no
+longer applies or a bench that fails on it fails CI. Then come the five unit testbenches (`make unit`),
+synthesis and the layout flow through placement with the project's checks on the placed database
+(constraints, macros, supplies, floorplan and scan targets), equivalence of the placed netlist with the RTL,
+and the sign-off command's early run on the placed DEF.
 
-`make signoff` builds everything from the sources to GDS and the views for chip integration, runs the sign-off
-command whole, and then the project's own checks: the target check (`make check-targets`), the view check
-(`make check-views`), the scan shift through every chain (`make scan-sim`) and the four-state reset check on
-the RTL and the final netlist (`make reset-sim`). Each own check passes or stands in `signoff/pending` under its
-name, and every check runs even after another fails. `SIGNOFF_ARGS` passes options to the command, such as
-`--record`. The release bars are a separate run, `signoff run signoff/pcie_dll.toml --release`, since the
-command compares a release with the record and writes the record only in a run of its own.
+`make signoff` builds release 1.0 from the sources to GDS and its views, runs the sign-off command whole on
+`signoff/pcie_dll.toml` and the project's own checks on that database: the target check (`make
+check-targets`), the view check (`make check-views`), the scan shift through every chain (`make scan-sim`)
+and the four-state reset check on the RTL and the final netlist (`make reset-sim`). It then builds ECO 1 and
+its views (`make eco-views`), runs the command whole on `signoff/pcie_dll_eco1.toml`, and the same own checks
+on the ECO's database (`make eco-check-targets`, `eco-check-views`, `eco-scan-sim`, `eco-reset-sim`), with the
+NAK loop at the lane FIFOs (`make eco-nak-points`) and the credit test by every way into DL_Init on both RTLs
+(`make eco-credit-ways`). Each own check passes or stands in `signoff/pending` under its name, and every
+check runs even after another fails. `SIGNOFF_ARGS` passes options to the command, such as `--record`. The
+release bars are separate runs, `signoff run signoff/pcie_dll.toml --release` and the same for
+`signoff/pcie_dll_eco1.toml`, since the command compares a release with the record and writes the record
+only in a run of its own.
 
 `make views` writes the block's views into `build/views`. `make update-views` copies the abstract, the Liberty
 views and the pin table into `views/` and `doc/pins.rst`. `make skew-table` writes doc/skew_table.rst from the
