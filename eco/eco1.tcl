@@ -266,7 +266,7 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Clock and scan of the new flops, from the nearest flop of the same module
+# Clock and scan of the new flops, from the nearest leaf buffer and the nearest flop of the same module
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -295,12 +295,23 @@ proc module_of {name} {
   return [join [lrange [split $name .] 0 end-1] .].
 }
 
-# A leaf takes at most two new flops, so that its load, and with it the arrival at the flops it already
-# clocks, stays near that of the tree as built.
+# Each new flop hangs on the nearest leaf buffer of the clk_core tree, two new flops a leaf at most, so that
+# the leaf's load, slew and arrival at the flops it already clocks stay near those of the tree as built.
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_clk_core [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [list $net [$iterm getInst]]
+      }
+    }
+  }
+}
 set leaf_added {}
 foreach flop $added_flops {
-  foreach neighbour [nearest_flops $flop [module_of [$flop getName]]] {
-    set clock [[$neighbour findITerm CLK] getNet]
+  set ranked [lsort -integer -index 0 [lmap leaf $leaves {list [distance $flop [lindex $leaf 1]] {*}$leaf}]]
+  foreach entry $ranked {
+    set clock [lindex $entry 1]
     if {![dict exists $leaf_added [$clock getName]] || [dict get $leaf_added [$clock getName]] < 2} {
       break
     }
