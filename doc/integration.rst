@@ -33,14 +33,14 @@ views and checks:
   the ECO holds ``views/pcie_dll.lef`` and ``doc/pins.rst`` equal to the views
   rebuilt from the ECO's database.
 - The Liberty views of release 1.1 are ``views/eco1/pcie_dll_slow.lib`` and
-  ``views/eco1/pcie_dll_fast.lib``. Their latest ``clk_core`` tree arc is 9.1
-  ps later at the slow corner and 4.5 ps later at the fast one, because the
-  55 new flops hang on existing leaves of the ``clk_core`` tree, two a leaf.
-  The other clocks' arcs are unchanged.
-- ``clk_core`` insertion is 304.0 ps and its skew 31.7 ps at the slow corner
-  (``make eco-check-targets``), against 294.2 and 22.0 ps in release 1.0. The
-  ten SRAM clocks still lie within 15 ps of the skew table (doc/skew_table.rst
-  is written from the ECO's layout).
+  ``views/eco1/pcie_dll_fast.lib``. The 55 new flops hang on the nearest leaf
+  buffers of the ``clk_core`` tree, two a leaf, and the views' clock-tree arcs
+  move by less than 1 ps (the latest ``clk_core`` arc by 0.1 ps at the slow
+  corner and 0.9 ps at the fast one).
+- ``clk_core`` insertion is 294.3 ps and its skew 22.1 ps at the slow corner
+  (``make eco-check-targets`` at commit 9c3f252), against 294.2 and 22.0 ps in
+  release 1.0. The ten SRAM clocks lie at -97.2 to -104.8 ps, within 15 ps of
+  the skew table.
 - Scan chains 6 and 8 are 13 and 42 flops longer (1,116 and 1,145 flops), and
   the chains hold 14,521 flops in all. A shift still comes out inverted
   exactly when a chain's length is odd.

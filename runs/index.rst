@@ -368,3 +368,13 @@ bench and documents.
      - 0
      - 17,093
      - 034-release-1.0
+   * - 035
+     - 58fd09a
+     - GDS of release 1.0 and of ECO 1, whole sign-off of both (release 1.0 PASS, ECO 1 FAIL on clock slew)
+     - +16.3 (command, ECO)
+     - 0
+     - +1.2 (command, FF, ECO)
+     - 0
+     - 0
+     - 17,141
+     - 035-eco1-release-1.1

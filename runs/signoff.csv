@@ -24,3 +24,28 @@ pcie_dll,setup_slack_ns,0.057991
 pcie_dll,synth_cells,59321
 pcie_dll,timed_endpoints,60076
 pcie_dll,wire_length_um,528233
+pcie_dll_eco1,bench_cycles,157804
+pcie_dll_eco1,bench_nak_replay_bound_rate0,152
+pcie_dll_eco1,bench_nak_replay_bound_rate1,67
+pcie_dll_eco1,bench_nak_replay_bound_rate2,38
+pcie_dll_eco1,bench_nak_replay_cycles,12
+pcie_dll_eco1,bench_rx_delivered_pct,98.35
+pcie_dll_eco1,bench_rx_intact_pct,100
+pcie_dll_eco1,bench_rx_link_pct,99.59
+pcie_dll_eco1,bench_rx_partner_slot_pct,99.59
+pcie_dll_eco1,bench_tx_link_pct,99.13
+pcie_dll_eco1,bench_workload_end_ns,146588
+pcie_dll_eco1,bench_workload_start_ns,127748
+pcie_dll_eco1,cell_area_um2,11348
+pcie_dll_eco1,core_area_um2,31951
+pcie_dll_eco1,die_area_um2,32963.1
+pcie_dll_eco1,excepted_endpoints,2736
+pcie_dll_eco1,exceptions,14
+pcie_dll_eco1,hold_slack_ns,0.001195
+pcie_dll_eco1,max_delays_ns,10.941
+pcie_dll_eco1,period_ns,0.941176
+pcie_dll_eco1,power_mw,81.9079
+pcie_dll_eco1,setup_slack_ns,0.016269
+pcie_dll_eco1,synth_cells,59469
+pcie_dll_eco1,timed_endpoints,60290
+pcie_dll_eco1,wire_length_um,535021

@@ -37,17 +37,48 @@ clock tree and the scan chains, repairs the drive of the new cells only, reroute
 writes the GDS (eco/eco1.tcl). No SRAM clock net is touched. `signoff/pcie_dll_eco1.toml` judges the result
 with the same locked limits and a `[frozen]` table that starts from release 1.0's final database.
 
-{R035_STATUS}
+**Release 1.1 is not signed off.** Run 035, `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an empty
+build folder (commit 58fd09a; runs/035-eco1-release-1.1.rst), judged release 1.0 **SIGNOFF PASS** again (30
+passed, own checks passing, the same database byte for byte) and ECO 1 **SIGNOFF FAIL** on one check of 34:
+`clocks`, where two new flops hung on a clock leaf 80 um away had 64.3 ps of clock slew at TT against 60 ps.
+Every other check of the ECO passed (30), and so did its own checks (targets, views, scan shift through the 16
+chains, reset, the NAK loop at the lane FIFOs, the credit test by every way on both RTLs). Commit 9c3f252 hangs
+each new flop on the nearest leaf buffer of the tree instead. On that ECO database the command's `clocks`,
+`slack`, `electrical`, `equiv` and `frozen` checks pass in an `--only` run (clock slew 35.9 ps) and the own
+target, view, scan and reset checks pass, but the whole run at that commit and the release runs
+(`--release` on both configurations) have not been run yet.
 
 | Frozen figure (sign-off, `frozen`) | Goal, set from the patch | Measured |
 |---|---|---|
-| Cells added | <= 500 | {R035_cells_added} |
-| Cells removed (all listed in `[frozen] except`) | <= 150 | {R035_cells_removed} |
-| Cells moved | 0 | {R035_cells_moved} |
-| Nets rerouted | <= 900 | {R035_nets_rerouted} |
-| Ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | {R035_frozen} |
+| Cells added | <= 500 | 454 (55 flops, 399 gates) |
+| Cells removed (all listed in `[frozen] except`) | <= 150 | 120 |
+| Cells moved | 0 | 0 (none resized) |
+| Nets rerouted | <= 900 | 885 (883 after the clock fix) |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | unchanged (7 of 7 items passed) |
 
-{R035_TABLE}
+Figures of run 035 come from the command's whole run on the ECO or from the own checks in the same run; the
+last column is the ECO database of commit 9c3f252, from an `--only` run of the command and the own checks,
+where only the clock attachment of the 55 new flops differs.
+
+| Target (requirements, section 4) | Limit | Release 1.1, run 035 | After the clock fix (9c3f252) |
+|---|---|---|---|
+| Setup, SS, `func` | WNS >= 0 | +16.3 ps (TT +219.3, FF +281.3); `shift` +5.34 ns | +13.0 ps (TT +219.1, FF +282.1) |
+| Hold, SS, TT and FF | WNS >= 0 | +17.8, +7.4, +1.2 ps | +19.7, +7.6, +2.1 ps |
+| Clock slew | <= 60 ps | **64.3 ps** at 2 sinks, TT (fail) | 35.9 ps |
+| Insertion delay before offsets | <= 350 ps | clk_core 304.0, clk_cfg 257.5, pclk 239.7 ps | 294.3, 257.5, 239.7 ps |
+| Skew among sinks without an offset | <= 80 ps | 31.7, 9.8, 11.3 ps | 22.1, 9.8, 11.3 ps |
+| Scheduled offsets (ten SRAM clocks, -100 ps) | within 15 ps | -97.5 to -105.1 ps SS | -97.2 to -104.8 ps SS |
+| Hold buffers | < 8% of cell area | 4.52% | 4.52% |
+| SLVT cells | <= 32% | 4.82% | 4.83% |
+| Utilization | 53% | 54.0% | not run (same cells) |
+| Static IR drop | 3% per rail | 2.10% VDD (14.7 mV) | not run |
+| `bench_tx_link_pct`, `bench_rx_link_pct` | >= 99 | 99.13, 99.59 | same RTL and bench |
+| NAK to replay, lane FIFO to lane FIFO | <= 13 core cycles | 11 at every rate (RTL probes); at 32 GT/s up to 3 more behind a SKP already under way, reported apart | same RTL |
+| Line and branch coverage | >= 90% | 97.1%, 95.2% | same RTL |
+| Mutants caught (all, control) | >= 85%, >= 70% | 93.3% (28 of 30), 85% (17 of 20) | same RTL |
+| Power in the workload | none | 81.9 mW (64.9 in the SRAMs, an estimate) | not run |
+| Die area | <= 32,964 um2 | 32,963 um2 | unchanged |
+| Scan shift, reset check, view check | pass | 16 chains SCAN PASS, RESET PASS, 0 failures | the same |
 
 ## Release 1.0
 
