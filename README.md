@@ -5,7 +5,7 @@
 keeps sent TLPs in a replay buffer until they are acknowledged, checks and buffers received TLPs until their
 LCRC has checked, and trains the link from Detect to L0 at 32 GT/s with equalization. Toward the transaction
 layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The block is one flat level of
-71,721 placed cells and ten SRAM macros in a 4.5:1 strip (385.128 x 85.59 um), closed with scheduled clock
+71,721 placed cells (72,055 in release 1.1) and ten SRAM macros in a 4.5:1 strip (385.128 x 85.59 um), closed with scheduled clock
 skew on the SRAM clocks. Release 1.1 is release 1.0 with one functional ECO on its routed database.
 
 ![Floorplan of release 1.1 (run 035): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit and clock buffers in black (make eco-picture)](doc/layout.png)
