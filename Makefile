@@ -41,7 +41,7 @@ ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 
 # continuous integration: sources, bench, coverage and mutants, then the flow through placement and its checks
 .PHONY: ci ci-bench ci-flow early
-ci: ci-bench unit ci-flow
+ci: ci-bench unit proofs ci-flow
 
 # unit testbenches of the receive path, training, transmit framer, lanes and transmit data link
 .PHONY: unit
@@ -51,6 +51,15 @@ unit:
 	BUILD_DIR=$(abspath $(BUILD))/unit/tx bash tests/unit/tx/run.sh
 	mkdir -p $(BUILD)/unit/lanes && sh tests/unit/lanes/run_verilator.sh $(abspath $(BUILD))/unit/lanes
 	$(MAKE) -f tests/unit/dltx/Makefile BUILD=$(abspath $(BUILD))/unit/dltx
+
+# Proofs of drawn mutants that survive the bench because they change no output: each must prove, and its
+# wrong twin must fail, on the ECO's patched copy (the replay controller is release 1.0's, unchanged)
+.PHONY: proofs
+proofs: eco-sources
+	python3 tests/proofs/replay_clear_term.py --rtl $(ECO_BUILD)/src/rtl/dltx/pcie_replay_ctrl.sv \
+	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term
+	python3 tests/proofs/replay_clear_term.py --bad --rtl $(ECO_BUILD)/src/rtl/dltx/pcie_replay_ctrl.sv \
+	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term_bad
 
 # Release 1.0's sources are locked, so its bench runs alone, while coverage and mutants run on the ECO's patched
 # copy, which is the RTL that changes. Both runs go side by side and each fails the target.
