@@ -198,7 +198,11 @@ Known weaknesses of release 1.1, besides those above that it keeps:
   changed logic newly reads, and reuses routed nets whose values agree in all eight. Neither is a proof; the
   sign-off command's equivalence check of the final netlist with the patched synthesis is.
 - On the patched RTL a fifth mutant survives among the control draw (17 of 20): a stuck `~reading` term in
-  the replay controller's `replaying` flag, which the other terms of that expression mask in every run.
+  the replay controller's `replaying` flag. It changes no output, because a read sets `continuing` as it
+  starts and `continuing` clears only when no read is under way, so `~continuing` masks the term. `make
+  proofs` proves this for every input sequence after a reset and shows that the same claim without
+  `~continuing` fails. The sign-off command's own proof gives no answer within its minute, so the bar counts
+  the mutant as a survivor.
 - The sign-off bench's runs take about 55 s together on a loaded machine, over the command's 40 s guide.
 - The top-level bench never sends a K symbol inside a TLP in the beat of its STP; the receive unit testbench
   covers that case.
@@ -219,7 +223,8 @@ The test command, which CI runs through `.ci/run`:
 It applies the ECO's patches to a copy (`make eco-sources`) and runs the sign-off command on release 1.0's
 sources and bench (`lock`, `design`, `bench`) and, side by side, on the patched copy with coverage and mutants
 (`lock`, `design`, `bench`, `coverage`, `mutants` of `signoff/pcie_dll_eco1.toml`), so that a patch that no
-longer applies or a bench that fails on it fails CI. Then come the five unit testbenches (`make unit`),
+longer applies or a bench that fails on it fails CI. Then come the five unit testbenches (`make unit`), the
+proofs of surviving mutants that change no output (`make proofs`),
 synthesis and the layout flow through placement with the project's checks on the placed database
 (constraints, macros, supplies, floorplan and scan targets), equivalence of the placed netlist with the RTL,
 and the sign-off command's early run on the placed DEF.
@@ -250,4 +255,5 @@ elsewhere.
 The project needs the installed `signoff` command, which is its sign-off; only SIGNOFF PASS signs the design
 off. Synthesis, place and route, simulation and equivalence run on the team's tools, whose versions and uses
 are listed in [tools/README.rst](tools/README.rst), on OpenROAD-flow-scripts in `$FLOW_HOME`, with Verilator
-for the bench and the unit testbenches and KLayout's Python module for the picture.
+for the bench and the unit testbenches, SymbiYosys for the mutant proofs and KLayout's Python module for the
+picture.
