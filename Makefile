@@ -52,14 +52,22 @@ unit:
 	mkdir -p $(BUILD)/unit/lanes && sh tests/unit/lanes/run_verilator.sh $(abspath $(BUILD))/unit/lanes
 	$(MAKE) -f tests/unit/dltx/Makefile BUILD=$(abspath $(BUILD))/unit/dltx
 
-# Proofs of drawn mutants that survive the bench because they change no output: each must prove, and its
-# wrong twin must fail, on the ECO's patched copy (the replay controller is release 1.0's, unchanged)
+# Proofs of drawn mutants that survive the bench because they change no output, or none with legal TLPs: each
+# must prove, and its wrong twin must fail, on the ECO's patched copy (these modules are release 1.0's)
 .PHONY: proofs
 proofs: eco-sources
 	python3 tests/proofs/replay_clear_term.py --rtl $(ECO_BUILD)/src/rtl/dltx/pcie_replay_ctrl.sv \
 	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term
 	python3 tests/proofs/replay_clear_term.py --bad --rtl $(ECO_BUILD)/src/rtl/dltx/pcie_replay_ctrl.sv \
 	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term_bad
+	python3 tests/proofs/tx_arbiter_reserve.py --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_arbiter_reserve
+	python3 tests/proofs/tx_arbiter_reserve.py --bad --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_arbiter_reserve_bad
+
+# Surviving drawn mutants that a unit testbench catches: each script runs the testbench on an unchanged copy,
+# which must pass, and on a mutated one, which must fail
+.PHONY: mutant-tests
+mutant-tests:
+	sh tests/mutants/deframer_start_shift.sh $(abspath $(BUILD))/mutants/deframer_start_shift
 
 # Release 1.0's sources are locked, so its bench runs alone, while coverage and mutants run on the ECO's patched
 # copy, which is the RTL that changes. Both runs go side by side and each fails the target.

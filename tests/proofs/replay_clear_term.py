@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -93,13 +94,16 @@ pcie_clock_gate.sv
 clock_gate_model.sv
 """)
 
+    # The solver runs in a child of sby, so a time-out ends the whole group.
     env = dict(os.environ, TMPDIR="/tmp")
+    run = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=args.out, env=env, stdout=subprocess.PIPE,
+                           stderr=subprocess.STDOUT, text=True, start_new_session=True)
     try:
-        run = subprocess.run(["sby", "-f", "proof.sby"], cwd=args.out, env=env, capture_output=True, text=True,
-                             timeout=args.timeout)
+        log, _ = run.communicate(timeout=args.timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(run.pid, signal.SIGKILL)
+        run.communicate()
         fail(f"no verdict within {args.timeout} s")
-    log = run.stdout + run.stderr
     with open(os.path.join(args.out, "run.log"), "w") as f:
         f.write(log)
     done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)

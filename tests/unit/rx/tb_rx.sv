@@ -1204,6 +1204,72 @@ module tb_rx;
     end
   endtask
 
+  // 8b/10b TLP cut by PAD in DW 2 of its STP's beat, after its first DW in DW 1, with its replay in the next
+  // beat. The DW it brought takes a beat, which stays as a gap while the replay is written behind it. With
+  // tl_rx_ready low, 30 TLPs of 68 DW (510 beats) and an 8-DW TLP (2 beats) fill the 512 beats exactly, so
+  // the replay behind the cut TLP finds no room for its last beat and is dropped.
+  task automatic cut_tlp_room();
+    dw_queue_t body;
+    int seq;
+    int first;
+    int drops_before;
+    int naks_before;
+    int errors_before;
+    wait_stream_empty();
+    wait_delivered(2000, "idle before cut TLP in a full buffer");
+    wait_cycles(400);
+    bubble_percent = 0;
+
+    // exact fit without the cut
+    ready_percent = 0;
+    drops_before = drops;
+    for (int n = 0; n < 30; n++) begin
+      send_good(68);
+    end
+    send_good(8);
+    wait_stream_empty();
+    wait_cycles(40);
+    check(drops == drops_before, "510 beats and an 8-DW TLP fit the buffer");
+    ready_percent = 100;
+    wait_delivered(5000, "exactly full buffer delivered");
+    wait_cycles(400);
+
+    // same fill, cut TLP and its replay
+    ready_percent = 0;
+    drops_before = drops;
+    naks_before = naks_sent;
+    errors_before = receiver_errors;
+    for (int n = 0; n < 30; n++) begin
+      send_good(68);
+    end
+    wait_stream_empty();
+    body = make_body(8, 1'b1);
+    seq = next_seq;
+    push_tlp(seq, body, TLP_GOOD);
+    first = stream_data.size() - (body.size() + 2);
+    stream_data[first + 2][15:8] = K_PAD;
+    stream_k[first + 2][1] = 1'b1;
+    stream_data = stream_data[0:first + 3];
+    stream_k = stream_k[0:first + 3];
+    stream_error = stream_error[0:first + 3];
+    push_tlp(seq, body, TLP_GOOD);
+    wait_stream_empty();
+    wait_cycles(40);
+    check(receiver_errors == errors_before + 1, "cut TLP in a full buffer: framing error");
+    check(naks_sent == naks_before + 1 && last_nak_seq == 12'(seq - 1), "cut TLP in a full buffer: NAK");
+    check(drops == drops_before + 1, "replay behind the cut TLP's beat dropped for room");
+
+    // stored TLPs out, then the partner's replay of the dropped one
+    ready_percent = 100;
+    wait_delivered(5000, "TLPs before the cut one delivered");
+    wait_cycles(100);
+    push_tlp(seq, body, TLP_GOOD);
+    expected.push_back(body);
+    next_seq = (next_seq + 1) % 4096;
+    wait_delivered(2000, "dropped TLP delivered from its replay");
+    bubble_percent = 7;
+  endtask
+
   // Back-to-back TLPs of 9 DW store 3 beats for every 2.75 on the link, more than the reader's one a
   // cycle, so a bank's write and spill registers fill and must take the bank from the reader.
   task automatic full_bank(input int count);
@@ -1241,6 +1307,9 @@ module tb_rx;
       pad_between_packets();
     end
     cut_in_first_beat();
+    if (!encoding_130) begin
+      cut_tlp_room();
+    end
     down_inside_tlp(1'b0);
     random_traffic(10);
     down_inside_tlp(1'b1);
