@@ -174,7 +174,16 @@ Known weaknesses, which no check fails on:
   whenever it was written, so the bench bounds the loop there by 13 cycles plus 14 entries (152, 67 and 38
   cycles). A probe outside the bench, not committed, saw 11 cycles at those rates, and the transmit
   arbiter's replay reserve (`reserve_ok`) was never set.
-- Four drawn mutants survive, within the command's bars (28 of 30 and 18 of 20 caught). The plan argues that no legal input reaches two of them: the ordered-set grant in the cycle a data stream opens, and the PAD term of the link-number match. The replay reserve flag of the transmit arbiter (`reserve_ok`) is never set with legal TLPs, and an inverted shift of the deframer on a lane error inside a beat (`start_shift`) is not seen by the bench.
+- Four drawn mutants survive, within the command's bars (28 of 30 and 18 of 20 caught). The plan argues that
+  no legal input reaches two of them: the ordered-set grant in the cycle a data stream opens, and the PAD term
+  of the link-number match. The replay reserve flag of the transmit arbiter (`reserve_ok`) is set only when
+  the grant of a replayed TLP's first beat sends no beat, which takes a TLP of one DW, shorter than any legal
+  TLP. `make proofs` proves that with TLPs of three DW or more the flag stays clear and the mutant changes no
+  output, so the flag and its multiplexer serve no legal input. The other is an inverted bit of the deframer's
+  start shift after a framing error in DW 0 to 2 of a beat at 8b/10b (`start_shift`). It changes the buffer
+  room that a TLP cut after its first DW takes, which the top-level bench does not see. The receive unit
+  testbench's `cut_tlp_room` does (`make mutant-tests` runs it on the mutated RTL), but only with a partner
+  that sends beyond its credits, and the room of a cut TLP is what the plan implies rather than states.
 - Release 1.0 only: after a link down, if the transaction layer returns the credits of the TLP that the reader
   finishes once DL_Init is done, the block advertises up to 1 header and 16 data credits more than the queue
   holds. Release 1.1 fixes it.
@@ -193,7 +202,7 @@ Known weaknesses of release 1.1, besides those above that it keeps:
   core cycles between packets at every rate; at 32 GT/s up to 3 more behind a SKP ordered set already under
   way, reported apart as the plan reads requirement 6. The TX FIFO holds 12 to 14 entries at the write at
   2.5 GT/s but only 7 to 10 at 16 and 32 GT/s, so the full-FIFO case is not reached there, and the replay
-  reserve (`reserve_ok`) is never set. The probes do not exist in the netlists, so the figure is the RTL's.
+  reserve (`reserve_ok`) is never set, at any level (see the mutant proofs above). The probes do not exist in the netlists, so the figure is the RTL's.
 - The ECO finds the changed inputs by eight random simulations of both netlists and by the sources that the
   changed logic newly reads, and reuses routed nets whose values agree in all eight. Neither is a proof; the
   sign-off command's equivalence check of the final netlist with the patched synthesis is.
@@ -203,6 +212,7 @@ Known weaknesses of release 1.1, besides those above that it keeps:
   proofs` proves this for every input sequence after a reset and shows that the same claim without
   `~continuing` fails. The sign-off command's own proof gives no answer within its minute, so the bar counts
   the mutant as a survivor.
+- The transmit unit testbench's random traffic includes TLPs of 1 and 2 DW, which no legal link carries.
 - The sign-off bench's runs take about 55 s together on a loaded machine, over the command's 40 s guide.
 - The top-level bench never sends a K symbol inside a TLP in the beat of its STP; the receive unit testbench
   covers that case.
@@ -245,6 +255,9 @@ only in a run of its own.
 `make views` writes the block's views into `build/views`. `make update-views` copies the abstract, the Liberty
 views and the pin table into `views/` and `doc/pins.rst`. `make skew-table` writes doc/skew_table.rst from the
 skew table and the routed tree, and `make picture` draws doc/layout.png from the final DEF.
+
+`make mutant-tests` runs the unit testbenches that catch surviving drawn mutants on an unchanged and a
+mutated copy of the RTL (about five minutes, outside CI).
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` (GDS), `make model` (the Murphi models,
 needs rumur). Stages redo when the content of their inputs changes. `build/` may be a link to a folder
