@@ -62,6 +62,10 @@ proofs: eco-sources
 	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term_bad
 	python3 tests/proofs/tx_arbiter_reserve.py --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_arbiter_reserve
 	python3 tests/proofs/tx_arbiter_reserve.py --bad --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_arbiter_reserve_bad
+	python3 tests/proofs/tx_open_stream.py --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream
+	python3 tests/proofs/tx_open_stream.py --bad --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream_bad
+	python3 tests/proofs/tx_open_stream_quiet.py --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream_quiet
+	python3 tests/proofs/tx_open_stream_quiet.py --bad --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream_quiet_bad
 
 # Surviving drawn mutants that a unit testbench catches: each script runs the testbench on an unchanged copy,
 # which must pass, and on a mutated one, which must fail

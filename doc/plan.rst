@@ -300,7 +300,12 @@ any input. The LTSSM raises ``link_l0`` only after the generator has reported
 itself quiet (no command and no beat offered), and it gives the generator no
 command in L0, so ``os_valid`` is low whenever the stream opens. A mutant that
 raises ``os_ready`` in that cycle therefore survives every bench, as it did
-all twelve runs of the sign-off bench. No assertion checks the argument yet.
+all twelve runs of the sign-off bench. ``make proofs`` checks the argument in
+two parts. For the LTSSM and the ordered-set generator, with every input free
+after a reset, ``os_valid`` is never high while ``link_l0`` is. For the
+arbiter and the framer, an arbiter that takes an ordered-set beat in the
+opening cycle gives the same handshakes, grants and beats as ours whenever
+``os_valid`` is low in that cycle.
 
 The arbiter counts TX FIFO space as ``tx_fifo_free`` from the lanes minus the
 beats it granted in the last four cycles, which the lanes have not counted

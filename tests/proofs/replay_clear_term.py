@@ -5,9 +5,9 @@ import argparse
 import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
+
+import solver
 
 # A read starts only with start_go, which also sets continuing, and finish, which clears continuing, needs
 # ~reading. So reading implies continuing after a reset, and ~continuing masks the ~reading term.
@@ -94,15 +94,8 @@ pcie_clock_gate.sv
 clock_gate_model.sv
 """)
 
-    # The solver runs in a child of sby, so a time-out ends the whole group.
-    env = dict(os.environ, TMPDIR="/tmp")
-    run = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=args.out, env=env, stdout=subprocess.PIPE,
-                           stderr=subprocess.STDOUT, text=True, start_new_session=True)
-    try:
-        log, _ = run.communicate(timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(run.pid, signal.SIGKILL)
-        run.communicate()
+    log = solver.run_sby(args.out, args.timeout)
+    if log is None:
         fail(f"no verdict within {args.timeout} s")
     with open(os.path.join(args.out, "run.log"), "w") as f:
         f.write(log)

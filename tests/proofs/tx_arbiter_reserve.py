@@ -5,9 +5,9 @@ import argparse
 import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
+
+import solver
 
 # The grant of a replay's first TLP adds its STP, body and tail DWs to the leftover: at least 4 for a sop beat
 # that does not end the TLP, and end_dw + 3 for one that does. So unless the TLP is one DW long the grant sends
@@ -170,15 +170,8 @@ prep -top tx_arbiter_reserve_proof
 [files]
 """ + "\n".join(files) + "\n")
 
-    # The solver runs in a child of sby, so a time-out ends the whole group.
-    env = dict(os.environ, TMPDIR="/tmp")
-    run = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=args.out, env=env, stdout=subprocess.PIPE,
-                           stderr=subprocess.STDOUT, text=True, start_new_session=True)
-    try:
-        log, _ = run.communicate(timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(run.pid, signal.SIGKILL)
-        run.communicate()
+    log = solver.run_sby(args.out, args.timeout)
+    if log is None:
         fail(f"no verdict within {args.timeout} s")
     with open(os.path.join(args.out, "run.log"), "w") as f:
         f.write(log)

@@ -175,8 +175,10 @@ Known weaknesses, which no check fails on:
   cycles). A probe outside the bench, not committed, saw 11 cycles at those rates, and the transmit
   arbiter's replay reserve (`reserve_ok`) was never set.
 - Four drawn mutants survive, within the command's bars (28 of 30 and 18 of 20 caught). The plan argues that
-  no legal input reaches two of them: the ordered-set grant in the cycle a data stream opens, and the PAD term
-  of the link-number match. The replay reserve flag of the transmit arbiter (`reserve_ok`) is set only when
+  no legal input reaches the PAD term of the link-number match. The ordered-set grant in the cycle a data
+  stream opens changes no output, which `make proofs` proves for the LTSSM, the ordered-set generator, the
+  arbiter and the framer with every input free after a reset. The LTSSM part is seen to fail only without its
+  reset, because L0 lies over 4,000 cycles deep. The replay reserve flag of the transmit arbiter (`reserve_ok`) is set only when
   the grant of a replayed TLP's first beat sends no beat, which takes a TLP of one DW, shorter than any legal
   TLP. `make proofs` proves that with TLPs of three DW or more the flag stays clear and the mutant changes no
   output, so the flag and its multiplexer serve no legal input. The other is an inverted bit of the deframer's
