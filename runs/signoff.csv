@@ -41,11 +41,11 @@ pcie_dll_eco1,core_area_um2,31951
 pcie_dll_eco1,die_area_um2,32963.1
 pcie_dll_eco1,excepted_endpoints,2736
 pcie_dll_eco1,exceptions,14
-pcie_dll_eco1,hold_slack_ns,0.001195
+pcie_dll_eco1,hold_slack_ns,0.00213
 pcie_dll_eco1,max_delays_ns,10.941
 pcie_dll_eco1,period_ns,0.941176
-pcie_dll_eco1,power_mw,81.9079
-pcie_dll_eco1,setup_slack_ns,0.016269
+pcie_dll_eco1,power_mw,81.8495
+pcie_dll_eco1,setup_slack_ns,0.012993
 pcie_dll_eco1,synth_cells,59469
 pcie_dll_eco1,timed_endpoints,60290
-pcie_dll_eco1,wire_length_um,535021
+pcie_dll_eco1,wire_length_um,534183
