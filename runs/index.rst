@@ -378,3 +378,13 @@ bench and documents.
      - 0
      - 17,141
      - 035-eco1-release-1.1
+   * - 036
+     - 194752d, 5b2a850
+     - GDS of release 1.0 and of ECO 1, whole sign-off of both (both PASS), ECO release run (PASS)
+     - +13.0 (command, ECO)
+     - 0
+     - +2.1 (command, FF, ECO)
+     - 0
+     - 0
+     - 17,141
+     - 036-release-1.1

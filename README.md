@@ -8,7 +8,7 @@ layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The
 71,721 placed cells (72,055 in release 1.1) and ten SRAM macros in a 4.5:1 strip (385.128 x 85.59 um), closed with scheduled clock
 skew on the SRAM clocks. Release 1.1 is release 1.0 with one functional ECO on its routed database.
 
-![Floorplan of release 1.1 (run 035): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit and clock buffers in black (make eco-picture)](doc/layout.png)
+![Floorplan of release 1.1 (run 036): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit and clock buffers in black (make eco-picture)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst),
@@ -37,48 +37,54 @@ clock tree and the scan chains, repairs the drive of the new cells only, reroute
 writes the GDS (eco/eco1.tcl). No SRAM clock net is touched. `signoff/pcie_dll_eco1.toml` judges the result
 with the same locked limits and a `[frozen]` table that starts from release 1.0's final database.
 
-**Release 1.1 is not signed off.** Run 035, `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an empty
-build folder (commit 58fd09a; runs/035-eco1-release-1.1.rst), judged release 1.0 **SIGNOFF PASS** again (30
-passed, own checks passing, the same database byte for byte) and ECO 1 **SIGNOFF FAIL** on one check of 34:
-`clocks`, where two new flops hung on a clock leaf 80 um away had 64.3 ps of clock slew at TT against 60 ps.
-Every other check of the ECO passed (30), and so did its own checks (targets, views, scan shift through the 16
-chains, reset, the NAK loop at the lane FIFOs, the credit test by every way on both RTLs). Commit 9c3f252 hangs
-each new flop on the nearest leaf buffer of the tree instead. On that ECO database the command's `clocks`,
-`slack`, `electrical`, `equiv` and `frozen` checks pass in an `--only` run (clock slew 35.9 ps) and the own
-target, view, scan and reset checks pass, but the whole run at that commit and the release runs
-(`--release` on both configurations) have not been run yet.
+**Release 1.1 is signed off at commit 5b2a850.** Run 036 (runs/036-release-1.1.rst) ran `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at commit 194752d. Release 1.0 ended
+**SIGNOFF PASS** again (30 passed, the same database byte for byte) and ECO 1 ended **SIGNOFF PASS** (31
+passed; antenna, levels and record not applicable), and every own check passed on both databases (targets,
+views, scan shift through the 16 chains, reset, the NAK loop at the lane FIFOs, the credit test by every way
+on both RTLs). The record it wrote was committed as 5b2a850, and the release bars, `signoff run
+signoff/pcie_dll_eco1.toml --release` in the same clone at that commit, ended
+**SIGNOFF PASS** (32 passed, the record's 27 figures among them). The commits between
+194752d and 5b2a850 add proofs, a unit test, make targets, the record and documents, none of which synthesis,
+the layout, the ECO or the sign-off configurations read. Release 1.0's release run was not repeated at
+5b2a850; it is run 034's at b93f240.
 
-| Frozen figure (sign-off, `frozen`) | Goal, set from the patch | Measured |
+Run 035, the first whole run of the ECO, failed on one check: two new flops hung on a clock leaf 80 um away
+had 64.3 ps of clock slew at TT against 60 ps. Commit 9c3f252 hangs each new flop on the nearest leaf buffer
+of the `clk_core` tree, two a leaf, and run 036 judged that database.
+
+| Frozen figure (sign-off, `frozen`) | Goal, set from the patch | Run 036 |
 |---|---|---|
 | Cells added | <= 500 | 454 (55 flops, 399 gates) |
 | Cells removed (all listed in `[frozen] except`) | <= 150 | 120 |
 | Cells moved | 0 | 0 (none resized) |
-| Nets rerouted | <= 900 | 885 (883 after the clock fix) |
+| Nets rerouted | <= 900 | 883 |
 | Ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | unchanged (7 of 7 items passed) |
 
-Figures of run 035 come from the command's whole run on the ECO or from the own checks in the same run; the
-last column is the ECO database of commit 9c3f252, from an `--only` run of the command and the own checks,
-where only the clock attachment of the 55 new flops differs.
+### Release 1.1 targets and results
 
-| Target (requirements, section 4) | Limit | Release 1.1, run 035 | After the clock fix (9c3f252) |
+Every figure comes from run 036, from the sign-off command's whole run on `signoff/pcie_dll_eco1.toml`
+(recorded in runs/signoff.csv) or from the own checks in the same run.
+
+| Target (requirements, section 4) | Limit | Release 1.1, run 036 | Source |
 |---|---|---|---|
-| Setup, SS, `func` | WNS >= 0 | +16.3 ps (TT +219.3, FF +281.3); `shift` +5.34 ns | +13.0 ps (TT +219.1, FF +282.1) |
-| Hold, SS, TT and FF | WNS >= 0 | +17.8, +7.4, +1.2 ps | +19.7, +7.6, +2.1 ps |
-| Clock slew | <= 60 ps | **64.3 ps** at 2 sinks, TT (fail) | 35.9 ps |
-| Insertion delay before offsets | <= 350 ps | clk_core 304.0, clk_cfg 257.5, pclk 239.7 ps | 294.3, 257.5, 239.7 ps |
-| Skew among sinks without an offset | <= 80 ps | 31.7, 9.8, 11.3 ps | 22.1, 9.8, 11.3 ps |
-| Scheduled offsets (ten SRAM clocks, -100 ps) | within 15 ps | -97.5 to -105.1 ps SS | -97.2 to -104.8 ps SS |
-| Hold buffers | < 8% of cell area | 4.52% | 4.52% |
-| SLVT cells | <= 32% | 4.82% | 4.83% |
-| Utilization | 53% | 54.0% | not run (same cells) |
-| Static IR drop | 3% per rail | 2.10% VDD (14.7 mV) | not run |
-| `bench_tx_link_pct`, `bench_rx_link_pct` | >= 99 | 99.13, 99.59 | same RTL and bench |
-| NAK to replay, lane FIFO to lane FIFO | <= 13 core cycles | 11 at every rate (RTL probes); at 32 GT/s up to 3 more behind a SKP already under way, reported apart | same RTL |
-| Line and branch coverage | >= 90% | 97.1%, 95.2% | same RTL |
-| Mutants caught (all, control) | >= 85%, >= 70% | 93.3% (28 of 30), 85% (17 of 20) | same RTL |
-| Power in the workload | none | 81.9 mW (64.9 in the SRAMs, an estimate) | not run |
-| Die area | <= 32,964 um2 | 32,963 um2 | unchanged |
-| Scan shift, reset check, view check | pass | 16 chains SCAN PASS, RESET PASS, 0 failures | the same |
+| Setup, SS, `func` | WNS >= 0 | +13.0 ps (TT +219.1, FF +282.1); `shift` +5.35 ns | sign-off, `slack` |
+| Hold, SS, TT and FF | WNS >= 0 | +19.7, +7.6, +2.1 ps | sign-off, `slack` |
+| Clock slew | <= 60 ps | 35.9 ps | sign-off, `clocks` |
+| Insertion delay before offsets | <= 350 ps | clk_core 294.3, clk_cfg 257.5, pclk 239.7 ps | `make eco-check-targets` |
+| Skew among sinks without an offset | <= 80 ps | 22.1, 9.8, 11.3 ps | `make eco-check-targets` |
+| Scheduled offsets (ten SRAM clocks, -100 ps) | within 15 ps | -97.2 to -104.8 ps SS | `make eco-check-targets` |
+| Hold buffers | < 8% of cell area | 4.52% | `make eco-check-targets` |
+| SLVT cells | <= 32% | 4.83% | `make eco-check-targets` |
+| Utilization | 53% | 54.0% | sign-off, `placement` |
+| Static IR drop | 3% per rail | 2.10% VDD (14.7 mV), 1.91% VSS | sign-off, `ir` |
+| `bench_tx_link_pct`, `bench_rx_link_pct` | >= 99 | 99.13, 99.59 | sign-off, `bench` |
+| NAK to replay, lane FIFO to lane FIFO | <= 13 core cycles | 11 at every rate (RTL probes); at 32 GT/s up to 3 more behind a SKP already under way, reported apart | `make eco-nak-points` |
+| Line and branch coverage | >= 90% | 97.1%, 95.2% | sign-off, `coverage` |
+| Mutants caught (all, control) | >= 85%, >= 70% | 93.3% (28 of 30), 85% (17 of 20) | sign-off, `mutants` |
+| Power in the workload | none | 81.8 mW (64.9 in the SRAMs, an estimate) | sign-off, `power` |
+| Die area | <= 32,964 um2 | 32,963 um2 | sign-off, `goals` |
+| Scan shift, reset check, view check | pass | 16 chains SCAN PASS, RESET PASS, 0 failures | own checks |
 
 ## Release 1.0
 
@@ -89,9 +95,9 @@ checks passed; frozen, antenna, levels and record not applicable), and the proje
 same checkout as a run of its own, ended **SIGNOFF PASS** too (31 checks passed, the record among them). The
 layout is byte for byte run 033's, and every figure below equals run 033's; runs/034-release-1.0.rst holds
 excerpts of both runs' reports. The commits after b93f240 add ECO 1 and change none of release 1.0's
-sources, constraints, layout scripts or sign-off configuration; run 035 built release 1.0's final database
-again at release 1.1's commit, byte for byte (SHA-1 of `6_final.odb` 96a0ff85e97ea89a76450578e83c50a8c740aacc
-in both).
+sources, constraints, layout scripts or sign-off configuration; runs 035 and 036 built release 1.0's final
+database again, byte for byte (SHA-1 of `6_final.odb` 96a0ff85e97ea89a76450578e83c50a8c740aacc in all three),
+and signed it off again.
 
 ### Release 1.0 targets and results
 
@@ -178,14 +184,15 @@ Known weaknesses, which no check fails on:
   no legal input reaches the PAD term of the link-number match. The ordered-set grant in the cycle a data
   stream opens changes no output, which `make proofs` proves for the LTSSM, the ordered-set generator, the
   arbiter and the framer with every input free after a reset. The LTSSM part is seen to fail only without its
-  reset, because L0 lies over 4,000 cycles deep. The replay reserve flag of the transmit arbiter (`reserve_ok`) is set only when
-  the grant of a replayed TLP's first beat sends no beat, which takes a TLP of one DW, shorter than any legal
-  TLP. `make proofs` proves that with TLPs of three DW or more the flag stays clear and the mutant changes no
-  output, so the flag and its multiplexer serve no legal input. The other is an inverted bit of the deframer's
-  start shift after a framing error in DW 0 to 2 of a beat at 8b/10b (`start_shift`). It changes the buffer
-  room that a TLP cut after its first DW takes, which the top-level bench does not see. The receive unit
-  testbench's `cut_tlp_room` does (`make mutant-tests` runs it on the mutated RTL), but only with a partner
-  that sends beyond its credits, and the room of a cut TLP is what the plan implies rather than states.
+  reset, because L0 lies over 4,000 cycles deep. The replay reserve flag of the transmit arbiter
+  (`reserve_ok`) is set only when the grant of a replayed TLP's first beat sends no beat, which takes a TLP of
+  one DW, shorter than any legal TLP. `make proofs` proves that with TLPs of three DW or more the flag stays
+  clear and the mutant changes no output, so the flag and its multiplexer serve no legal input. The fourth is
+  an inverted bit of the deframer's start shift after a framing error in DW 0 to 2 of a beat at 8b/10b
+  (`start_shift`). It changes the buffer room that a TLP cut after its first DW takes, which the top-level
+  bench does not see. The receive unit testbench's `cut_tlp_room` does (`make mutant-tests` runs it on the
+  mutated RTL), but only with a partner that sends beyond its credits, and the room of a cut TLP is what the
+  plan implies rather than states.
 - Release 1.0 only: after a link down, if the transaction layer returns the credits of the TLP that the reader
   finishes once DL_Init is done, the block advertises up to 1 header and 16 data credits more than the queue
   holds. Release 1.1 fixes it.
