@@ -6,7 +6,16 @@ THREADS ?= 8
 STAMP := scripts/content_stamp.sh
 
 RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
-FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+# The layout's settings file and the sources that synthesis reads. A derivative names its own settings file,
+# FLOW_EXTRA the files that file reads besides, and its source list and sources (the deep-* rules below).
+FLOW_CONFIG ?= flow/config.mk
+FLOW_EXTRA ?=
+FLOW_SETTINGS := $(FLOW_CONFIG) $(FLOW_EXTRA)
+SYNTH_LIST ?= rtl/files.f
+SYNTH_SOURCES ?= rtl/files.f $(RTL_FILES)
+SKEW_TABLE_FILE ?= flow/skew_table.tcl
+FLOW_SCRIPTS := $(FLOW_SETTINGS) flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 .PHONY: all synth floorplan place cts route finish FORCE
 
@@ -16,15 +25,15 @@ include tools/flow.mk
 
 # content of each stage's own inputs
 $(BUILD)/stamps/synth.in: FORCE
-	$(STAMP) $@ rtl/files.f $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+	$(STAMP) $@ $(SYNTH_SOURCES) tools/synth.tcl constraints/func.sdc
 $(BUILD)/stamps/floorplan.in: $(BUILD)/synth/synth.v FORCE
 	$(STAMP) $@ $(BUILD)/synth/synth.v $(FLOW_SCRIPTS) constraints/func.sdc
 $(BUILD)/stamps/place.in: FORCE
-	$(STAMP) $@ flow/config.mk flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl constraints/func.sdc
+	$(STAMP) $@ $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/port_buffers.tcl flow/place_repair.tcl constraints/func.sdc
 $(BUILD)/stamps/cts.in: FORCE
-	$(STAMP) $@ flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/skew_table.tcl constraints/func.sdc
+	$(STAMP) $@ $(FLOW_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl $(SKEW_TABLE_FILE) constraints/func.sdc
 $(BUILD)/stamps/route.in: FORCE
-	$(STAMP) $@ flow/config.mk flow/global_route_pre.tcl flow/clock_eco.tcl flow/skew_table.tcl
+	$(STAMP) $@ $(FLOW_SETTINGS) flow/global_route_pre.tcl flow/clock_eco.tcl $(SKEW_TABLE_FILE)
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/stamps/floorplan.done
@@ -34,12 +43,14 @@ route: $(BUILD)/stamps/route.done
 finish: $(BUILD)/stamps/finish.done
 
 # placed utilization before the tree and hold repair, which take it to the 53% target
-PLACED_UTILIZATION := 46 54
+PLACED_UTILIZATION ?= 46 54
 
 SIGNOFF_CONFIG := signoff/pcie_dll.toml
 ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 
-# continuous integration: sources, bench, coverage and mutants, then the flow through placement and its checks
+# Continuous integration: every release's lock, design and bench, the derivative's coverage and mutants, unit
+# tests and proofs, then the derivative's flow through placement with its checks. Release 1.0's flow and
+# release 1.1's coverage and mutants left CI for time (README, "Continuous integration").
 .PHONY: ci ci-bench ci-flow early
 ci: ci-bench unit proofs ci-flow
 
@@ -73,38 +84,60 @@ proofs: eco-sources
 mutant-tests:
 	sh tests/mutants/deframer_start_shift.sh $(abspath $(BUILD))/mutants/deframer_start_shift
 
-# Release 1.0's sources are locked, so its bench runs alone, while coverage and mutants run on the ECO's patched
-# copy, which is the RTL that changes. Both runs go side by side and each fails the target.
-ci-bench: eco-sources
+# The three runs go side by side, and each fails the target.
+ci-bench: eco-sources deep-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j $(THREADS) > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1 -j $(THREADS) > $(BUILD)/ci_eco1.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j 4 > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1 -j 4 > $(BUILD)/ci_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep -j $(THREADS) > $(BUILD)/ci_deep.log 2>&1 || status=1; \
 	wait $$release || status=1; \
-	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log $(BUILD)/ci_deep.log; \
 	exit $$status
 
 # each own check passes, or stands in signoff/pending with its reason
-ci-flow: place
+ci-flow:
+	$(MAKE) deep-place
+	scripts/pending_gate.sh deep_check_placed $(MAKE) deep-check-placed
+	scripts/pending_gate.sh deep_check_floorplan $(MAKE) deep-check-floorplan
+	scripts/pending_gate.sh deep_equivalence $(MAKE) deep-equivalence
+	$(MAKE) deep-early
+
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+# release 1.0's flow through placement and its checks, as CI ran them before the derivative
+.PHONY: release-flow-checks
+release-flow-checks: place
 	scripts/pending_gate.sh check_placed $(MAKE) check-placed
 	scripts/pending_gate.sh check_floorplan $(MAKE) check-floorplan
 	scripts/pending_gate.sh equivalence $(MAKE) equivalence
 	$(MAKE) early
 
-early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
-
-# sign-off: everything from the sources to GDS, release 1.0 and its ECO, the sign-off command's whole run on
-# each, and the project's own checks on each final database
-.PHONY: signoff
-# SIGNOFF_ARGS passes more options to the command, such as --record. Every own check runs even after a failure.
+# Sign-off of each release: everything from the sources to GDS, the sign-off command's whole run and the
+# project's own checks on the final database. make signoff judges every release in the tree, one after the
+# other; each release also has a target of its own. SIGNOFF_ARGS passes more options to the command, such as
+# --record. Every own check runs even after a failure.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0
 SIGNOFF_ARGS ?=
-signoff: finish views
+signoff:
+	status=0; \
+	$(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-2.0 || status=1; \
+	exit $$status
+
+signoff-1.0: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/pending_gate.sh check_targets $(MAKE) check-targets || status=1; \
 	scripts/pending_gate.sh check_views $(MAKE) check-views || status=1; \
 	scripts/pending_gate.sh scan_sim $(MAKE) scan-sim || status=1; \
 	scripts/pending_gate.sh reset_sim $(MAKE) reset-sim || status=1; \
+	exit $$status
+
+signoff-1.1: finish
+	status=0; \
 	$(MAKE) eco-views || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/pending_gate.sh eco1_check_targets $(MAKE) eco-check-targets || status=1; \
@@ -113,6 +146,18 @@ signoff: finish views
 	scripts/pending_gate.sh eco1_reset_sim $(MAKE) eco-reset-sim || status=1; \
 	scripts/pending_gate.sh eco1_nak_points $(MAKE) eco-nak-points || status=1; \
 	scripts/pending_gate.sh eco1_credit_ways $(MAKE) eco-credit-ways || status=1; \
+	exit $$status
+
+signoff-2.0:
+	status=0; \
+	$(MAKE) deep-finish deep-views || status=1; \
+	signoff run $(DEEP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	scripts/pending_gate.sh deep_check_targets $(MAKE) deep-check-targets || status=1; \
+	scripts/pending_gate.sh deep_check_views $(MAKE) deep-check-views || status=1; \
+	scripts/pending_gate.sh deep_scan_sim $(MAKE) deep-scan-sim || status=1; \
+	scripts/pending_gate.sh deep_reset_sim $(MAKE) deep-reset-sim || status=1; \
+	scripts/pending_gate.sh deep_nak_points $(MAKE) deep-nak-points || status=1; \
+	scripts/pending_gate.sh deep_credit_ways $(MAKE) deep-credit-ways || status=1; \
 	exit $$status
 
 # ECO 1 (release 1.1): release 1.0's rtl/ and tb/ with eco/*.patch applied, in a copy under build/eco1/src
@@ -170,8 +215,9 @@ include model/model.mk
 # floorplan picture for the documents: macros, cells coloured by unit and the clock tree, from the final layout
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PYTHON_EXE ?= python3
+PICTURE ?= doc/layout.png
 picture: $(FINISHED)
-	DEF=$(RESULTS_DIR)/6_final.def PNG=doc/layout.png \
+	DEF=$(RESULTS_DIR)/6_final.def PNG=$(PICTURE) \
 	  LEFS="$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_64x28.lef" \
 	  $(PYTHON_EXE) scripts/floorplan_image.py
 
@@ -199,3 +245,58 @@ update-views: views
 # the run that built the layout, and the last commit that changed its sources, for generated documents
 LAYOUT_RUN ?= 033
 LAYOUT_NAME = run $(LAYOUT_RUN), the layout of the sources at commit $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl)
+
+# Release 2.0, the deep-deskew derivative: release 1.1's sources (release 1.0's with eco/*.patch) with
+# deep/*.patch applied, in a copy under build/deep/src, laid out on its own outline from flow/deep.mk
+DEEP_BUILD := $(BUILD)/deep
+DEEP_PATCHES := $(ECO_PATCHES) $(sort $(wildcard deep/*.patch))
+DEEP_SRC := $(DEEP_BUILD)/src
+
+$(DEEP_BUILD)/stamps/sources.in: FORCE
+	$(STAMP) $@ rtl/files.f $(RTL_FILES) $(TB_FILES) $(DEEP_PATCHES)
+
+$(DEEP_SRC)/rtl/files.f: $(DEEP_BUILD)/stamps/sources.in
+	rm -rf $(DEEP_BUILD)/src.new
+	mkdir -p $(DEEP_BUILD)/src.new
+	cp -r rtl tb $(DEEP_BUILD)/src.new/
+	for patch in $(DEEP_PATCHES); do patch -p1 -s -N -d $(DEEP_BUILD)/src.new < $$patch || exit 1; done
+	rm -rf $(DEEP_SRC)
+	mv $(DEEP_BUILD)/src.new $(DEEP_SRC)
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's#^#$(DEEP_BUILD)/src/#' $(DEEP_SRC)/rtl/files.f > $(DEEP_BUILD)/rtl.f
+
+deep-sources: $(DEEP_SRC)/rtl/files.f
+
+.PHONY: deep-sources
+
+# The derivative's layout and checks run the rules above with its own settings, sources and build folder.
+DEEP_CONFIG := signoff/pcie_dll_deep.toml
+DEEP_PLACED_UTILIZATION := 46 54
+DEEP_LAYOUT_NAME = the layout of release 2.0 at commit $(shell git log -1 --format=%h -- deep rtl constraints flow tools)
+DEEP_VARS = BUILD=$(DEEP_BUILD) FLOW_CONFIG=flow/deep.mk FLOW_EXTRA="flow/config.mk flow/spares.tcl flow/deep_place.tcl" \
+  SKEW_TABLE_FILE=flow/deep_skew_table.tcl SYNTH_LIST=$(DEEP_BUILD)/rtl.f \
+  SYNTH_SOURCES="$(DEEP_BUILD)/rtl.f $$(tr '\n' ' ' < $(DEEP_BUILD)/rtl.f)" RTL_LIST=$(DEEP_BUILD)/rtl.f \
+  SIGNOFF_CONFIG=$(DEEP_CONFIG) PLACED_UTILIZATION="$(DEEP_PLACED_UTILIZATION)" LAYOUT_NAME="$(DEEP_LAYOUT_NAME)" \
+  PICTURE=doc/layout_deep.png SKEW_TABLE_DOC=doc/skew_table_deep.rst
+DEEP_TARGETS := deep-synth deep-floorplan deep-place deep-cts deep-route deep-finish deep-check-placed \
+  deep-check-floorplan deep-equivalence deep-early deep-check-targets deep-scan-sim deep-reset-sim deep-views \
+  deep-check-views deep-picture deep-skew-table
+$(DEEP_TARGETS): deep-%: deep-sources
+	$(MAKE) --no-print-directory $* $(DEEP_VARS)
+
+.PHONY: $(DEEP_TARGETS)
+
+# The ECO's bench rules on the derivative's copy: NAK-to-replay at the lane FIFOs, and the credit test by every
+# way into DL_Init, which passes on the derivative and fails on release 1.0
+DEEP_BENCH_VARS = ECO_BUILD=$(DEEP_BUILD) ECO_PATCHES="$(DEEP_PATCHES)"
+deep-nak-points deep-credit-ways: deep-%: deep-sources
+	$(MAKE) --no-print-directory eco-$* $(DEEP_BENCH_VARS)
+
+.PHONY: deep-nak-points deep-credit-ways
+
+# The derivative's abstract, Liberty views and pin table are kept in the repository beside release 1.x's.
+deep-update-views: deep-views
+	mkdir -p views/deep
+	cp $(DEEP_BUILD)/views/pcie_dll.lef $(DEEP_BUILD)/views/pcie_dll_slow.lib $(DEEP_BUILD)/views/pcie_dll_fast.lib views/deep/
+	cp $(DEEP_BUILD)/views/pins.rst doc/pins_deep.rst
+
+.PHONY: deep-update-views

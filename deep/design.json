@@ -1,0 +1,138 @@
+{
+  "top": "pcie_dll",
+  "files": [
+    "build/deep/src/rtl/pcie_pkg.sv",
+    "build/deep/src/rtl/lane/pcie_lane_pkg.sv",
+    "build/deep/src/rtl/rx/pcie_rx_pkg.sv",
+    "build/deep/src/rtl/train/pcie_train_pkg.sv",
+    "build/deep/src/rtl/tx/pcie_tx_pkg.sv",
+    "build/deep/src/rtl/cfg/pcie_cfg_regs.sv",
+    "build/deep/src/rtl/dltx/pcie_dl_intake.sv",
+    "build/deep/src/rtl/dltx/pcie_dltx.sv",
+    "build/deep/src/rtl/dltx/pcie_fc_tx.sv",
+    "build/deep/src/rtl/dltx/pcie_replay_buffer.sv",
+    "build/deep/src/rtl/dltx/pcie_replay_ctrl.sv",
+    "build/deep/src/rtl/lane/pcie_lane_column.sv",
+    "build/deep/src/rtl/lane/pcie_lane_deskew.sv",
+    "build/deep/src/rtl/lane/pcie_lane_os_detect.sv",
+    "build/deep/src/rtl/lane/pcie_lane_pclk_control.sv",
+    "build/deep/src/rtl/lane/pcie_lane_rx_decode.sv",
+    "build/deep/src/rtl/lane/pcie_lane_rx_fifo.sv",
+    "build/deep/src/rtl/lane/pcie_lane_tx.sv",
+    "build/deep/src/rtl/lane/pcie_lane_tx_write.sv",
+    "build/deep/src/rtl/lane/pcie_lanes.sv",
+    "build/deep/src/rtl/lib/pcie_clock_gate.sv",
+    "build/deep/src/rtl/lib/pcie_reset_sync.sv",
+    "build/deep/src/rtl/lib/pcie_sram_256x64.sv",
+    "build/deep/src/rtl/lib/pcie_sram_64x28.sv",
+    "build/deep/src/rtl/lib/pcie_sync_bit.sv",
+    "build/deep/src/rtl/rx/pcie_dl_init.sv",
+    "build/deep/src/rtl/rx/pcie_dl_rx.sv",
+    "build/deep/src/rtl/rx/pcie_dllp_rx.sv",
+    "build/deep/src/rtl/rx/pcie_fc_rx.sv",
+    "build/deep/src/rtl/rx/pcie_rx.sv",
+    "build/deep/src/rtl/rx/pcie_rx_buffer.sv",
+    "build/deep/src/rtl/rx/pcie_rx_deframer.sv",
+    "build/deep/src/rtl/rx/pcie_rx_lcrc_check.sv",
+    "build/deep/src/rtl/train/pcie_event_counters.sv",
+    "build/deep/src/rtl/train/pcie_ltssm.sv",
+    "build/deep/src/rtl/train/pcie_os_gen.sv",
+    "build/deep/src/rtl/train/pcie_pipe_ctrl_core.sv",
+    "build/deep/src/rtl/train/pcie_pipe_ctrl_pclk.sv",
+    "build/deep/src/rtl/train/pcie_tick.sv",
+    "build/deep/src/rtl/tx/pcie_dllp_tx.sv",
+    "build/deep/src/rtl/tx/pcie_tx.sv",
+    "build/deep/src/rtl/tx/pcie_tx_arbiter.sv",
+    "build/deep/src/rtl/tx/pcie_tx_framer.sv",
+    "build/deep/src/rtl/pcie_dll.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.88236,
+      "target_ns": 1.88236
+    },
+    {
+      "port": "pclk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pclk_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcie_dll_tb",
+    "files": [
+      "build/deep/src/tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/deep/src/tb/models/fakeram_256x64.sv",
+      "build/deep/src/tb/models/fakeram7_64x28.sv",
+      "build/deep/src/tb/partner/pcie_ref_pkg.sv",
+      "build/deep/src/tb/pcie_tb_pkg.sv",
+      "build/deep/src/tb/partner/pcie_partner.sv",
+      "build/deep/src/tb/pcie_dll_tb.sv"
+    ],
+    "inc": [
+      "build/deep/src/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ps/1ps",
+    "plusargs": [
+      "+test=train +pclk_jitter_ps=400",
+      "+test=workload",
+      "+test=errors,lane_skew_16gt",
+      "+test=nak_latency",
+      "+test=resets",
+      "+test=l1 +pclk_jitter_ps=400",
+      "+test=rx_backpressure",
+      "+test=axi,lane_skew_beyond",
+      "+test=replay",
+      "+test=short_tlps",
+      "+test=dllp_pairs",
+      "+test=cfg_reset,credits_link_down +link_down=disable +rx_behind=3"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/deep/src/tb/partner/pcie_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/deep.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_link_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
