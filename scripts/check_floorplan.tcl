@@ -229,13 +229,36 @@ proc through_buffers {net {gated 0}} {
   }
   return $loads
 }
+# Spare flops (spare_*) stay off the chains with every input, clock and scan enable included, on their
+# group's tie-low cell.
 set scan_flops 0
 set scan_enable_loads 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match spare_* [$inst getName]]} {
     incr scan_flops
+    continue
+  }
+  incr spare_flops
+  foreach pin {CLK SE SI D} {
+    set net [[$inst findITerm $pin] getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      fail "spare flop [$inst getName] has $pin off a tie-low cell"
+    }
   }
 }
+puts "scan flops: $scan_flops in chains, $spare_flops spare flops off the chains"
 set visited 0
 dict for {chain clock} $chain_clocks {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -287,9 +310,19 @@ foreach inst [$block getInsts] {
 }
 
 # routing layers
-set handle [open $::env(CONFIG)]
-set settings [read $handle]
-close $handle
+# a derivative's settings include release 1.0's
+set settings ""
+set setting_files [list $::env(CONFIG)]
+while {[llength $setting_files] > 0} {
+  set setting_files [lassign $setting_files file]
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  append settings $text
+  foreach {match included} [regexp -all -inline -line {^include\s+\$\(PROJECT_DIR\)/(\S+)} $text] {
+    lappend setting_files $included
+  }
+}
 if {![regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> top_layer] || $top_layer ne "M7"} {
   fail "the flow's top routing layer is not M7"
 }

@@ -27,12 +27,16 @@ foreach sdc $sdc_files {
 # unconstrained endpoints; constant outputs and tied pins are reported too and count
 with_output_to_variable setup { check_setup -verbose -unconstrained_endpoints }
 set counting 0
+set spare_endpoints 0
 foreach line [split $setup "\n"] {
   if {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
     set counting 1
     continue
   }
-  if {$counting && [regexp {^\s+(\S+)} $line -> endpoint]} {
+  if {$counting && [regexp {^\s+(spare_\S+)} $line -> endpoint]} {
+    # spare flops hold their clock and inputs at a tie-low cell until a change uses them
+    incr spare_endpoints
+  } elseif {$counting && [regexp {^\s+(\S+)} $line -> endpoint]} {
     # an endpoint bounded only by a path delay (a synchronizer's first stage) is constrained
     set bound ""
     catch {with_output_to_variable bound { report_checks -to [get_pins -quiet $endpoint] -path_group "path delay" }}
@@ -89,7 +93,7 @@ if {$open_supply > 10} {
   fail "[expr {$open_supply - 10}] more supply pins are not on a supply net"
 }
 
-puts "check_placed: [llength $macros] macros, [llength $failures] failures"
+puts "check_placed: [llength $macros] macros, $spare_endpoints spare-cell endpoints left unconstrained, [llength $failures] failures"
 if {[llength $failures] > 0} {
   exit 1
 }

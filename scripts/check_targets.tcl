@@ -1,7 +1,8 @@
 # Targets that sign-off does not measure, on a layout database with the tree built: insertion delay of each clock
 # (350 ps before offsets), skew among sinks without an offset (80 ps), the skew table against the tree (offsets
 # within 150 ps of nominal latency and matched within 15 ps at the slow corner; fast-corner values reported),
-# hold-buffer share of standard-cell area (under 8%) and SLVT share of cells (at most 32%).
+# hold-buffer share of standard-cell area (under 8%), SLVT share of cells (at most 32%), and the utilization of
+# the core with and without spare cells.
 # DATABASE names the database, SPEF_SLOW and SPEF_FAST optional parasitics, SKEW_TABLE the table,
 # REPORT the figures file. Exits 1 on any miss.
 
@@ -149,18 +150,30 @@ dict for {clock entries} $sinks {
   }
 }
 
-# cell shares
+# cell shares, of the functional cells; spare cells (spare_*) are counted apart
 set cell_area 0.0
 set hold_area 0.0
+set macro_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master getType] eq "BLOCK" || [string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cells
   if {[string match *_SL $name]} {
@@ -175,6 +188,14 @@ set slvt_share [expr {100.0 * $slvt / $cells}]
 figure hold_buffer_area_pct [format %.2f $hold_share]
 figure slvt_cells_pct [format %.2f $slvt_share]
 figure standard_cells $cells
+
+# utilization of the core by standard cells (no fill, decap or tap) and SRAMs, with and without the spares
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+figure utilization_pct [format %.2f [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
+figure utilization_without_spares_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+figure spare_cells $spare_cells
+figure spare_area_pct [format %.2f [expr {100.0 * $spare_area / $cell_area}]]
 if {$hold_share >= 8.0} {
   fail [format "hold buffers take %.2f%% of standard-cell area" $hold_share]
 }

@@ -16,6 +16,7 @@ UNITS = [
     ("training", "LTSSM, ordered sets, PIPE control", 0x8e44ad),
     ("config", "registers and counters", 0x8c6d46),
     ("clock", "clock tree", 0x111111),
+    ("spare", "spare cells", 0x00b8d4),
 ]
 UNIT_OF_PREFIX = {
     "lanes": "lanes",
@@ -85,6 +86,8 @@ def read_def(path):
 def unit_of_name(name):
     if CLOCK_NAMES.match(name):
         return "clock"
+    if name.startswith("spare_"):
+        return "spare"
     prefix = re.split(r"[.\\\[]", name, maxsplit=1)[0]
     return UNIT_OF_PREFIX.get(prefix)
 
@@ -151,7 +154,10 @@ def main():
     # legend under the die
     legend_y = die[1] - 6
     legend_x = die[0]
+    present = set(unit.values())
     for key, label, _ in UNITS:
+        if key == "spare" and key not in present:
+            continue
         top.shapes(layer_of[key]).insert(db.DBox(legend_x, legend_y, legend_x + 4, legend_y + 3))
         top.shapes(text_layer).insert(db.DText(label, legend_x + 5, legend_y + 1.5))
         legend_x += 12 + 1.6 * len(label)
