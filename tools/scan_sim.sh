@@ -17,7 +17,10 @@ for file in "$models"/asap7sc7p5t_*_RVT_TT_*.v; do
 done
 
 DATABASE=$database NETLIST=$work/layout.v /usr/local/bin/laypnr -exit scripts/write_netlist.tcl > "$work/netlist.log" 2>&1
-flops=$(grep -c '^ *SDFHx[0-9]_ASAP7_75t_[A-Z]* ' "$work/layout.v" || true)
+# spare flops (spare_*) stay off the chains
+flops=$(grep '^ *SDFHx[0-9]_ASAP7_75t_[A-Z]* ' "$work/layout.v" | grep -vc '^ *SDFHx[0-9]_ASAP7_75t_[A-Z]* spare_' || true)
+spares=$(grep -c '^ *SDFHx[0-9]_ASAP7_75t_[A-Z]* spare_' "$work/layout.v" || true)
+echo "scan flops: $flops, spare flops off the chains: $spares"
 
 ls "$work"/cells/*.v > "$work/files.f"
 echo tb/models/fakeram_256x64.sv >> "$work/files.f"
