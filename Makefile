@@ -51,8 +51,15 @@ ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 # Continuous integration: every release's lock, design and bench, the derivative's coverage and mutants, unit
 # tests and proofs, then the derivative's flow through placement with its checks. Release 1.0's flow and
 # release 1.1's coverage and mutants left CI for time (README, "Continuous integration").
-.PHONY: ci ci-bench ci-flow early
-ci: ci-bench unit proofs ci-flow
+.PHONY: ci ci-bench ci-checks ci-flow early
+ci: eco-sources deep-sources
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-checks
+
+# unit tests, proofs and the derivative's flow, beside the sign-off runs of ci-bench
+ci-checks:
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory proofs
+	$(MAKE) --no-print-directory ci-flow THREADS=4
 
 # unit testbenches of the receive path, training, transmit framer, lanes and transmit data link
 .PHONY: unit
@@ -64,9 +71,12 @@ unit:
 	$(MAKE) -f tests/unit/dltx/Makefile BUILD=$(abspath $(BUILD))/unit/dltx
 
 # Proofs of drawn mutants that survive the bench because they change no output, or none with legal TLPs: each
-# must prove, and its wrong twin must fail, on the ECO's patched copy (these modules are release 1.0's)
+# must prove, and its wrong twin must fail, on the ECO's patched copy (these modules are release 1.0's), and the
+# lap bit of the receive FIFO on the derivative's copy, whose depth is 12
 .PHONY: proofs
-proofs: eco-sources
+proofs: eco-sources deep-sources
+	python3 tests/proofs/rx_fifo_lap_threshold.py --rtl $(DEEP_SRC)/rtl --out $(BUILD)/proofs/rx_fifo_lap_threshold
+	python3 tests/proofs/rx_fifo_lap_threshold.py --bad --rtl $(DEEP_SRC)/rtl --out $(BUILD)/proofs/rx_fifo_lap_threshold_bad
 	python3 tests/proofs/replay_clear_term.py --rtl $(ECO_BUILD)/src/rtl/dltx/pcie_replay_ctrl.sv \
 	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term
 	python3 tests/proofs/replay_clear_term.py --bad --rtl $(ECO_BUILD)/src/rtl/dltx/pcie_replay_ctrl.sv \
@@ -87,9 +97,9 @@ mutant-tests:
 # The three runs go side by side, and each fails the target.
 ci-bench: eco-sources deep-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j 4 > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1 -j 4 > $(BUILD)/ci_eco1.log 2>&1 & eco=$$!; \
-	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep -j $(THREADS) > $(BUILD)/ci_deep.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j 2 > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1 -j 2 > $(BUILD)/ci_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep -j 7 > $(BUILD)/ci_deep.log 2>&1 || status=1; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log $(BUILD)/ci_deep.log; \
