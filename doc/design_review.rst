@@ -331,3 +331,186 @@ changed plan alone. Runs named below are bench runs of the patched sources
        interface defines a started TLP as one whose first beat the reader
        has read.
      - ``cfg_reset,credits_link_down +link_down=disable +rx_behind=3``
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1 with lane FIFOs of 12 entries, on an outline of its
+own and with spare cells (pcie_dll specification, section Derivative: deeper
+deskew). Each row gives a fault in its plan or configuration with the case
+that shows it. R2-1 to R2-5 were found on the plan's first draft, and R2-6 to
+R2-13 by an independent review of the derivative made on the requirements,
+the specification and the locked limits alone. Sign-off steps named below are those of the derivative's
+sign-off configuration, on its copy of the sources (``deep/design.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Spare flops left off the scan chains fail the floorplan check of the
+       placed design, which finds the chains holding N flops of N + k scan
+       flops, and a plain DFF spare fails it as not a scan flop. A plan that
+       counted the spares into the 53% sizing would also rely on them for
+       the utilization floor, at 53.2% with the spares and 52.8% without.
+     - high
+     - Spare flops are ``SDFH*`` scan flops off the chains, with clock and
+       scan enable tied low. The checks know every spare by its name
+       (``spare_*``). The core is sized on the functional cells at 53%, the
+       spares come on top, and the target check reports the utilization with
+       and without them. The spares stay, because a metal-only change needs
+       them.
+     - The floorplan check on the derivative's placed design, which passes
+       with the spares and fails on a planted fault (a functional flop left
+       off its chain); the target check's two utilization figures
+   * - R2-2
+     - A core of 386 x 86 um at 4.5:1 with 1.08 um margins gives a die of
+       388.2 x 88.2 um, whose ratio of 4.40 is below the locked 4.45. The
+       area step from depth 6 to 12 was also taken too small. Trial synthesis
+       (run 001) gave 1,675 more cells from 6 to 12, about 310 a step from 8
+       to 12 rather than 210, which means about 500 um2 more standard cells,
+       not 350.
+     - medium
+     - The 4.5:1 is the die's, as in release 1.0. The outline is derived
+       from the derivative's own synthesis (run 037).
+     - Sign-off goals ``die_aspect_ratio`` and ``core_utilization`` on the
+       derivative's layout
+   * - R2-3
+     - A make variable ``LANE_DESKEW_DEPTH`` reaches synthesis and the
+       equivalence script only. The sign-off bench cannot set a parameter,
+       and its RTL check compares the final netlist with the sources as
+       written, so a 12-deep netlist meets a 6-deep RTL and the bench runs at
+       depth 6, where a 7-word skew fails.
+     - medium
+     - A patch on the copy of the sources sets the default to 12, and no tool
+       option sets the depth.
+     - Sign-off ``rtl``, ``equiv`` and ``bench`` on the derivative's
+       configuration, which also plants a depth of 8 that the bench must fail
+   * - R2-4
+     - The NAK-to-replay bound of 13 cycles was held only by release 1.0's
+       locked testbench. The derivative's testbench is a patched copy outside
+       the lock, so a check weakened there would still pass.
+     - medium
+     - The derivative's locked limits carry the goal
+       ``bench_nak_replay_cycles`` of 13 or less. They keep the block's cell
+       ceiling of 96,000, twice the first estimate of 48,000, rather than
+       48,000, because synthesis settings alone move the count by half.
+     - Sign-off ``goals`` on the derivative's configuration
+   * - R2-5
+     - The partner model drops or repeats a SKP across the whole beat before
+       it splits the beat into lanes, so it never moves one lane against
+       another, and a skew figure that includes the PHY's SKP changes cannot
+       be measured.
+     - low
+     - The testbench patch lets the partner add and remove SKPs on each lane
+       on its own. ``FIGURE lane_skew_words`` is the largest first-to-last
+       skew at the PIPE pins, static skew and SKP changes together, during a
+       lane-skew run that trains through every rate and carries traffic both
+       ways with no error and no Recovery. It is printed only when that run
+       passes.
+     - Sign-off goal ``bench_lane_skew_words`` of 7 or more; the lane-skew
+       run one word beyond the absorbed limit
+
+   * - R2-6
+     - At 12 entries a lane that slips by exactly one FIFO depth is three
+       128b/130b blocks off, so block starts still agree and, in L0, markers
+       come only after a SKP. Only the overwrite and overrun flags can catch
+       the slip, and the plan did not say how they are made across the
+       crossing. Taken from the core's late view of the write pointer, the
+       overwrite check would miss writes of the last 2 to 3 words.
+     - high
+     - The plan now states the mechanism, which the RTL has. Each entry keeps
+       the lap bit of the write pointer that wrote it, and the read compares
+       it with its own, so a slip of one depth is flagged at the read itself.
+       A slip of two depths cannot happen unseen, because the other lanes
+       overrun first. The lane runs then showed that an overrun, a lane's
+       lock coming back or a seek pending at L0 entry starts a seek with no
+       flagged beat, which left the link in L0 with no data. A patch of the
+       deskew control sends the LTSSM to Recovery while the deskew seeks in
+       L0 and counts each such start as a receiver error.
+     - The lane-stop runs of the derivative's testbench, where one lane stops
+       for 12 and for 24 words in mid-TLP at 32 GT/s, with flagged beats,
+       Recovery and no wrong TLP on ``tl_rx``
+   * - R2-7
+     - The need of 7 words at 32 GT/s counts the channel's 5 ns and two words
+       of SKP changes but no fixed latency difference between the PHY's
+       lanes, which the Deskew section says comes on top. A PHY whose lanes
+       differ by 2 ns puts 9 words against the 8 absorbed.
+     - medium
+     - The interface now states the PHY's budget. Everything that moves one
+       lane against another counts into the absorbed figure, so at 32 GT/s
+       the PHY's own fixed lane-to-lane skew must stay within one word
+       (1 ns), and each SKP change moves a lane by exactly one word in both
+       encodings, as the PIPE receive rules already required.
+     - Specification only (integration notes list the budget). The lane-skew
+       runs apply a static skew plus opposite SKP changes.
+   * - R2-8
+     - The read comes 2 to 3 core periods after the latest lane's write, so
+       at 32 GT/s a lead of 10 words (2 ns before the slot is written again)
+       may still be carried, two words beyond the 8-word limit. A test that
+       expects the flag at 10 words fails now and then, and no run used a
+       skew where the flag is certain.
+     - medium
+     - The plan and the interface give the band where either outcome is
+       allowed (9 and 10 words at 32 GT/s, 11 at 16 GT/s, none below) and
+       require errors and Recovery beyond it. At 8 GT/s and below the
+       FIFO's full check limits the skew absorbed to 10 words, not 11.
+     - Lane-skew runs at 11 words at 32 GT/s, 12 at 16 GT/s and 12 at
+       2.5 GT/s, which must see errors, Recovery and no wrong TLP; 9 words at
+       32 GT/s with either outcome accepted; 10 words at 2.5 GT/s carried
+   * - R2-9
+     - The goal ``bench_lane_skew_words`` of at least 7 is below the 8 words
+       claimed, so a design that lost its margin word would pass. Only
+       32 GT/s is locked.
+     - medium
+     - Not taken for the locked goal, which states the requirement (5 ns and
+       two SKP words). The plan defines the figure as the largest
+       first-to-last skew at the PIPE pins during a passing run with static
+       skew and opposite SKP changes. The bench's limit run reaches 8 words,
+       and the 16 GT/s run holds 10 words with no error.
+     - ``bench_lane_skew_words`` in the derivative's sign-off run;
+       ``lane_skew_16gt``
+   * - R2-10
+     - The deeper read multiplexer adds a level to the path from each lane's
+       FIFO to the receive beat register at the centre, about 128 um from
+       lanes 0 and 3 on the wider die, with no timing budget given. A
+       register added there would cost a word of absorbed skew.
+     - medium
+     - The plan now gives the path's slack on the derivative's layout and
+       states that any stage added on it means deriving the absorbed skew
+       again. The framer and register-bank placement and the routed
+       utilization are written in.
+     - Sign-off ``slack`` on the derivative's layout; the path figures in
+       the plan (run 037)
+   * - R2-11
+     - The 53% floor leaves little margin if the outline is fixed after the
+       tree: the post-tree layout held 0.2% above it, and the growth from
+       the tree to routing assumed from release 1.0 mixes in a source
+       change.
+     - low
+     - The routed figure is measured and reported against the window. The
+       outline stays as fixed from the post-tree cells, the method release
+       1.0 used.
+     - Sign-off goal ``core_utilization`` and the target check's two
+       utilization figures on the routed layout
+   * - R2-12
+     - Release 2.0 has release 1.1's ports and ``ID``, so neither software
+       nor a chip database can tell which skew behaviour a part has.
+     - low
+     - ``STATUS[19:16]`` reads the lane FIFO depth: 12 in release 2.0, 0 in
+       releases 1.0 and 1.1 (a patch of its own on the derivative's copy).
+     - The derivative's ``axi`` run reads 12 there; sign-off ``rtl`` and
+       ``equiv``
+   * - R2-13
+     - Each spare group's one tie cell drives every input of its 14 cells,
+       45 pins, and the tie nets are held from repair, so a fanout or
+       capacitance limit could fail where repair may not act.
+     - low
+     - Kept. The kit's Liberty sets no fanout limit, and the tie nets meet
+       the capacitance and slew limits that sign-off checks.
+     - Sign-off ``electrical`` on the derivative's layout

@@ -201,6 +201,30 @@ Receive
      - PHY status pulse per lane: receiver detection done, rate or power-down
        change done
 
+The block deskews the four receive lanes itself. The lane-to-lane skew it
+absorbs at these ports is derived by rate in the pcie_dll specification,
+section Deskew for releases 1.0 and 1.1 and section Derivative: skew absorbed
+for release 2.0. Everything that moves one lane against another counts into
+that figure: the channel's skew, any fixed difference in latency between the
+PHY's lanes, and the PHY's SKP changes, each of which moves a lane by exactly
+one word. In release 2.0 at 32 GT/s the block absorbs 8 words. The channel's
+5 ns of the PCI Express Base Specification and two words of SKP changes take
+7 of them, so the PHY's own fixed skew between its lanes must stay within one
+word (1 ns). At 16 GT/s release 2.0 absorbs 10 words against 5 needed, and
+at 8 GT/s and below 10 words.
+
+In release 2.0 a larger skew never leads to wrong data. Every TLP offered on
+``tl_rx`` is still one that the partner sent, in order and once. A beat whose
+lanes cannot be aligned, and a new seek of the deskew that no such beat
+announces (a FIFO overrun, a lane losing or regaining lock, a seek still
+pending when L0 starts), count in
+``ERR_RECEIVER`` in L0 and send the LTSSM from L0 to Recovery, as ``STATUS``
+shows. Just beyond the limit the outcome depends on the phase of the clocks:
+at 9 and 10 words at 32 GT/s and at 11 words at 16 GT/s the block may carry
+the traffic without an error. From 11 words at 32 GT/s, 12 at 16 GT/s and 11
+at 8 GT/s and below, the errors and Recovery always come. Releases 1.0 and 1.1 do not
+specify the result beyond their limit.
+
 Transmit TLP stream
 -------------------
 
@@ -399,7 +423,8 @@ Registers
      - ``STATUS``
      - RO
      - [5:0] LTSSM state, [8] data link active, [9] link in L0, [12:10] link
-       rate, [13] in L1
+       rate, [13] in L1, [19:16] lane FIFO depth (12 in release 2.0, 0 in
+       releases 1.0 and 1.1)
    * - 0x00C
      - ``TICK_DIVISOR``
      - RW
@@ -515,3 +540,16 @@ Where requests meet
 - A write to a credit register while the data link comes up is refused if the
   link is active when the write is taken. The value the DL_Init uses is the
   one in the register when DL_Init starts.
+
+Release 2.0
+-----------
+
+Release 2.0, the derivative with 12-entry deskew FIFOs, has the ports,
+registers and timing budgets of release 1.1, with the same names, directions,
+widths and reset values. ``ID`` reads the same value, and software tells the
+releases apart by ``STATUS[19:16]``, the lane FIFO depth, which reads 12 in
+release 2.0 and 0 before. At the ports only the pin positions change. The die
+is larger (pcie_dll specification, section Derivative: outline), and the pins
+keep their edges, groups and lane order but move with it, so release 2.0 has
+its own abstract and pin table. Its receive lanes absorb more skew, and the
+result beyond that skew is specified (section PIPE, Receive).

@@ -1443,8 +1443,9 @@ Each entry more or less moves these figures by one word, over the allowed
 range of 6 to 12 entries. The depth does not change throughput, because the
 core reads 1.0625 beats per ns against at most one word per ns written.
 
-The block is built with ``LANE_DESKEW_DEPTH`` = 6, the smallest depth
-accepted, which absorbs two words fewer at every rate. The receiver must
+Releases 1.0 and 1.1 are built with ``LANE_DESKEW_DEPTH`` = 6, the smallest
+depth accepted, which absorbs two words fewer at every rate. Release 2.0 is
+built with 12 (section Derivative: deeper deskew). The receiver must
 absorb the lane-to-lane skew that PCI Express Base Specification, section
 Lane to Lane De-skew, allows at its pins:
 
@@ -1470,14 +1471,21 @@ Lane to Lane De-skew, allows at its pins:
      - 5 words, 80 ns
      - 20 ns
 
-At 32 GT/s the depth falls short, which is a known miss: the base
-specification's 5 ns needs 4 + 5 = 9 entries, and even the planned 8 absorb
-only 4 ns. Skew that the PHY adds between its lanes comes on top of the
-channel's, so the margin at the other rates is smaller than the table shows.
+At 32 GT/s the depth of releases 1.0 and 1.1 falls short, which is a known
+miss: the base specification's 5 ns needs 4 + 5 = 9 entries, and even the
+planned 8 absorb only 4 ns. Skew that the PHY adds between its lanes comes on
+top of the channel's, so the margin at the other rates is smaller than the
+table shows.
 The ``train`` run ends with the link trained at 32 GT/s with its lanes two
-words apart, the most that 6 entries absorb there. Beyond that the result is
-not specified (the core period kept as margin may still absorb a third word
-in simulation), so no run tests it.
+words apart, the most that 6 entries absorb there. Beyond that the result of
+releases 1.0 and 1.1 is not specified (the core period kept as margin may
+still absorb a third word in simulation), so no run tests it. Release 2.0
+absorbs the base specification's skew with the PHY's SKP changes on top at
+every rate, and it specifies what happens beyond its limit. Its lane runs
+also showed that at 8 GT/s and below the FIFO's full check binds before the
+crossing does, since a full FIFO counts as overrun. At 6 entries that limit
+is 4 words there, not the 5 of the table, which still covers the base
+specification's 2 words at those rates.
 
 TX FIFO depth
 ~~~~~~~~~~~~~
@@ -2664,3 +2672,416 @@ reset on, whichever flop ends the chain, and none of the block's switching
 reaches it. ``scan_en`` has its own buffer tree. Clock gates held open by
 ``scan_en`` pass no edge in the router's own timer, so shift-mode hold is
 judged on sign-off's figures.
+
+Derivative: deeper deskew
+-------------------------
+
+Release 2.0 is a derivative of release 1.1 whose lane FIFOs hold 12 entries
+instead of 6. With them the receiver absorbs the lane-to-lane skew that the
+base specification allows at 32 GT/s with the PHY's own SKP changes on top,
+which releases 1.0 and 1.1 cannot do (section Deskew). Everything else in this
+specification holds for release 2.0 as written, apart from the outline, the
+pin positions and the spare cells described below.
+
+Its sources are release 1.0's with two patches: ECO 1's, which makes release
+1.1, and deep/deep_rtl.patch, which sets the default of ``LANE_DESKEW_DEPTH``
+in rtl/pcie_dll.sv to 12. ``make deep-sources`` applies them to a copy under
+build/deep/src, and no second copy of the RTL is committed. The depth is set
+in the source of the copy and not by a tool option, because the sign-off
+bench and the sign-off check of the netlist against the RTL read the sources
+as written (Design review, section Release 2.0, R2-3). The derivative has its
+own sign-off configuration (signoff/pcie_dll_deep.toml) with the block's
+targets and locked limits. In place of a fixed die area the limits hold the
+utilization and aspect ratio of section Derivative: outline, and they add two
+bench goals, the bound of section NAK-to-replay latency and the skew derived
+below.
+
+Derivative: skew absorbed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew to absorb has two parts. The first is what the base specification
+allows between lanes at the receiver's pins. The second comes from the PHY,
+whose elastic buffer adds or removes SKP on each lane on its own. Each change
+moves that lane by up to one 32-bit word, so two lanes can drift two words
+further apart than they arrive. The need in words is therefore the base
+specification's skew rounded up to whole words, plus two. At 32 GT/s that is
+5 + 2 = 7 words. At 16 GT/s the 5 ns are 2.5 words, which round up to 3, so
+the need there is 5 words.
+
+With 12 entries the rule of section Deskew, 12 - ceil(3.76 ns / word time)
+words, gives 8 words at 32 GT/s and 10 at 16 GT/s. At 8 GT/s and below it
+would give 11, but there the FIFO's own full check binds first. The leading
+lane holds the marker and every word it is ahead, and a FIFO that holds all
+12 entries counts as overrun, so the lead can be 10 words at most (the lane
+runs found this at 2.5 GT/s, where 11 words ended the seek in an overrun).
+The absorbed skew is therefore the smaller of the two limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Word time
+     - Words lost to the crossing
+     - Absorbed with 12 entries
+     - Base specification at the pins
+     - Needed with two SKP words
+   * - 32 GT/s
+     - 1 ns
+     - 4
+     - 8 words, 8 ns
+     - 5 ns
+     - 7 words
+   * - 16 GT/s
+     - 2 ns
+     - 2
+     - 10 words, 20 ns
+     - 5 ns
+     - 5 words
+   * - 8 GT/s
+     - 4 ns
+     - 1
+     - 10 words, 40 ns
+     - 6 ns
+     - 4 words
+   * - 5 GT/s
+     - 8 ns
+     - 1
+     - 10 words, 80 ns
+     - 8 ns
+     - 3 words
+   * - 2.5 GT/s
+     - 16 ns
+     - 1
+     - 10 words, 160 ns
+     - 20 ns
+     - 4 words
+
+At 32 GT/s the 8 words leave one word of margin over the 7 needed. Depth 11
+would leave none, so the derivative takes 12, the largest depth accepted. At
+the lower rates the margin is wide. The derivative's sign-off requires
+``bench_lane_skew_words`` of at least 7, the need at 32 GT/s, as measured by
+the lane-skew runs of the testbench.
+
+The deeper FIFO changes three things in the lanes. First, the pointers grow
+from 4 to 5 bits. As at depth 6, a pointer counts over twice the depth (0 to
+23) and is Gray coded after an offset is added, 2 to the power of (bits - 1)
+minus the depth (4 here, 2 at depth 6). Its codes then run from 4 to 27, and
+the wrap from 27 back to 4 changes one bit like every other step. Second, the
+seek's quiet period of ``LANE_DESKEW_DEPTH`` + 2 = 14 ``pclk`` cycles stays
+longer than the largest skew absorbed (10 words), so when the seek is
+commanded no lane can still be on its way to a marker that another lane has
+already written. Third, each lane's read multiplexer in ``clk_core``, ahead of
+the receive beat register at the centre, gains one level. The crossing itself
+is unchanged, with Gray pointers through the same two-flop synchronizers, so
+the words lost to it are those of section Deskew.
+
+Derivative: skew beyond the limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Skew beyond the absorbed column of the table above (more than 8 words at 32
+GT/s, more than 10 at 16 GT/s, more than 10 at 8 GT/s and below) is not
+carried, but it never leads to wrong data. The rule, which a test can check
+at the ports, is that every TLP the block hands to the transaction layer on
+``tl_rx`` is one that the partner sent, in order and once, whatever the skew.
+
+The rule holds because a beat that the deskew cannot align is flagged. When
+the lanes of a beat disagree on a marker or block start, when an entry was
+written over before it was read, or when a FIFO overruns, the beat carries the
+lane error flag and the core seeks again (section Deskew). Each entry keeps
+the lap bit of the write pointer that wrote it, and the read compares it with
+its own, so a lane that slips by exactly one FIFO depth is caught too. At 12
+entries such a slip is three 128b/130b blocks, so block starts would still
+agree. A lane cannot slip by two depths unseen, because the others overrun
+their FIFOs first.
+
+The deframer takes a flagged beat in a data stream as a framing error
+(section Deframer). The TLP in progress is aborted and NAKed, so it never
+reaches ``tl_rx``, and ``ERR_RECEIVER`` counts the error. In L0 the LTSSM then
+leaves L0 for Recovery, and the base specification's Recovery follows
+(section States). A framing error in Recovery.Idle leaves the deframer
+waiting for an ordered set. At 128b/130b none comes in L0, because the lanes
+drop SKP, so in releases 1.0 and 1.1 the link then carried no TLP until the
+replay number rolled over, some 6,000 cycles later. Release 2.0 sends the
+LTSSM to Recovery when a data beat finds the deframer still waiting in L0
+(a one-line patch of the deframer, found by the lane-skew runs).
+
+A seek can also start with no flagged beat to announce it: a FIFO that
+overruns before the first read, a lane that loses its lock for 64 cycles or
+regains it, or a seek that started in Recovery.Idle and is still pending
+when L0 starts. The lanes' data is then lost until the seek ends, and in
+8b/10b it never ends in L0, because its marker only follows an ordered set
+other than SKP. In releases 1.0 and 1.1 the link then sat in L0 with no data
+until the replay number rolled over, or for good if the data link was not yet
+up. In release 2.0 the deskew control knows when the link is in L0. While it
+seeks there, the LTSSM goes to Recovery, whose ordered sets let the seek end,
+and each such start counts once in ``ERR_RECEIVER`` (a patch of the deskew
+control and the top level).
+
+Just beyond the limit the outcome depends on the phase of ``pclk`` against
+``clk_core``. The read of a word comes 2 to 3 core periods after the latest
+lane wrote it, and the limit keeps one more core period as margin, so at
+32 GT/s a lead of 9 words (3 ns before the slot is written again) is carried
+and a lead of 10 words (2 ns) may be. At 16 GT/s 11 words may be carried. At
+11 words and more at 32 GT/s, 12 at 16 GT/s and 11 at 8 GT/s and below every
+such beat is flagged. In the band the block may carry the traffic with no
+error or flag beats as above, and either outcome is correct as long as no
+wrong data passes. The lane-skew runs of the testbench check the 10-word
+limit at 16 GT/s, 9 words at 32 GT/s with either outcome accepted, and 11
+words at 32 GT/s and 12 at 16 GT/s, where the flag must come.
+
+Derivative: outline
+~~~~~~~~~~~~~~~~~~~
+
+The outline is derived from the derivative's own synthesis, scaled by the
+growth that release 1.0 showed from synthesis to layout. The derivative's
+synthesis (run 037), with release 1.0's script and settings, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Cells
+     - Registers
+     - Standard cells (um2)
+   * - Release 1.0
+     - 59,331
+     - 14,466
+     - 9,007.7
+   * - Release 2.0
+     - 61,126
+     - 15,547
+     - 9,416.8
+
+Release 1.1's sources alone give 59,479 cells, so the deeper FIFOs add 1,647
+cells. Most of the 1,081 registers added to release 1.0 are the 24 new
+entries of 41 bits (984 flops), and ECO 1's 55 flops and the wider pointers
+make up the rest.
+
+Release 1.0's 9,007.7 um2 of standard cells grew to 11,136 um2 after scan,
+the clock tree and hold repair (run 020), and to 11,299 um2 routed (run 034).
+Scaled by the same factors, the derivative's 9,416.8 um2 become about
+11,640 um2 after the tree. Note that run 020 had the sources at RTL freeze,
+a few hundred cells short of release 1.0, so this first estimate is low. We
+used it only for a first layout and then fixed the outline, as for release
+1.0, from the cells measured after the tree.
+
+The die stays a 4.5:1 strip. As in release 1.0 the ratio is the die's, not
+the core's (Design review, section Release 2.0, R2-2), and the core keeps
+release 1.0's margin of 1.08 um on every side and a whole number of 0.27 um
+rows. The first layout (run 037) had 314 rows, a die of 391.23 x 86.94 um
+around a core of 32,985 um2. After scan, the tree and hold repair it held
+11,877 um2 of functional standard cells (spares and taps not counted), 2%
+more than the estimate. At 53% with the 5,793 um2 of SRAM that needs
+(11,877 + 5,793) / 0.53 = 33,340 um2 of core, which 316 rows give. The core
+is then 316 x 0.27 = 85.32 um tall, the die 87.48 um tall and
+4.5 x 87.48 = 393.66 um wide, and the core 391.50 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Release 1.0
+     - Release 2.0
+   * - Die (um)
+     - 385.128 x 85.59
+     - 393.66 x 87.48
+   * - Die area (um2)
+     - 32,963
+     - 34,437
+   * - Die aspect ratio
+     - 4.500
+     - 4.500
+   * - Core (um)
+     - 382.968 x 83.43
+     - 391.50 x 85.32
+   * - Core area (um2)
+     - 31,951
+     - 33,403
+   * - Rows
+     - 309
+     - 316
+
+The die is 2.2% wider and 2.2% taller than release 1.0's, and its area is
+4.5% larger. Release 1.0 grew by 1.5% from the tree to the routed layout, so
+the functional cells and the SRAMs should fill about 53.4% of the routed
+core, and 53.6% with the spare cells of section Derivative: spare cells. The
+sign-off goals ask for 53% to 55% of the core in standard cells (no fill,
+decap or tap) and SRAMs, spares included, and a die aspect ratio of 4.45 to
+4.55. Because the core is sized on the functional cells, the 53% floor does
+not rest on the spares. The routed layout on 316 rows (run 037) gives 53.5%
+with the spares and 53.4% without, by the target check's count.
+
+Derivative: floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is laid out by release 1.0's floorplan, pin, macro,
+power-grid, clock and scan scripts, unchanged. They take every position from
+the outline and find the SRAMs, ports and flops by query, so they serve the
+larger die as they are. The derivative's settings file (flow/deep.mk)
+includes release 1.0's flow/config.mk and sets only the outline, the
+spare-cell hook after global placement and its own skew table
+(flow/deep_skew_table.tcl), which is matched on its own routed tree as
+section Scheduled skew describes. It builds in build/deep.
+
+The bands are those of section Floorplan, with the SRAM row along the north
+edge, the four lane columns in the south band, the centre logic between the
+two buffer groups and the cfg block at the east end. The wider FIFOs sit along
+the north side of the lane columns as before. The extra multiplexer level
+lies on each lane's path from its FIFO to the receive beat register at the
+centre.
+
+The placer puts two units away from where section Floorplan draws them, and
+we keep both where it puts them. The framer sits in the south band between
+lanes 2 and 3, south of the replay buffer. Its inputs come from the replay
+output queue and the DLLP builder east of the centre, and its one output, the
+striped beat, is registered again at the centre for the lane columns, so
+that is where its wires are shortest. The register bank sits at the north
+centre, about 140 um from its AXI4-Lite pins on the east edge. It reads
+status, counters and credits from the centre units over single-cycle paths
+and drives their settings, 273 nets against 109 AXI4-Lite
+pins, and those pins have 1,000 ps of ``clk_cfg`` to the edge. On the first
+routed layout (run 037, slow corner, routed parasitics) the ``clk_cfg``
+paths keep 390 ps of setup, the worst ``clk_core`` path 49 ps (in the
+deframer) and the DLLP builder beside the framer 52 ps. A fence at the east
+end would stretch the bank's core-side nets instead.
+
+The deeper read multiplexer is not near the critical paths either. The path
+from a lane's read address register through the multiplexer to the receive
+beat register at the centre keeps 190 ps of setup, and the crossing from a
+FIFO entry (``pclk``) to the beat register, bounded at one core period,
+takes 395 ps of its 941. A register added on that path would cost one word of
+absorbed skew at 32 GT/s, so any such change must derive the table above
+again.
+
+The pins keep their edges, their groups and the lane order of section Pins.
+The pin script places each group in a range measured from the die's width and
+centre (the east and west groups along its height), so the positions move
+with the larger die, and release 2.0 has its own abstract and pin table.
+Names, directions, widths and port budgets are unchanged.
+
+Derivative: spare cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries spare cells so that a later functional change can be made
+in metal alone, which releases 1.0 and 1.1 cannot do. The flow adds them
+(flow/spares.tcl) after global placement, once the scan chains are stitched,
+so that no chain takes a spare. There are 27 groups, and each holds 14 RVT
+cells and a tie-low cell (TIELOx1) of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Share of ECO 1's edit list
+   * - INVx1
+     - 2
+     - 18% (inverters)
+   * - SDFHx1
+     - 2
+     - 13% (flops)
+   * - AO32x1
+     - 2
+     - 11%
+   * - OR2x2
+     - 1
+     - 9%
+   * - FAx1
+     - 1
+     - 8%
+   * - AND2x2
+     - 1
+     - 7%
+   * - NOR2x1
+     - 1
+     - 6%
+   * - OA332x1, OA21x2, AO21x1, XOR2x2
+     - 1 each
+     - the rest, in that order
+
+The mix follows ECO 1's edit list of 437 cells, since a later change is
+likely to need cells like those that ECO 1 needed. The edit list used DFFHQNx1 flops, and
+the spares are SDFHx1, its scan twin, so that a spare flop put to use can join
+a chain in metal. In all there are 378 spare cells (54 of them flops) and 27
+ties, 55.9 um2 or 0.51% of the 11,042 um2 of standard cells at global
+placement on the final outline (run 037). The group count is set there, at
+0.5% of the cells placed so far, so after the tree and hold repair the spares
+come to 0.46% of the routed functional cells.
+
+The groups are spread in proportion to the logic, so that a change finds
+spares near the cells it touches. The placed cells are walked in a serpentine
+over four horizontal bands of the core (west to east in the lowest band, east
+to west in the next, and so on), and group *i* (0 to 26) sits at the cell
+where the walk's running area reaches (*i* + 1/2) / 27 of the total. The
+detailed placer then legalizes the group beside that cell.
+
+Every input of a group is tied low by the group's tie cell, the flops' clock,
+scan enable, scan input and D included, so the clock tree and the scan chains
+are those of the function alone. The gates, the ties and the tie nets are
+marked dont_touch, which keeps them from repair. The spare flops are left free,
+because a dont_touch flop stops the clock tree builder, and with no load and
+no clock they give repair nothing to do.
+
+Every spare is named ``spare_*``, and the project's checks know them by that
+name. The floorplan check counts the chain flops without them and requires
+the CLK, SE, SI and D pins of every spare flop on a tie-low cell. The
+placed-design check leaves spare endpoints out of the count of unconstrained
+endpoints and reports how many there are. The target check reports the
+utilization with and without the spares, and their share of standard-cell
+area. The core is sized on the functional cells at 53% (section Derivative:
+outline), and the spares come on top (Design review, section Release 2.0,
+R2-1).
+
+Derivative: verification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's testbench is release 1.1's with a patch of its own
+(deep/deep_tb.patch), and every run of release 1.1 checks the same things.
+The partner's PHY can now add and remove SKP on each lane by itself: at every
+*N*\ th SKP ordered set a lane in the add mask moves one word later and back,
+and a lane in the remove mask one word earlier and back
+(``+lane_skp_every``, ``+lane_skp_add``, ``+lane_skp_remove``). Static skew
+is set in whole words at every rate, and a skew change takes effect while the
+partner is in Recovery.RcvrLock, whose EIEOS restart every lane's
+descrambler. The skew at the PIPE pins is measured by the bench from the
+``pclk`` edges at which each lane starts the first data block after an
+ordered set, or in 8b/10b from the first word of each SKP ordered set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``lane_skew_limit`` (the end of ``train``)
+     - static skews of 1, 7, 3 and 5 words with lanes 1 and 2 adding and
+       lanes 0 and 3 removing SKP, so the pins see 6 to 8 words. Training
+       from 2.5 GT/s to 32 GT/s and 200 TLPs each way with no receiver,
+       LCRC or DLLP error, no replay, no exit from L0. It prints
+       ``FIGURE lane_skew_words``, the largest first-to-last skew seen at the
+       pins, only when the run passes.
+   * - ``lane_skew_16gt`` (with ``errors``)
+     - 10 words first to last at 16 GT/s, SKP changes included, carried
+       with no error. Then 12 words, where receiver errors and an exit from
+       L0 after each must come, no wrong TLP may pass, and the link must
+       return and deliver everything once the skew is removed.
+   * - ``lane_skew_beyond`` (with ``axi``)
+     - 9 words at 32 GT/s, where either outcome is accepted, then 11 words,
+       where errors and an exit from L0 within 150 cycles of each must come.
+       Every TLP is still delivered once and in order.
+   * - ``lane_skew_8b10b`` (with ``replay``)
+     - 10 words at 2.5 GT/s, trained from reset and carried with no error,
+       then 12 words, where errors and an exit from L0 after each must come
+       and no wrong TLP may pass
+   * - ``lane_stop`` (with ``short_tlps``)
+     - lane 2 loses its lock in mid-TLP at 32 GT/s for 12 words and then for
+       24. Errors, Recovery, no wrong TLP, and the link back in L0 with all
+       traffic delivered.
+   * - ``axi``
+     - also ``STATUS[19:16]`` reads 12
+
+The sign-off configuration plants a depth of 8 in the derivative's patch,
+which the lane-skew runs must fail (they do, since the link does not come up
+with the skew of ``lane_skew_limit``). The workload, the NAK-to-replay points
+at the lane FIFOs (``make deep-nak-points``) and the credit test by every way
+into DL_Init (``make deep-credit-ways``) check what they check in release
+1.1.

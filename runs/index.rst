@@ -388,3 +388,13 @@ bench and documents.
      - 0
      - 17,141
      - 036-release-1.1
+   * - 037
+     - e673842 (release 2.0)
+     - GDS of the derivative on 314 and then 316 rows, sign-off without the function checks (21 PASS)
+     - +56.9 (command)
+     - 0
+     - +14.0 (command, FF)
+     - 0
+     - 0
+     - 18,036
+     - 037-derivative-first-layout
