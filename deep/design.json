@@ -107,8 +107,8 @@
       "+test=l1 +pclk_jitter_ps=400",
       "+test=rx_backpressure",
       "+test=axi,lane_skew_beyond",
-      "+test=replay",
-      "+test=short_tlps",
+      "+test=replay,lane_skew_8b10b",
+      "+test=short_tlps,lane_stop",
       "+test=dllp_pairs",
       "+test=cfg_reset,credits_link_down +link_down=disable +rx_behind=3"
     ]
