@@ -259,7 +259,7 @@ LAYOUT_NAME = run $(LAYOUT_RUN), the layout of the sources at commit $(shell git
 # Release 2.0, the deep-deskew derivative: release 1.1's sources (release 1.0's with eco/*.patch) with
 # deep/*.patch applied, in a copy under build/deep/src, laid out on its own outline from flow/deep.mk
 DEEP_BUILD := $(BUILD)/deep
-DEEP_PATCHES := $(ECO_PATCHES) $(sort $(wildcard deep/*.patch))
+DEEP_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard deep/*.patch))
 DEEP_SRC := $(DEEP_BUILD)/src
 
 $(DEEP_BUILD)/stamps/sources.in: FORCE

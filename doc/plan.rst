@@ -3079,6 +3079,12 @@ ordered set, or in 8b/10b from the first word of each SKP ordered set.
    * - ``axi``
      - also ``STATUS[19:16]`` reads 12
 
+In the steps where errors must come, the run also fails if the link stays
+in L0 longer than twice the error-to-exit bound (300 core cycles at 16 and
+32 GT/s, 1,660 at 2.5 GT/s) while the partner has TLPs outstanding and
+neither a beat on ``tl_rx`` nor a receiver error appears, so that a stall
+after the link comes back to L0 is caught.
+
 The sign-off configuration plants a depth of 8 in the derivative's patch,
 which the lane-skew runs must fail (they do, since the link does not come up
 with the skew of ``lane_skew_limit``). The workload, the NAK-to-replay points

@@ -120,7 +120,7 @@ set handle [open $::env(DOC) w]
 puts $handle ".. $::env(HEADER)\n"
 set title "Clock skew table against the routed tree"
 puts $handle "$title\n[string repeat = [string length $title]]\n"
-puts $handle [paragraph "The skew table (flow/skew_table.tcl) schedules clock offsets, and the clock-tree stage builds
+puts $handle [paragraph "The skew table ($::env(SKEW_TABLE)) schedules clock offsets, and the clock-tree stage builds
 them. This page measures them on the routed tree of $::env(LAYOUT), with the layout's own extraction at the
 slow and fast corners and the functional constraints. An offset is the sink's clock arrival (the mean of its
 early and late rising arrival) less the mean arrival of the clock's sinks that have no offset, at the same
