@@ -72,6 +72,21 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# functional ports behind a buffer or an inverter; scan ports join their chains later
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || [$term getName] in {clk_core clk_cfg pclk}
+      || [string match scan_* [$term getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE" && ![regexp {^(BUF|HB|INV|TIE)} [$master getName]]} {
+      fail "port [$term getName] meets [[$iterm getInst] getName] ([$master getName]) with no buffer"
+    }
+  }
+}
+
 # supply pins
 set open_supply 0
 foreach inst [$block getInsts] {
