@@ -17,6 +17,53 @@ same database byte for byte and gave every figure again. The views were written 
 ``make views``. Figures that involve an SRAM rest on the typical-only SRAM
 views, derated by 10%, and are estimates.
 
+Release 2.0
+-----------
+
+Release 2.0 is the deep-deskew derivative: release 1.1 with lane FIFOs of 12
+entries, which absorb 8 words (8 ns) of lane-to-lane skew at 32 GT/s and 10
+words at the lower rates, on a new outline with spare cells (pcie_dll
+specification, section Derivative: deeper deskew). It is a new hard block,
+not an ECO of release 1.1, and the chip takes new views for it. The rest of
+this page describes releases 1.0 and 1.1; for release 2.0 these points
+change, with figures from the derivative's routed layout of commit 097b55a
+(``make signoff-2.0`` in run 038, whose database equals the working tree's):
+
+- Outline. The block is 393.66 x 87.48 um (was 385.128 x 85.59), with its core
+  inset 1.08 um on every side, so the chip's slot grows by 8.53 um along the
+  strip and 1.89 um across it. Pin edges, layers, groups and lane order are
+  unchanged, but every pin moves with the larger die: ``clk_core`` sits at
+  202.476 um on the north edge (was 198.252) and ``pclk`` at 192.012 um on
+  the south edge (was 187.788). The abstract is ``views/deep/pcie_dll.lef``
+  and the pin table doc/pins_deep.rst, both written by ``make deep-views``
+  and held equal to the rebuild by the sign-off command's ``rebuilt`` check.
+- Timing views. ``views/deep/pcie_dll_slow.lib`` and
+  ``views/deep/pcie_dll_fast.lib``, each written in a session with only its
+  corner loaded. Port budgets, clocks and modes are those of release 1.x.
+- Clock trees. Insertion is 306.8 ps for ``clk_core``, 306.2 ps for
+  ``clk_cfg`` and 259.2 ps for ``pclk`` at the slow corner (173.9, 169.4 and
+  143.4 ps at the fast corner), about 13 ps more than release 1.0's on
+  ``clk_core``, with 26.7, 10.0 and 16.1 ps of skew. The ten SRAM clocks keep
+  their -100 ps row in the derivative's own skew table
+  (flow/deep_skew_table.tcl), matched on the routed tree within 3 ps
+  (doc/skew_table_deep.rst). The chip's tree must be balanced to the new
+  views' arcs.
+- PHY. The block absorbs 8 words at 32 GT/s in all, of which the base
+  specification's 5 ns and two words of SKP changes take 7, so the PHY's own
+  fixed skew between its lanes must stay within 1 ns (pcie_dll interface,
+  PIPE receive). Beyond the absorbed skew the block sends the link to
+  Recovery and never passes wrong data.
+- Software. ``STATUS[19:16]`` reads 12, the lane FIFO depth, and 0 in releases
+  1.0 and 1.1, so software and the chip database can tell the releases apart.
+  Beyond the absorbed skew, ``ERR_RECEIVER`` counts and the link retrains.
+- Spare cells. 27 groups of 14 spare cells with their own tie-low cells are
+  spread over the core in proportion to its logic, all named ``spare_*``.
+  A later functional change can use them in metal alone. Spare flops are
+  ``SDFHx1``, off the scan chains with every input tied low.
+- Views and databases. The routed database, DEF, GDS, netlists, SPEF and the
+  plain SDC of each mode are built by ``make deep-views`` in
+  ``build/deep/views`` under release 1.x's names.
+
 Release 1.1
 -----------
 

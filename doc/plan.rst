@@ -2681,12 +2681,18 @@ instead of 6. With them the receiver absorbs the lane-to-lane skew that the
 base specification allows at 32 GT/s with the PHY's own SKP changes on top,
 which releases 1.0 and 1.1 cannot do (section Deskew). Everything else in this
 specification holds for release 2.0 as written, apart from the outline, the
-pin positions and the spare cells described below.
+pin positions, the spare cells, the behaviour beyond the absorbed skew and the
+new ``STATUS`` field described below.
 
-Its sources are release 1.0's with two patches: ECO 1's, which makes release
-1.1, and deep/deep_rtl.patch, which sets the default of ``LANE_DESKEW_DEPTH``
-in rtl/pcie_dll.sv to 12. ``make deep-sources`` applies them to a copy under
-build/deep/src, and no second copy of the RTL is committed. The depth is set
+Its sources are release 1.0's with ECO 1's patches, which make release 1.1,
+and four more. deep/deep_rtl.patch sets the default of ``LANE_DESKEW_DEPTH``
+in rtl/pcie_dll.sv to 12. deep/deep_rtl_deframer.patch and
+deep/deep_rtl_deskew.patch send the LTSSM to Recovery where a lost alignment
+left the link in L0 with no data (section Derivative: skew beyond the
+limit), and deep/deep_rtl_status.patch makes ``STATUS[19:16]`` read the depth
+(Design review, section Release 2.0, R2-12). ``make deep-sources`` applies
+them to a copy under build/deep/src, and no second copy of the RTL is
+committed. The depth is set
 in the source of the copy and not by a tool option, because the sign-off
 bench and the sign-off check of the netlist against the RTL read the sources
 as written (Design review, section Release 2.0, R2-3). The derivative has its

@@ -4,8 +4,8 @@ Run 037: release 2.0, first layouts
 The first layouts of the deep-deskew derivative, built in the working tree
 with ``make deep-finish`` (8 threads) from the sources of commit e673842 with
 only release 1.1's patches and ``deep/deep_rtl.patch`` (the depth of 12).
-The two RTL patches that came later (the deframer and ``STATUS[19:16]``) are
-not in this layout.
+The three RTL patches that came later (the deframer, the deskew control and
+``STATUS[19:16]``) are not in this layout; run 038 has them.
 
 Synthesis
 ---------
@@ -141,6 +141,16 @@ deframer waiting for an ordered set that never comes in L0 at 128b/130b, so
 at 9 words with ``pclk`` jitter the link counted 168 receiver errors and
 carried no TLP until the replay number rolled over about 6,000 cycles later.
 No wrong data reached ``tl_rx``. ``deep/deep_rtl_deframer.patch`` fixes it
-for release 2.0. Releases 1.0 and 1.1 keep the behaviour, which the README
-lists. An independent review of the derivative also led to
-``deep/deep_rtl_status.patch`` (``STATUS[19:16]`` reads the depth).
+for release 2.0. The runs at 12 words at 16 GT/s and at 2.5 GT/s then found
+that a deskew seek with no flagged beat (an overrun before the first read, a
+seek still pending when L0 starts) left the link in L0 with no data, until
+the replay number rolled over at 16 GT/s and for good at 2.5 GT/s, where the
+marker that ends a seek only follows an ordered set other than SKP.
+``deep/deep_rtl_deskew.patch`` sends the LTSSM to Recovery while the deskew
+seeks in L0; its first version, which reacted to an overrun while the
+deskew ran, still missed the seek pending at L0 entry. The 2.5 GT/s run also
+showed that the FIFO's full check limits the skew absorbed there to 10
+words, not the 11 of the first derivation. Releases 1.0 and 1.1 keep these
+behaviours, which the README lists. An independent review of the derivative
+also led to ``deep/deep_rtl_status.patch`` (``STATUS[19:16]`` reads the
+depth).
