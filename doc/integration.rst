@@ -26,8 +26,9 @@ words at the lower rates, on a new outline with spare cells (pcie_dll
 specification, section Derivative: deeper deskew). It is a new hard block,
 not an ECO of release 1.1, and the chip takes new views for it. The rest of
 this page describes releases 1.0 and 1.1; for release 2.0 these points
-change, with figures from the derivative's routed layout of commit 097b55a
-(``make signoff-2.0`` in run 038, whose database equals the working tree's):
+change, with figures from the derivative's routed layout of the sources of
+commit 3330799 (run 039, ``make signoff-2.0`` from a clean checkout, whose
+database equals the one the views were written from):
 
 - Outline. The block is 393.66 x 87.48 um (was 385.128 x 85.59), with its core
   inset 1.08 um on every side, so the chip's slot grows by 8.53 um along the
@@ -40,14 +41,14 @@ change, with figures from the derivative's routed layout of commit 097b55a
 - Timing views. ``views/deep/pcie_dll_slow.lib`` and
   ``views/deep/pcie_dll_fast.lib``, each written in a session with only its
   corner loaded. Port budgets, clocks and modes are those of release 1.x.
-- Clock trees. Insertion is 306.8 ps for ``clk_core``, 306.2 ps for
-  ``clk_cfg`` and 259.2 ps for ``pclk`` at the slow corner (173.9, 169.4 and
-  143.4 ps at the fast corner), about 13 ps more than release 1.0's on
-  ``clk_core``, with 26.7, 10.0 and 16.1 ps of skew. The ten SRAM clocks keep
-  their -100 ps row in the derivative's own skew table
-  (flow/deep_skew_table.tcl), matched on the routed tree within 3 ps
-  (doc/skew_table_deep.rst). The chip's tree must be balanced to the new
-  views' arcs.
+- Clock trees. Insertion is 319.3 ps for ``clk_core``, 306.1 ps for
+  ``clk_cfg`` and 291.1 ps for ``pclk`` at the slow corner (175.9, 168.5 and
+  153.5 ps at the fast corner), 25 ps more than release 1.0's on
+  ``clk_core`` and 51 ps more on ``pclk``, with 25.0, 6.1 and 18.0 ps of
+  skew. The ten SRAM clocks keep their -100 ps row in the derivative's own
+  skew table (flow/deep_skew_table.tcl), matched on the routed tree within
+  6 ps (doc/skew_table_deep.rst). The chip's tree must be balanced to the
+  new views' arcs.
 - PHY. The block absorbs 8 words at 32 GT/s in all, of which the base
   specification's 5 ns and two words of SKP changes take 7, so the PHY's own
   fixed skew between its lanes must stay within 1 ns (pcie_dll interface,
