@@ -495,9 +495,11 @@ sign-off configuration, on its copy of the sources (``deep/design.json``).
      - low
      - The routed figure is measured and reported against the window. The
        outline stays as fixed from the post-tree cells, the method release
-       1.0 used.
-     - Sign-off goal ``core_utilization`` and the target check's two
-       utilization figures on the routed layout
+       1.0 used. The routed layout holds 53.36% with the spares and 53.19%
+       without (run 039), 0.2 points above the floor, which is listed as a
+       weakness.
+     - Sign-off goal ``core_utilization`` (0.534 in run 039) and the target
+       check's two utilization figures on the routed layout
    * - R2-12
      - Release 2.0 has release 1.1's ports and ``ID``, so neither software
        nor a chip database can tell which skew behaviour a part has.
@@ -513,4 +515,5 @@ sign-off configuration, on its copy of the sources (``deep/design.json``).
      - low
      - Kept. The kit's Liberty sets no fanout limit, and the tie nets meet
        the capacitance and slew limits that sign-off checks.
-     - Sign-off ``electrical`` on the derivative's layout
+     - Sign-off ``electrical`` on the derivative's layout (13 of 13 in
+       run 039)
