@@ -398,3 +398,23 @@ bench and documents.
      - 0
      - 18,036
      - 037-derivative-first-layout
+   * - 038
+     - 3371860 (release 2.0)
+     - GDS from a clean checkout, whole sign-off stopped after FAIL on one port buffer (electrical)
+     - (not recorded)
+     - 0
+     - (not recorded)
+     - 0
+     - 0
+     - (not recorded)
+     - 038-release-2.0-first-record
+   * - 039
+     - 1031785, e288a14 (release 2.0)
+     - GDS from a clean checkout, whole sign-off (PASS) with every own check, release run
+     - +35.3 (command)
+     - 0
+     - +15.8 (command, FF)
+     - 0
+     - 0
+     - 17,977
+     - 039-release-2.0

@@ -4,17 +4,107 @@
 1.0625 GHz. It frames TLPs, DLLPs and ordered sets into 128-bit beats striped over four 32-bit PIPE lanes,
 keeps sent TLPs in a replay buffer until they are acknowledged, checks and buffers received TLPs until their
 LCRC has checked, and trains the link from Detect to L0 at 32 GT/s with equalization. Toward the transaction
-layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The block is one flat level of
-71,721 placed cells (72,055 in release 1.1) and ten SRAM macros in a 4.5:1 strip (385.128 x 85.59 um), closed with scheduled clock
-skew on the SRAM clocks. Release 1.1 is release 1.0 with one functional ECO on its routed database.
+layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The block is one flat level with
+ten SRAM macros in a 4.5:1 strip, closed with scheduled clock skew on the SRAM clocks. Three releases stand in
+this repository: release 2.0, a derivative with deeper deskew FIFOs on its own outline (393.66 x 87.48 um,
+76,223 placed cells); release 1.1, release 1.0 with one functional ECO on its routed database; and release
+1.0 (385.128 x 85.59 um, 71,721 placed cells).
 
-![Floorplan of release 1.1 (run 036): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit and clock buffers in black (make eco-picture)](doc/layout.png)
+![Floorplan of release 2.0 (run 039): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst),
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), the clock offsets of the
-routed tree in [doc/skew_table.rst](doc/skew_table.rst), the pins in [doc/pins.rst](doc/pins.rst), and the runs
-of the flow in [runs/index.rst](runs/index.rst).
+routed trees in [doc/skew_table.rst](doc/skew_table.rst) and [doc/skew_table_deep.rst](doc/skew_table_deep.rst),
+the pins in [doc/pins.rst](doc/pins.rst) and [doc/pins_deep.rst](doc/pins_deep.rst), and the runs of the flow
+in [runs/index.rst](runs/index.rst). Release 1.0's layout picture is [doc/layout.png](doc/layout.png).
+
+## Release 2.0: deeper deskew on a new outline
+
+Releases 1.0 and 1.1 build the lane deskew FIFOs at 6 entries, which absorb 2 words (2 ns) of lane-to-lane
+skew at 32 GT/s. The PCI Express Base Specification (section Lane to Lane De-skew) lets a receiver see 5 ns
+at its pins, and the PHY's own SKP changes move each lane by up to one more word, so 7 words are needed at
+32 GT/s and 5 at 16 GT/s. Release 2.0 sets `LANE_DESKEW_DEPTH` to 12, the largest depth accepted, in a patch
+of release 1.1's sources (`deep/deep_rtl.patch`, applied to a copy by `make deep-sources`, since the
+sign-off command reads the sources as written). Three more patches came from its lane-skew runs and its
+review: the deframer and the deskew control now send the LTSSM to Recovery where a lost alignment left the
+link in L0 with no data (in releases 1.x too, until a replay rollover or for good in 8b/10b), and
+`STATUS[19:16]` reads the depth. The testbench patch (`deep/deep_tb.patch`) gives the partner PHY SKP
+changes on each lane and adds the lane-skew runs. Every change is stated in doc/plan.rst (section
+Derivative: deeper deskew) and doc/interface.rst, and reviewed in doc/design_review.rst (Release 2.0, R2-1 to
+R2-13).
+
+| Rate | Skew needed (5 ns at the pins and two SKP words) | Absorbed by release 1.x | Absorbed by release 2.0 | Run |
+|---|---|---|---|---|
+| 32 GT/s | 7 words | 2 words | 8 words (8 at the pins, measured) | `train` (end), `lane_skew_beyond` |
+| 16 GT/s | 5 words | 4 words | 10 words | `lane_skew_16gt` |
+| 8, 5, 2.5 GT/s | 4, 3, 4 words | 4 words | 10 words | `lane_skew_8b10b` (2.5 GT/s) |
+
+Beyond the absorbed skew (from 11 words at 32 GT/s, 12 at 16 GT/s and 11 at 8 GT/s and below, with a band of
+9 to 10 words at 32 GT/s and 11 at 16 GT/s where either outcome holds) the block counts receiver errors, sends
+the link to Recovery and never passes wrong data, which the same runs check.
+
+The layout uses release 1.0's floorplan, pin, macro, power-grid, clock and scan scripts with its own settings
+(`flow/deep.mk`) and build folder (`build/deep`). The outline was fixed from the functional cells measured
+after the tree on a first layout, at 53% with the SRAMs and a 4.5:1 die: 316 rows, 393.66 x 87.48 um. Spare
+cells (27 groups of 14 with their own tie cells, 0.5% of the standard-cell area, `flow/spares.tcl`) are
+placed after global placement in proportion to the logic, held from repair and kept off the scan chains;
+the project's checks know them by name. The derivative has its own skew table (`flow/deep_skew_table.tcl`),
+matched on its routed tree within 6 ps.
+
+**Release 2.0 is signed off at commit e288a14.** Run 039 (runs/039-release-2.0.rst) ran `make signoff-2.0
+SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at commit 1031785. It built the derivative
+from the sources to GDS and its views, and the sign-off command ended **SIGNOFF PASS** on
+`signoff/pcie_dll_deep.toml` (30 passed; frozen, antenna, levels and record not applicable), with every own
+check of release 2.0 passing on the same database (targets, views, scan shift, reset, NAK points, credit ways).
+The record it wrote was committed as e288a14, and the release bars, `signoff run signoff/pcie_dll_deep.toml --release` in the same clone at that commit, ended **SIGNOFF PASS** (31 passed, the record among them). The first record run, run 038 at commit
+3371860, failed on one port left without its buffer by the placement repair (runs/038-release-2.0-first-record.rst);
+the fix is in flow/place_repair.tcl and the placed-design check. The layout came out byte for byte as in the
+working tree (SHA-1 of `6_final.odb` 9622dae96dc95d3393f204aeee130fb7b6bce163). The commits after e288a14
+change only documents and run records, and the figures in this README come from runs 039 (release 2.0), 036
+(release 1.1) and 034 (release 1.0).
+
+### Release 2.0 targets and results
+
+Every figure comes from run 039: the sign-off command's whole run on `signoff/pcie_dll_deep.toml` (recorded
+in runs/signoff.csv) or the own checks in the same run. Release 1.1's column is run 036's. SRAM timing and
+power rest on the typical-only SRAM views, so every figure that involves an SRAM is an estimate.
+
+| Target (requirements, section 4, exit criteria, locked goals) | Limit | Release 2.0, run 039 | Release 1.1, run 036 | Source |
+|---|---|---|---|---|
+| Setup, SS, `func` | WNS >= 0 | +35.3 ps (TT +211.1, FF +270.7); `shift` +5.39 ns | +13.0 ps (TT +219.1, FF +282.1) | sign-off, `slack` |
+| Hold, SS, TT and FF | WNS >= 0 | +38.1, +26.3, +15.8 ps | +19.7, +7.6, +2.1 ps | sign-off, `slack` |
+| Clock slew | <= 60 ps | 31.0 ps | 35.9 ps | sign-off, `clocks` |
+| Insertion delay before offsets | <= 350 ps | clk_core 319.3, clk_cfg 306.1, pclk 291.1 ps | 294.3, 257.5, 239.7 ps | `make deep-check-targets` |
+| Skew among sinks without an offset | <= 80 ps | 25.0, 6.1, 18.0 ps | 22.1, 9.8, 11.3 ps | `make deep-check-targets` |
+| Scheduled offsets (ten SRAM clocks, -100 ps, the derivative's own table) | within 15 ps | -94.3 to -105.9 ps SS (-52.6 to -62.0 ps FF) | -97.2 to -104.8 ps SS | `make deep-check-targets` |
+| Hold buffers | < 8% of cell area | 5.51% | 4.52% | `make deep-check-targets` |
+| SLVT cells | <= 32% | 3.45% | 4.83% | `make deep-check-targets` |
+| Utilization, standard cells and SRAMs over the core (`core_utilization`) | 53% (goal 53 to 55%) | 53.36% with the spares, 53.19% without | 53.7% | sign-off, `goals`; `make deep-check-targets` |
+| Die aspect ratio (`die_aspect_ratio`) | 4.45 to 4.55 | 4.500 (393.66 x 87.48 um, 34,437 um2) | 4.500 (385.128 x 85.59 um) | sign-off, `goals` |
+| Static IR drop | 3% per rail | 2.04% (14.3 mV) | 2.10% | sign-off, `ir` |
+| `bench_tx_link_pct`, `bench_rx_link_pct` | >= 99 | 99.13, 99.59 | 99.13, 99.59 | sign-off, `goals` |
+| NAK to replay (`bench_nak_replay_cycles`) | <= 13 core cycles | 12 at 32 GT/s; at the lane FIFOs 11 at every rate, up to 3 more behind a SKP at 32 GT/s | 12; 11 | sign-off, `goals`; `make deep-nak-points` |
+| Lane skew absorbed at 32 GT/s (`bench_lane_skew_words`) | >= 7 words | 8 words, static and SKP changes, with no error | 2 words | sign-off, `goals` |
+| Lane skew at 16 GT/s and 2.5 GT/s | 5 and 4 words needed | 10 words each with no error; 12 words sent to Recovery with no wrong TLP | 4 words | bench `lane_skew_16gt`, `lane_skew_8b10b` |
+| Line and branch coverage | >= 90% | 97.3%, 95.5% | 97.1%, 95.2% | sign-off, `coverage` |
+| Mutants caught (all, control) | >= 85%, >= 70% | 86.7% (26 of 30), 90% (18 of 20) | 93.3%, 85% | sign-off, `mutants` |
+| Power in the workload | none | 82.0 mW (64.9 in the SRAMs) | 81.8 mW | sign-off, `power` |
+| Placed cells, wire | none | 76,223 cells, 548,892 um | 72,055 cells, 534,183 um | sign-off |
+| Spare cells | about 0.5% of cell area | 405 cells (27 groups and their ties), 0.47% | none | `make deep-check-targets` |
+| Scan shift, reset check, view check | pass | 16 chains (15,551 flops, 54 spare flops off them) SCAN PASS; RESET PASS on the RTL and the final netlist; 0 failures at both corners and in six plain-SDC sessions | 16 chains SCAN PASS, RESET PASS, 0 failures | own checks |
+
+The surviving mutants of run 039 and what answers each: the replay reserve flag (`reserve_ok`) and the
+ordered-set grant as the stream opens are proved to change no output with legal TLPs (`make proofs`, as for
+release 1.1); the deframer's start shift after a framing error at 8b/10b is caught by the receive unit
+testbench's `cut_tlp_room` (`make mutant-tests`, on release 1.0's deframer, which release 2.0 changes only
+in its Recovery request); the lap-bit threshold of one FIFO entry (8 for 12), new with the depth, is proved
+to change nothing for that entry, whose pointer is only ever 2 or 14 (`make proofs`, with a twin for entry 8
+that must fail); the PAD term of the link-number match is argued in the plan. The sixth, a clock inverted at
+the clock gate of one FIFO entry, writes that entry half a `pclk` cycle early; the core reads an entry only
+after the Gray write pointer that follows the write has passed its synchronizer, so no read can tell, and
+only timing could. It has no test or proof, and is listed here.
+
 
 ## Release 1.1: ECO 1, receive credits after a link down
 
@@ -144,6 +234,10 @@ involves an SRAM is an estimate.
 | Integration notes | [doc/integration.rst](doc/integration.rst) | written from the views of run 033, with the changes of release 1.1 from the ECO's views |
 | Release 1.1: database, DEF, GDS, netlists, SPEF, plain SDC | `build/eco1/views/` (same names) | `make eco-views` |
 | Release 1.1: Liberty, slow and fast corner | `views/eco1/pcie_dll_slow.lib`, `views/eco1/pcie_dll_fast.lib`; the abstract and pin table are release 1.0's, held equal to the ECO's rebuild | `make eco-update-views` |
+| Release 2.0: database, DEF, GDS, netlists, SPEF, plain SDC by mode | `build/deep/views/` (same names) | `make deep-views` |
+| Release 2.0: abstract, Liberty at both corners, pin table | `views/deep/pcie_dll.lef`, `views/deep/pcie_dll_slow.lib`, `views/deep/pcie_dll_fast.lib`, [doc/pins_deep.rst](doc/pins_deep.rst), held equal to the rebuild by sign-off's `rebuilt` | `make deep-update-views` |
+| Release 2.0: skew table | `flow/deep_skew_table.tcl`, against the routed tree in [doc/skew_table_deep.rst](doc/skew_table_deep.rst) | source; `make deep-skew-table` |
+| Release 2.0: integration notes | [doc/integration.rst](doc/integration.rst), section Release 2.0 (outline, pins, clocks, PHY budget, what changes from release 1.x) | written from the views of run 039's layout |
 
 Databases, GDS, netlists and SPEF are built, not committed. `make check-views` (and `make eco-check-views` for
 release 1.1) holds the Liberty views to flat timing of the routed block at both corners, the abstract to the
@@ -167,11 +261,56 @@ the layout flow from synthesis to GDS with no overflow after global routing and 
 clock ECO that matches the SRAM clocks to the skew table on the routed block, the views for chip integration,
 every own check, and the sign-off of release 1.0 (run 034). Nothing stands in `signoff/pending`.
 
-Known weaknesses, which no check fails on:
+Release 2.0 (the deep-deskew derivative) adds its patches, settings, checks and runs beside releases 1.0
+and 1.1. Of the files that their builds read it changes the make rules, which now take each release's
+settings, sources and build folder as variables, the placement hook, which now buffers a port again where
+the repair took its buffer (a no-op on release 1.0), and the own checks, which now also know spare cells by
+name and look for unbuffered ports. Release 1.0 and release 1.1 were built again in the working tree before
+and after those changes (run 038) and came out byte for byte (SHA-1 96a0ff85e97ea89a76450578e83c50a8c740aacc
+and 68832f8bbda2c86b398464f4e4d89aa0cf14a959), but their sign-off was not run again; their last sign-off
+runs are runs 034 and 036.
+
+Closed for release 2.0: the specification of the derivative and its review (R2-1 to R2-13), the four RTL
+patches and the testbench patch, the layout on the new outline with spare cells and its own skew table, every
+own check on its database, the views for chip integration and the integration notes, and the sign-off of run
+039. Nothing stands in `signoff/pending`.
+
+Open or weak in release 2.0, each listed here because no check fails on it:
+
+- Surviving drawn mutants are listed in the release 2.0 status above, with the test or proof that answers
+  each, or the argument where there is none.
+- Hot Reset is still not covered (the partner model cannot send it), as in release 1.1.
+- The lane-skew runs found and the derivative fixes three behaviours that releases 1.0 and 1.1 keep: a
+  framing error in Recovery.Idle leaves the deframer waiting for an ordered set that never comes in L0 at
+  128b/130b, so the link carries no TLP until the replay number rolls over (about 6 us); a deskew seek in L0
+  that no flagged beat announces (an overrun, a lane's lock coming back, a seek pending at L0 entry) leaves
+  the link in L0 with no data, for good in 8b/10b; and at 8 GT/s and below the FIFO's full check limits the
+  skew absorbed to one word less than the plan's table for depth 6 gives (4 words, which still covers the
+  base specification there).
+- A partner that starts a replay while it is in Recovery.Idle loses that replay in one `lane_stop` seed, and
+  the link waits for the partner's second replay (3 us). Whether the partner model or the block causes it is
+  not known; the run passes because the traffic completes.
+- At 16 and 32 GT/s a deskew seek in L0 that the next SKP ends (about 150 to 260 cycles) passes the lane
+  runs' stall check, whose bound is 300 cycles there.
+- The 9-word run at 32 GT/s is absorbed without `pclk` jitter and goes the Recovery way with it, as the plan
+  allows; the sign-off bench takes the first, so the 9-word Recovery path is covered only by the 11-word step.
+- Training straight into 11 or 12 words of skew from reset at 8b/10b is not run (the step into 12 words is
+  set in Recovery).
+- Sign-off's bench runs take about 63 s together, over the command's 40 s guide.
+- `make ci` was not run whole on the final commit, so its time is an estimate (about 20 to 25 minutes). Its
+  parts passed in a fresh clone with an empty `HOME` at commits 1031785 and 23322f7: the unit testbenches
+  (6 minutes) and proofs (2 minutes), release 1.0's and release 1.1's `lock`, `design` and `bench` (7
+  minutes), and the derivative's flow through placement with its checks, equivalence and early run (8.5
+  minutes at 4 threads). The derivative's `coverage` and `mutants` ran in run 039's whole run.
+- The utilization is 53.36% with the spares and 53.19% without (run 039), 0.2 points above the 53% floor
+  (review R2-11): the outline was fixed from the cells after the tree, and the routed layout needed fewer
+  hold buffers than the first one.
+
+Known weaknesses of releases 1.0 and 1.1, which no check fails on:
 
 - The deskew FIFOs (depth 6) absorb about 2 ns of lane-to-lane skew at 32 GT/s, against the 5 ns that the PCI
   Express Base Specification lets a receiver see there. The plan lists it as a known miss, and the `train` run
-  brings the link up at the absorbed limit (lanes two words apart).
+  brings the link up at the absorbed limit (lanes two words apart). Release 2.0 closes it.
 - The `cfg_*` inputs reach logic ahead of their port register (doc/interface.rst says which).
 - Recovery.Speed and L1.Entry send two EIOS at every rate, where the base specification's sequence is one
   EIOS at 2.5 GT/s and at 8 GT/s and above. Link disable sends the sequence of the rate.
@@ -239,38 +378,43 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It applies the ECO's patches to a copy (`make eco-sources`) and runs the sign-off command on release 1.0's
-sources and bench (`lock`, `design`, `bench`) and, side by side, on the patched copy with coverage and mutants
-(`lock`, `design`, `bench`, `coverage`, `mutants` of `signoff/pcie_dll_eco1.toml`), so that a patch that no
-longer applies or a bench that fails on it fails CI. Then come the five unit testbenches (`make unit`), the
-proofs of surviving mutants that change no output (`make proofs`),
-synthesis and the layout flow through placement with the project's checks on the placed database
-(constraints, macros, supplies, floorplan and scan targets), equivalence of the placed netlist with the RTL,
-and the sign-off command's early run on the placed DEF.
+It applies the patches of releases 1.1 and 2.0 to copies (`make eco-sources`, `make deep-sources`) and runs,
+side by side, the sign-off command's `lock`, `design` and `bench` on release 1.0 and on release 1.1, and
+`lock`, `design`, `bench`, `coverage` and `mutants` on release 2.0, so that a patch that no longer applies or a
+bench that fails fails CI. Beside them run the five unit testbenches (`make unit`), the proofs of surviving
+mutants that change no output (`make proofs`), and release 2.0's synthesis and flow through placement with
+the project's checks on the placed database (constraints, macros, supplies, floorplan, scan and spare-cell
+rules), equivalence of the placed netlist with the RTL, and the sign-off command's early run on the placed
+DEF. To keep CI near 20 minutes, two things that CI ran before release 2.0 left it: release 1.0's flow
+through placement with its checks (`make release-flow-checks` runs them), because release 2.0's flow runs
+the same scripts with its own settings; and the coverage and mutants of release 1.1, because release 2.0's
+RTL is release 1.1's with the depth and three small patches, and carries the bars now.
 
-`make signoff` builds release 1.0 from the sources to GDS and its views, runs the sign-off command whole on
-`signoff/pcie_dll.toml` and the project's own checks on that database: the target check (`make
-check-targets`), the view check (`make check-views`), the scan shift through every chain (`make scan-sim`)
-and the four-state reset check on the RTL and the final netlist (`make reset-sim`). It then builds ECO 1 and
-its views (`make eco-views`), runs the command whole on `signoff/pcie_dll_eco1.toml`, and the same own checks
-on the ECO's database (`make eco-check-targets`, `eco-check-views`, `eco-scan-sim`, `eco-reset-sim`), with the
-NAK loop at the lane FIFOs (`make eco-nak-points`) and the credit test by every way into DL_Init on both RTLs
-(`make eco-credit-ways`). Each own check passes or stands in `signoff/pending` under its name, and every
-check runs even after another fails. `SIGNOFF_ARGS` passes options to the command, such as `--record`. The
-release bars are separate runs, `signoff run signoff/pcie_dll.toml --release` and the same for
-`signoff/pcie_dll_eco1.toml`, since the command compares a release with the record and writes the record
-only in a run of its own.
+`make signoff` judges every release in the tree, one after the other, and each release has a target of its
+own: `make signoff-1.0`, `make signoff-1.1` and `make signoff-2.0`. Each builds its release from the sources
+to GDS and its views, runs the sign-off command whole on its configuration (`signoff/pcie_dll.toml`,
+`signoff/pcie_dll_eco1.toml`, `signoff/pcie_dll_deep.toml`) and every own check of that release on its
+final database: the target check (insertion, skew, the skew table against the tree, hold-buffer and SLVT
+shares, and for release 2.0 the utilization with and without spares), the view check, the scan shift through
+every chain and the four-state reset check, and for releases 1.1 and 2.0 the NAK loop at the lane FIFOs and
+the credit test by every way into DL_Init. Each own check passes or stands in `signoff/pending` under its
+name, and every check runs even after another fails. `SIGNOFF_ARGS` passes options to the command, such as
+`--record`. The release bars are separate runs, `signoff run CONFIG --release`, since the command compares a
+release with the record and writes the record only in a run of its own. Release 1.0's `6_final.odb` comes out
+with SHA-1 96a0ff85e97ea89a76450578e83c50a8c740aacc and release 1.1's with
+68832f8bbda2c86b398464f4e4d89aa0cf14a959 (runs 034 to 036; not rebuilt since, see Status).
 
-`make views` writes the block's views into `build/views`. `make update-views` copies the abstract, the Liberty
-views and the pin table into `views/` and `doc/pins.rst`. `make skew-table` writes doc/skew_table.rst from the
-skew table and the routed tree, and `make picture` draws doc/layout.png from the final DEF.
+`make views`, `make eco-views` and `make deep-views` write each release's views; `make update-views`,
+`make eco-update-views` and `make deep-update-views` copy the committed ones. `make skew-table` and
+`make deep-skew-table` write the skew-table pages, and `make picture`, `make deep-picture` the layout pictures.
+The derivative's layout stages are `make deep-place`, `deep-cts`, `deep-route` and `deep-finish`.
 
 `make mutant-tests` runs the unit testbenches that catch surviving drawn mutants on an unchanged and a
 mutated copy of the RTL (about five minutes, outside CI).
 
-Other targets: `make place`, `make cts`, `make route`, `make finish` (GDS), `make model` (the Murphi models,
-needs rumur). Stages redo when the content of their inputs changes. `build/` may be a link to a folder
-elsewhere.
+Other targets: `make place`, `make cts`, `make route`, `make finish` (release 1.0's GDS), `make model` (the
+Murphi models, needs rumur). Stages redo when the content of their inputs changes. `build/` may be a link to
+a folder elsewhere.
 
 ## Tools
 
