@@ -9,8 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_DIR := $(BUILD)/layout
 RESULTS_DIR := $(LAYOUT_DIR)/results/asap7/pcie_dll/base
 
-# the layout flow on the router, one stage a call, with its own dates ignored
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the layout flow on the router, one stage a call, with its own dates ignored; always one job, since its goals
+# (such as do-1_synth and do-floorplan) depend on each other only by order, and under an outer make -j the job
+# server would start them together
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/$(FLOW_CONFIG) PROJECT_DIR=$(PROJECT_DIR) \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/synth.v)
