@@ -51,15 +51,14 @@ ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 # Continuous integration: every release's lock, design and bench, the derivative's coverage and mutants, unit
 # tests and proofs, then the derivative's flow through placement with its checks. Release 1.0's flow and
 # release 1.1's coverage and mutants left CI for time (README, "Continuous integration").
-.PHONY: ci ci-bench ci-checks ci-flow early
+.PHONY: ci ci-bench ci-tests ci-flow early
 ci: eco-sources deep-sources
-	$(MAKE) --no-print-directory -j 2 ci-bench ci-checks
+	$(MAKE) --no-print-directory -j 3 ci-bench ci-tests ci-flow THREADS=4
 
-# unit tests, proofs and the derivative's flow, beside the sign-off runs of ci-bench
-ci-checks:
+# unit tests and proofs, beside the sign-off runs of ci-bench and the derivative's flow
+ci-tests:
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory proofs
-	$(MAKE) --no-print-directory ci-flow THREADS=4
 
 # unit testbenches of the receive path, training, transmit framer, lanes and transmit data link
 .PHONY: unit
