@@ -48,15 +48,16 @@ PLACED_UTILIZATION ?= 46 54
 SIGNOFF_CONFIG := signoff/pcie_dll.toml
 ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 
-# Continuous integration: every release's lock, design and bench, the derivative's coverage and mutants, unit
-# tests and proofs, then the derivative's flow through placement with its checks. Release 1.0's flow and
+# Continuous integration: every release's lock, design and bench, the derivative's coverage and mutants, and
+# beside them the derivative's flow through placement with its checks, unit tests and proofs. Release 1.0's flow and
 # release 1.1's coverage and mutants left CI for time (README, "Continuous integration").
-.PHONY: ci ci-bench ci-tests ci-flow early
+.PHONY: ci ci-bench ci-checks ci-flow early
 ci: eco-sources deep-sources
-	$(MAKE) --no-print-directory -j 3 ci-bench ci-tests ci-flow THREADS=4
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-checks THREADS=4
 
-# unit tests and proofs, beside the sign-off runs of ci-bench and the derivative's flow
-ci-tests:
+# the derivative's flow, unit tests and proofs, beside the sign-off runs of ci-bench
+ci-checks:
+	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory proofs
 
@@ -93,15 +94,18 @@ proofs: eco-sources deep-sources
 mutant-tests:
 	sh tests/mutants/deframer_start_shift.sh $(abspath $(BUILD))/mutants/deframer_start_shift
 
-# The three runs go side by side, and each fails the target.
+# The four runs go side by side, and each fails the target. The derivative's mutants run apart from its
+# bench and coverage, so that they start at once.
 ci-bench: eco-sources deep-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j 2 > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1 -j 2 > $(BUILD)/ci_eco1.log 2>&1 & eco=$$!; \
-	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep -j 7 > $(BUILD)/ci_deep.log 2>&1 || status=1; \
+	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_deep -j 3 > $(BUILD)/ci_deep.log 2>&1 & deep=$$!; \
+	signoff run $(DEEP_CONFIG) --only mutants --out $(BUILD)/signoff/ci_deep_mutants -j 8 > $(BUILD)/ci_deep_mutants.log 2>&1 || status=1; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log $(BUILD)/ci_deep.log; \
+	wait $$deep || status=1; \
+	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log $(BUILD)/ci_deep.log $(BUILD)/ci_deep_mutants.log; \
 	exit $$status
 
 # each own check passes, or stands in signoff/pending with its reason
