@@ -50,7 +50,7 @@ ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 
 # Continuous integration: every release's lock, design and bench, the derivative's coverage and mutants, and
 # beside them the derivative's flow through placement with its checks, unit tests and proofs. Release 1.0's flow and
-# release 1.1's coverage and mutants left CI for time (README, "Continuous integration").
+# release 1.1's coverage and mutants left CI for time (README, "Building and testing").
 .PHONY: ci ci-bench ci-checks ci-flow early
 ci: eco-sources deep-sources
 	$(MAKE) --no-print-directory -j 2 ci-bench ci-checks THREADS=4

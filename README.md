@@ -270,6 +270,10 @@ and after those changes (run 038) and came out byte for byte (SHA-1 96a0ff85e97e
 and 68832f8bbda2c86b398464f4e4d89aa0cf14a959), but their sign-off was not run again; their last sign-off
 runs are runs 034 and 036.
 
+CI failed on commit 8ac73ec, after the release: under `make ci`'s `make -j 2` the layout flow's own make
+started the floorplan before the synthesized database was written. The flow's make now always runs one job
+(commit 2a3c441), which changes no result, and `make ci` passed whole at commit 03a61ff.
+
 Closed for release 2.0: the specification of the derivative and its review (R2-1 to R2-13), the four RTL
 patches and the testbench patch, the layout on the new outline with spare cells and its own skew table, every
 own check on its database, the views for chip integration and the integration notes, and the sign-off of run
@@ -279,7 +283,10 @@ Open or weak in release 2.0, each listed here because no check fails on it:
 
 - Surviving drawn mutants are listed in the release 2.0 status above, with the test or proof that answers
   each, or the argument where there is none.
-- Hot Reset is still not covered (the partner model cannot send it), as in release 1.1.
+- Hot Reset is run only in the training unit testbench (`tb_train`: the partner's TS1 with the Hot Reset bit
+  in Recovery.RcvrCfg, Hot Reset with the data link down, Detect.Quiet 2 ms later). The top-level bench's
+  partner model cannot send it, so what the rest of the block does across a Hot Reset is not run, as in
+  release 1.1.
 - The lane-skew runs found and the derivative fixes three behaviours that releases 1.0 and 1.1 keep: a
   framing error in Recovery.Idle leaves the deframer waiting for an ordered set that never comes in L0 at
   128b/130b, so the link carries no TLP until the replay number rolls over (about 6 us); a deskew seek in L0
@@ -297,11 +304,9 @@ Open or weak in release 2.0, each listed here because no check fails on it:
 - Training straight into 11 or 12 words of skew from reset at 8b/10b is not run (the step into 12 words is
   set in Recovery).
 - Sign-off's bench runs take about 63 s together, over the command's 40 s guide.
-- `make ci` was not run whole on the final commit, so its time is an estimate (about 20 to 25 minutes). Its
-  parts passed in a fresh clone with an empty `HOME` at commits 1031785 and 23322f7: the unit testbenches
-  (6 minutes) and proofs (2 minutes), release 1.0's and release 1.1's `lock`, `design` and `bench` (7
-  minutes), and the derivative's flow through placement with its checks, equivalence and early run (8.5
-  minutes at 4 threads). The derivative's `coverage` and `mutants` ran in run 039's whole run.
+- `make ci` takes 24 minutes (run whole through `.ci/run` in a fresh clone with an empty `HOME` at commit
+  03a61ff, exit 0 in 1,440 s), over the 20 minutes aimed at. The derivative's mutants (17 minutes at 8 jobs)
+  and its flow followed by the unit testbenches and proofs (24 minutes) are the two long chains.
 - The utilization is 53.36% with the spares and 53.19% without (run 039), 0.2 points above the 53% floor
   (review R2-11): the outline was fixed from the cells after the tree, and the routed layout needed fewer
   hold buffers than the first one.
@@ -344,8 +349,8 @@ Known weaknesses of release 1.1, besides those above that it keeps:
   them only outside L0 and Recovery, and only in DL_Active; the block does not check it (review E1-3, E1-8).
 - The credit registers have no lower bound: 0 advertises infinite credits (review E1-4, release 1.0 too).
 - A transaction layer reset other than `rst_core_n`, such as a Hot Reset's function reset, must return the
-  credits of what it drops, or DL_Init waits until `rst_core_n` (review E1-2). The partner model cannot send
-  Hot Reset, so no run covers it.
+  credits of what it drops, or DL_Init waits until `rst_core_n` (review E1-2). The top-level bench's partner
+  model cannot send Hot Reset, so no run covers it.
 - NAK to replay at the lane FIFOs, from RTL probes outside the sign-off bench (`make eco-nak-points`): 11
   core cycles between packets at every rate; at 32 GT/s up to 3 more behind a SKP ordered set already under
   way, reported apart as the plan reads requirement 6. The TX FIFO holds 12 to 14 entries at the write at
@@ -380,12 +385,13 @@ The test command, which CI runs through `.ci/run`:
 
 It applies the patches of releases 1.1 and 2.0 to copies (`make eco-sources`, `make deep-sources`) and runs,
 side by side, the sign-off command's `lock`, `design` and `bench` on release 1.0 and on release 1.1, and
-`lock`, `design`, `bench`, `coverage` and `mutants` on release 2.0, so that a patch that no longer applies or a
-bench that fails fails CI. Beside them run the five unit testbenches (`make unit`), the proofs of surviving
-mutants that change no output (`make proofs`), and release 2.0's synthesis and flow through placement with
-the project's checks on the placed database (constraints, macros, supplies, floorplan, scan and spare-cell
-rules), equivalence of the placed netlist with the RTL, and the sign-off command's early run on the placed
-DEF. To keep CI near 20 minutes, two things that CI ran before release 2.0 left it: release 1.0's flow
+`lock`, `design`, `bench`, `coverage` and `mutants` on release 2.0 (the mutants in a run of their own), so
+that a patch that no longer applies or a bench that fails fails CI. Beside them run release 2.0's synthesis
+and flow through placement with the project's checks on the placed database (constraints, macros, supplies,
+floorplan, scan and spare-cell rules), equivalence of the placed netlist with the RTL and the sign-off
+command's early run on the placed DEF, and then the five unit testbenches (`make unit`) and the proofs of
+surviving mutants that change no output (`make proofs`). It took 24 minutes at commit 03a61ff. To keep CI
+near 20 minutes, two things that CI ran before release 2.0 left it: release 1.0's flow
 through placement with its checks (`make release-flow-checks` runs them), because release 2.0's flow runs
 the same scripts with its own settings; and the coverage and mutants of release 1.1, because release 2.0's
 RTL is release 1.1's with the depth and three small patches, and carries the bars now.
