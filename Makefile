@@ -306,6 +306,13 @@ deep-nak-points deep-credit-ways: deep-%: deep-sources
 
 .PHONY: deep-nak-points deep-credit-ways
 
+# ECO 2 candidate of release 2.0 (deep/eco2): the stricter lane_stop run must fail on release 2.0, a listed miss,
+# and pass with the fix
+deep-eco2-check: deep-sources
+	sh tests/eco2/stream_cut.sh $(abspath $(BUILD))/eco2
+
+.PHONY: deep-eco2-check
+
 # The derivative's abstract, Liberty views and pin table are kept in the repository beside release 1.x's.
 deep-update-views: deep-views
 	mkdir -p views/deep

@@ -2835,6 +2835,36 @@ wrong data passes. The lane-skew runs of the testbench check the 10-word
 limit at 16 GT/s, 9 words at 32 GT/s with either outcome accepted, and 11
 words at 32 GT/s and 12 at 16 GT/s, where the flag must come.
 
+Derivative: ECO 2 candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trace of the ``lane_stop`` run after release 2.0 was signed off found a
+defect of the block. A seek drops every word up to its marker, so the
+ordered sets that would end the data stream never reach the deframer. A TLP
+cut by a lane's lock loss is then still in progress when the next data
+stream begins, and its stale length ends the stream with a framing error.
+That counts an LCRC error, or sends the link to Recovery a second time. The
+partner's replay of the NAKed TLP can then meet the second Recovery and is
+lost until the partner's replay timer runs out (3 us). The run passes
+because the traffic completes in the end. A probe outside the committed
+checks saw a second Recovery in 39 and an LCRC error in 21 of 60 lock losses
+(``lane_stop`` alone, seeds 1 to 30), and a replay on the partner's timer in
+about half of the seeds.
+
+The fix is held as an ECO 2 candidate in deep/eco2 and is not part of
+release 2.0. eco2_rtl.patch makes the deframer start clean in every cycle
+that the deskew seeks with no beat, as it does at a rate change, and abort
+the TLP in progress, which is NAKed and counted in no error register. A NAK
+also waits while the LTSSM ends the data stream and goes out once L0
+returns, so that the replay it asks for is not sent into our own Recovery.
+eco2_tb.patch makes ``lane_stop`` require exactly one exit from L0, no LCRC
+error and no replay on the partner's timer for each lock loss. ``make
+deep-eco2-check`` runs the sign-off bench's ``short_tlps,lane_stop`` run
+with the stricter check on release 2.0, where it fails, and with the fix,
+where it passes. The candidate has not been through layout or sign-off.
+Release 2.0 has spare cells for such a change (section Derivative: spare
+cells).
+
 Derivative: outline
 ~~~~~~~~~~~~~~~~~~~
 

@@ -294,9 +294,17 @@ Open or weak in release 2.0, each listed here because no check fails on it:
   the link in L0 with no data, for good in 8b/10b; and at 8 GT/s and below the FIFO's full check limits the
   skew absorbed to one word less than the plan's table for depth 6 gives (4 words, which still covers the
   base specification there).
-- A partner that starts a replay while it is in Recovery.Idle loses that replay in one `lane_stop` seed, and
-  the link waits for the partner's second replay (3 us). Whether the partner model or the block causes it is
-  not known; the run passes because the traffic completes.
+- A defect found after the sign-off, by tracing the `lane_stop` run: a TLP cut by a lane's lock loss stays
+  in progress in the deframer through the deskew seek and the Recovery that follows, and the next data
+  stream ends it with a framing error. That counts an LCRC error or sends the link to Recovery a second
+  time, and the partner's replay can meet that Recovery and wait for the partner's replay timer (3 us). The
+  partner model behaves as the base specification allows. A probe outside the committed checks saw a second
+  Recovery in 39 and an LCRC error in 21 of 60 lock losses (`lane_stop` alone, seeds 1 to 30). The sign-off
+  bench's run passes, because the traffic completes. The fix and a stricter `lane_stop` check are held as an
+  ECO 2 candidate in deep/eco2 (doc/plan.rst, section Derivative: ECO 2 candidate). `make deep-eco2-check`
+  shows the stricter run failing on release 2.0, a listed miss, and passing with the fix. The candidate has
+  not been through layout or sign-off. Releases 1.0 and 1.1 have the same deframer, but `lane_stop` is not
+  run on them.
 - At 16 and 32 GT/s a deskew seek in L0 that the next SKP ends (about 150 to 260 cycles) passes the lane
   runs' stall check, whose bound is 300 cycles there.
 - The 9-word run at 32 GT/s is absorbed without `pclk` jitter and goes the Recovery way with it, as the plan
@@ -416,7 +424,9 @@ with SHA-1 96a0ff85e97ea89a76450578e83c50a8c740aacc and release 1.1's with
 The derivative's layout stages are `make deep-place`, `deep-cts`, `deep-route` and `deep-finish`.
 
 `make mutant-tests` runs the unit testbenches that catch surviving drawn mutants on an unchanged and a
-mutated copy of the RTL (about five minutes, outside CI).
+mutated copy of the RTL (about five minutes, outside CI). `make deep-eco2-check` builds the bench of release
+2.0 with the stricter `lane_stop` check, without and with the ECO 2 candidate's fix, and passes when the
+first fails and the second passes (about eight minutes, outside CI).
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` (release 1.0's GDS), `make model` (the
 Murphi models, needs rumur). Stages redo when the content of their inputs changes. `build/` may be a link to
