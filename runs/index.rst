@@ -418,3 +418,13 @@ bench and documents.
      - 0
      - 17,977
      - 039-release-2.0
+   * - 040
+     - 3dca884 (releases 1.1 and 1.0)
+     - GDS of release 1.0 and of ECO 1 from a clean checkout, whole sign-off of both (both PASS) with every own check
+     - +13.0 (command, ECO), +58.0 (command)
+     - 0
+     - +2.1 (command, FF, ECO), +4.1 (command, FF)
+     - 0
+     - 0
+     - 17,141
+     - 040-releases-1.x-again

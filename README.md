@@ -137,7 +137,9 @@ signoff/pcie_dll_eco1.toml --release` in the same clone at that commit, ended
 **SIGNOFF PASS** (32 passed, the record's 27 figures among them). The commits between
 194752d and 5b2a850 add proofs, a unit test, make targets, the record and documents, none of which synthesis,
 the layout, the ECO or the sign-off configurations read. Release 1.0's release run was not repeated at
-5b2a850; it is run 034's at b93f240.
+5b2a850; it is run 034's at b93f240. Run 040 signed release 1.1 off again at commit 3dca884, on the scripts
+that release 2.0 shares (`make signoff-1.1` from a fresh clone, **SIGNOFF PASS**, 32 passed, the same
+figures).
 
 Run 035, the first whole run of the ECO, failed on one check: two new flops hung on a clock leaf 80 um away
 had 64.3 ps of clock slew at TT against 60 ps. Commit 9c3f252 hangs each new flop on the nearest leaf buffer
@@ -187,7 +189,8 @@ layout is byte for byte run 033's, and every figure below equals run 033's; runs
 excerpts of both runs' reports. The commits after b93f240 add ECO 1 and change none of release 1.0's
 sources, constraints, layout scripts or sign-off configuration; runs 035 and 036 built release 1.0's final
 database again, byte for byte (SHA-1 of `6_final.odb` 96a0ff85e97ea89a76450578e83c50a8c740aacc in all three),
-and signed it off again.
+and signed it off again, and run 040 did the same at commit 3dca884 (`make signoff-1.0`, **SIGNOFF PASS**, 31
+passed with the record compared).
 
 ### Release 1.0 targets and results
 
@@ -267,8 +270,11 @@ settings, sources and build folder as variables, the placement hook, which now b
 the repair took its buffer (a no-op on release 1.0), and the own checks, which now also know spare cells by
 name and look for unbuffered ports. Release 1.0 and release 1.1 were built again in the working tree before
 and after those changes (run 038) and came out byte for byte (SHA-1 96a0ff85e97ea89a76450578e83c50a8c740aacc
-and 68832f8bbda2c86b398464f4e4d89aa0cf14a959), but their sign-off was not run again; their last sign-off
-runs are runs 034 and 036.
+and 68832f8bbda2c86b398464f4e4d89aa0cf14a959). Run 040 then signed both off again from a fresh clone at
+commit 3dca884, on the current scripts: `make signoff-1.1` and `make signoff-1.0` came out with the same
+SHA-1, **SIGNOFF PASS** on `signoff/pcie_dll_eco1.toml` (32 passed, the record compared, 27 of 27) and on
+`signoff/pcie_dll.toml` (31 passed, the record compared, 27 of 27), and every own check of both releases
+passed. Their release bars (`--release`) were last run in runs 034 and 036.
 
 CI failed on commit 8ac73ec, after the release: under `make ci`'s `make -j 2` the layout flow's own make
 started the floorplan before the synthesized database was written. The flow's make now always runs one job
@@ -416,7 +422,7 @@ name, and every check runs even after another fails. `SIGNOFF_ARGS` passes optio
 `--record`. The release bars are separate runs, `signoff run CONFIG --release`, since the command compares a
 release with the record and writes the record only in a run of its own. Release 1.0's `6_final.odb` comes out
 with SHA-1 96a0ff85e97ea89a76450578e83c50a8c740aacc and release 1.1's with
-68832f8bbda2c86b398464f4e4d89aa0cf14a959 (runs 034 to 036; not rebuilt since, see Status).
+68832f8bbda2c86b398464f4e4d89aa0cf14a959 (runs 034 to 036, and from a fresh clone at 3dca884 in run 040).
 
 `make views`, `make eco-views` and `make deep-views` write each release's views; `make update-views`,
 `make eco-update-views` and `make deep-update-views` copy the committed ones. `make skew-table` and
