@@ -319,7 +319,8 @@ Open or weak in release 2.0, each listed here because no check fails on it:
   set in Recovery).
 - Sign-off's bench runs take about 63 s together, over the command's 40 s guide.
 - `make ci` takes 24 minutes (run whole through `.ci/run` in a fresh clone with an empty `HOME` at commit
-  03a61ff, exit 0 in 1,440 s), over the 20 minutes aimed at. The derivative's mutants (17 minutes at 8 jobs)
+  03a61ff, exit 0 in 1,440 s), over the 20 minutes aimed at. It passed again at 6f56f1d, at low priority
+  beside a sign-off run (1,877 s). The derivative's mutants (17 minutes at 8 jobs)
   and its flow followed by the unit testbenches and proofs (24 minutes) are the two long chains.
 - The utilization is 53.36% with the spares and 53.19% without (run 039), 0.2 points above the 53% floor
   (review R2-11): the outline was fixed from the cells after the tree, and the routed layout needed fewer
