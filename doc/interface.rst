@@ -35,7 +35,8 @@ Clocks and resets
      - Active-low reset of each domain. Each may be asserted alone and
        asynchronously. Inside, each is synchronized in its own domain and used
        as a synchronous reset. Hold a reset for at least four cycles of its
-       clock.
+       clock, and ``rst_core_n`` for at least 32 ns, because the ``pclk`` half
+       of the block samples it through its own synchronizer.
 
 Every output comes straight from a register. Every input is sampled into a
 register on the rising edge of its clock, with these exceptions. The ready
@@ -61,8 +62,10 @@ What a reset of one domain alone does:
        ``tl_tx_ready`` and ``tl_rx_valid`` are low during the reset and
        ``tl_link_up`` falls. On the ``pclk`` side the PIPE controls return to
        their reset values (rate 2.5 GT/s, P1, transmitters in electrical idle),
-       and both sides of every lane FIFO are emptied. The register bank keeps its
-       contents.
+       and both sides of every lane FIFO are emptied. The settings and
+       ``IRQ_STATUS`` keep their values, the event counters (``ERR_LCRC`` to
+       ``ERR_RECEIVER``) are cleared, and the link down that the reset causes
+       sets no ``IRQ_STATUS`` bit.
    * - ``rst_pclk_n``
      - The PIPE input and output registers, scramblers and ordered-set
        detectors reset, the transmitters go to electrical idle, and every lane
@@ -70,12 +73,16 @@ What a reset of one domain alone does:
        the LTSSM leaves its state (to Recovery from L0, else to Detect) and the
        link trains again.
    * - ``rst_cfg_n``
-     - The AXI4-Lite port and the register bank return to their reset values.
-       ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low during the
-       reset. The LTSSM and the data link carry on, and their timers keep
-       running, because the microsecond tick is counted in ``clk_core``. The
-       settings return to reset values, which take effect where the
-       specification (section Registers in use) says a setting is read.
+     - The AXI4-Lite port and the settings return to their reset values and
+       ``IRQ_STATUS`` to 0. ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
+       are low during the reset. The LTSSM and the data link carry on, and
+       their timers keep running, because the microsecond tick is counted in
+       ``clk_core``. The event counters are core state, so they keep counting.
+       The settings' reset values take effect where the specification
+       (section Registers in use) says a setting is read. An event that comes
+       during the reset is set in ``IRQ_STATUS`` at the fifth rising edge of
+       ``clk_cfg`` counted from the first that samples ``rst_cfg_n`` high, so
+       only a read accepted at the sixth edge or later shows it.
 
 No port accepts a transfer while the logic behind it is in reset. In the first
 cycle after its reset ends a port behaves as in any later cycle.
@@ -285,9 +292,10 @@ Rules of the transmit stream:
   acknowledges it.
 - ``tl_tx_ready`` is low in reset and while the data link is not active.
   Otherwise it falls once the block's three-entry intake queue cannot take
-  two more beats, which happens a few beats after a TLP starts to wait: for
-  room in the replay buffer or index, for a replay to finish, for credit, or
-  because the LTSSM blocks new TLPs (outside L0 and during L1 entry).
+  two more beats, which happens at most five beats after a TLP starts to
+  wait: for room in the replay buffer or index, for a replay to finish, for
+  credit, or because the LTSSM blocks new TLPs (outside L0 and during L1
+  entry).
 - A TLP whose first beat is transferred in cycle *c* is included in the
   values shown from cycle *c* + 3, so the transaction layer counts its own
   TLPs of the two cycles before. An UpdateFC shows two cycles after the block has
@@ -389,7 +397,9 @@ single beats and word aligned (address bits 1:0 are ignored). ``cfg_wstrb``
 selects the bytes written. Read and write channels are independent. A write
 is taken when both its address and its data have arrived, and its response is
 given at the earliest in the next cycle. Reserved addresses read as zero and
-ignore writes with an OKAY response. ``cfg_irq`` is high while any bit of
+ignore writes with an OKAY response. Writes to ``ID``, ``STATUS`` and
+``TX_CREDITS_P`` and to the reserved bits of any register are ignored with
+OKAY, and reserved bits read 0. ``cfg_irq`` is high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set.
 
 Ports: ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``, ``cfg_wvalid``,
@@ -416,7 +426,8 @@ Registers
      - ``CONTROL``
      - RW
      - [0] link_enable (1, see Link disable below), [1] retrain (write 1 to
-       start Recovery, reads 0),
+       start Recovery, reads 0, kept in L0, L1.Entry and L1.Idle and ignored
+       in every other state),
        [2] l1_enable (0), [3] l1_request (write 1 to request L1, reads 0),
        [6:4] max_rate (4, i.e. 32 GT/s)
    * - 0x008
@@ -461,23 +472,24 @@ Registers
    * - 0x02C
      - ``ERR_DLLP``
      - RO, write clears
-     - [15:0] DLLPs with a bad CRC
+     - [15:0] DLLPs with a bad CRC, counted once a beat, and ACKs and NAKs
+       out of range (saturating)
    * - 0x030
      - ``REPLAYS``
      - RO, write clears
-     - [15:0] replays started
+     - [15:0] replays started (saturating)
    * - 0x034
      - ``ROLLOVERS``
      - RO, write clears
-     - [15:0] replay number rollovers
+     - [15:0] replay number rollovers (saturating)
    * - 0x038
      - ``DROPPED``
      - RO, write clears
-     - [15:0] good TLPs dropped for lack of buffer room
+     - [15:0] good TLPs dropped for lack of buffer room (saturating)
    * - 0x03C
      - ``ERR_RECEIVER``
      - RO, write clears
-     - [15:0] framing, decode, disparity and sync-header errors
+     - [15:0] framing, decode, disparity and sync-header errors (saturating)
    * - 0x040
      - ``IRQ_STATUS``
      - W1C

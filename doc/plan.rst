@@ -2243,10 +2243,11 @@ takes effect, which also fixes what a reset of the cfg domain alone changes.
      - from the next tick
    * - ``REPLAY_TIMEOUT``
      - replay timer
-     - in every cycle (compared with the count)
+     - in every cycle (compared with the count, so a count already at or
+       above a newly written limit acts at once)
    * - ``ACK_LATENCY``
      - ACK latency timer
-     - in every cycle
+     - in every cycle, as for ``REPLAY_TIMEOUT``
    * - ``FC_UPDATE_INTERVAL``
      - UpdateFC timer
      - at every tick
