@@ -101,16 +101,16 @@
     "plusargs": [
       "+test=train +pclk_jitter_ps=400",
       "+test=workload",
-      "+test=errors,lane_skew_16gt",
+      "+test=errors,lane_skew_16gt,eieos_interval",
       "+test=nak_latency",
-      "+test=resets",
+      "+test=resets,pclk_reset_request",
       "+test=l1 +pclk_jitter_ps=400",
-      "+test=rx_backpressure",
-      "+test=axi,lane_skew_beyond",
-      "+test=replay,lane_skew_8b10b",
-      "+test=short_tlps,lane_stop",
-      "+test=dllp_pairs",
-      "+test=cfg_reset,credits_link_down +link_down=disable +rx_behind=3"
+      "+test=short_tlp_rate,rx_backpressure",
+      "+test=axi,lane_skew_beyond,link_disable_in_tlp",
+      "+test=replay,lane_skew_8b10b,replay_reload,ack_range_pair",
+      "+test=short_tlps,lane_stop,skp_removed_8b10b,skp_without_eds,skp_after_os",
+      "+test=dllp_pairs,polling_surplus,detect_unanswered",
+      "+test=cfg_reset,credits_link_down,recovery_idle_surplus,core_reset_idle +link_down=disable +rx_behind=3"
     ]
   },
   "spec": "doc/plan.rst",

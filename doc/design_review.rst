@@ -234,7 +234,8 @@ testbench of the receive path (``tests/unit/rx``), named by task.
      - Index writes go before index reads, so the plan's one TLP every two
        cycles for one-beat TLPs does not hold while they arrive.
      - low
-     - The plan states the rate during a burst.
+     - The plan states the rate during a burst. Release 2.1 replaces the
+       reader (row F-4).
      - text only
 
 Review of ECO 1
@@ -517,3 +518,142 @@ sign-off configuration, on its copy of the sources (``deep/design.json``).
        the capacitance and slew limits that sign-off checks.
      - Sign-off ``electrical`` on the derivative's layout (13 of 13 in
        run 039)
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with fourteen defects of its RTL mended, each seen
+at the ports, and laid out again on the same outline. Each row gives the
+failing case, the mend as the specification now states it, and the bench run
+that fails on release 2.0's RTL and passes on release 2.1's (``make
+deep-fix-check`` runs each on both). Release 2.1's RTL is release 2.0's with
+``deep/r21/rtl.patch``, and its testbench is release 2.0's with
+``deep/r21/tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - A NAK reloads a replay while its first copy is on the link, and an
+       ACK of both TLPs follows. The reader's new copy of the TLP on the link
+       is taken for the rest of the copy on the link, the output queue is
+       left with a hole, and new TLPs stay blocked until a link down.
+     - high
+     - A reload drops every read not yet on the link, a second copy of the
+       TLP on the link too; the two are told apart by position in the queue,
+       never by sequence number (section Replay).
+     - ``replay_reload``
+   * - F-2
+     - Training sets of the partner's previous state (surplus TS1 in
+       Polling, TS2 in Recovery.Idle) fill a lane's detection, which holds
+       them, so the sets that would move the state on are never seen and the
+       state times out.
+     - high
+     - A lane reports the newest run of eight identical sets, so every state
+       takes the partner's sets as soon as eight arrive (section Link
+       training).
+     - ``polling_surplus``, ``recovery_idle_surplus``
+   * - F-3
+     - Back-to-back TLPs of 5 to 45 DW on transmit wait at the arbiter for a
+       stock that idle fill holds at its threshold: 14% to 89% of the data
+       stream at 32 GT/s.
+     - high
+     - A TLP may start at any stock, and a TLP beat may join a leftover of
+       four or five DWs (section Transmit arbiter).
+     - ``short_tlp_rate``, figure ``tx_short_ratio_pct``
+   * - F-4
+     - Back-to-back one- and two-beat TLPs on receive: the reader reads the
+       index once a TLP and only in cycles that index writes leave, so TLPs
+       wait in the buffer holding their credits.
+     - medium
+     - The reader queues up to three index entries and takes an entry from
+       the index write register when it has fetched every earlier one
+       (section Receive buffer reader). 5-DW TLPs still reach 92.3% of the
+       data stream against 94.3% for one beat a cycle, a listed miss.
+     - ``short_tlp_rate``, figure ``rx_short_ratio_pct`` (open)
+   * - F-5
+     - A receiver detection that the PHY never answers leaves the PIPE
+       control busy, so Detect.Quiet's next request is never sent.
+     - medium
+     - A new request abandons one that still waits; the ``pclk`` half sets
+       its acknowledge to the abandoned toggle (section PIPE control).
+     - ``detect_unanswered``
+   * - F-6
+     - ``rst_pclk_n`` alone while a rate change waits: the ``pclk`` half's
+       reset values are taken by the core half as the PHY's answer.
+     - medium
+     - The ``pclk`` half keeps its toggles and detection result through its
+       reset, and a change not yet answered stays in place (reset table).
+     - ``pclk_reset_request``
+   * - F-7
+     - Link disable right after a TLP's STP: TS1 start inside the TLP,
+       without EDS.
+     - medium
+     - From L0 the LTSSM enters Disabled only once the framer has ended the
+       data stream; the arbiter gives up no TLP (section Link disable).
+     - ``link_disable_in_tlp``
+   * - F-8
+     - A SKP ordered set removed by the PHY at 8b/10b leaves the lane's
+       descrambler out of step with the partner's, whose COM reset it.
+     - medium
+     - The word with ``pipe_rx_status`` 010b is descrambled from FFFFh
+       (section Receive lane).
+     - ``skp_removed_8b10b``
+   * - F-9
+     - A lane's lock loss in L0 cuts a TLP that stays in progress in the
+       deframer through the seek, and the next data stream ends it with a
+       framing error or an LCRC error.
+     - medium
+     - The deframer starts clean in every cycle that the deskew seeks with
+       no beat; a NAK waits while the data stream ends (section Derivative:
+       deframer restart on a seek).
+     - ``short_tlps,lane_stop`` with its stricter check
+   * - F-10
+     - A SKP block after an ordered-set block carries 00h in symbols 13 to
+       15.
+     - low
+     - Every SKP block carries the LFSR, with ~LFSR[22] after an ordered
+       set (section Scrambling).
+     - ``skp_after_os``
+   * - F-11
+     - 33 training sets between EIEOS at 32 GT/s.
+     - low
+     - The ordered-set generator chooses EIEOS in the cycle that the 32nd
+       set ends.
+     - ``eieos_interval``
+   * - F-12
+     - A SKP block that follows a data block without EDS is dropped by the
+       lanes, so the deframer never sees the framing error.
+     - low
+     - The first word after such a SKP block is flagged as a lane error
+       (section Receive lane).
+     - ``skp_without_eds``
+   * - F-13
+     - ``rst_core_n`` alone in L0: ``pipe_rate`` and ``pipe_power_down``
+       change one ``pclk`` cycle before electrical idle.
+     - low
+     - The ``pclk`` half changes rate and power-down to their reset values
+       once every transmitter is in electrical idle (reset table).
+     - ``core_reset_idle``
+   * - F-14
+     - An out-of-range ACK in slot 0 beside a good one in slot 1 of the same
+       beat is not counted in ``ERR_DLLP``.
+     - low
+     - The overridden slot is range checked in the same cycle, only to count
+       it (section Replay).
+     - ``ack_range_pair``
+   * - F-15
+     - Configuration.Idle or Recovery.Idle at 8 GT/s and above that leads to
+       an ordered set: the idle data stream is not ended by EDS, which the
+       partner takes as a framing error (found by the ``recovery_idle_surplus``
+       run once F-2 was mended).
+     - low
+     - The ordered-set generator ends its idle data stream with an idle
+       block carrying EDS (section Start and end of the data stream).
+     - ``recovery_idle_surplus``

@@ -17,17 +17,25 @@ same database byte for byte and gave every figure again. The views were written 
 ``make views``. Figures that involve an SRAM rest on the typical-only SRAM
 views, derated by 10%, and are estimates.
 
-Release 2.0
------------
+Releases 2.0 and 2.1
+--------------------
 
 Release 2.0 is the deep-deskew derivative: release 1.1 with lane FIFOs of 12
 entries, which absorb 8 words (8 ns) of lane-to-lane skew at 32 GT/s and 10
 words at the lower rates, on a new outline with spare cells (pcie_dll
 specification, section Derivative: deeper deskew). It is a new hard block,
-not an ECO of release 1.1, and the chip takes new views for it. The rest of
-this page describes releases 1.0 and 1.1; for release 2.0 these points
-change, with figures from the derivative's routed layout of the sources of
-commit 3330799 (run 039, ``make signoff-2.0`` from a clean checkout, whose
+not an ECO of release 1.1, and the chip takes new views for it. Release 2.1
+is release 2.0 with fourteen RTL defects mended (pcie_dll specification and
+interface state the behaviour), laid out again on the same outline with the
+same pins, so the chip takes release 2.1's views in place of release 2.0's.
+Of what the chip sees, the resets change: ``rst_core_n`` puts the
+transmitters in electrical idle before the PIPE rate and power-down return
+to their reset values, and after ``rst_pclk_n`` alone a rate or power-down
+change that the PHY has not answered stays on the pins and the LTSSM carries
+on in its state, going to Recovery only from L0 (pcie_dll interface, Clocks
+and resets). The rest of this page describes
+releases 1.0 and 1.1; for release 2.1 these points change, with figures from
+its routed layout (@RUN@, ``make signoff-2.1`` from a clean checkout, whose
 database equals the one the views were written from):
 
 - Outline. The block is 393.66 x 87.48 um (was 385.128 x 85.59), with its core

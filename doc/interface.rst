@@ -60,18 +60,21 @@ What a reset of one domain alone does:
        buffers and all sequence numbers and credits are cleared, and every TLP
        not yet delivered on ``tl_rx`` or not yet acknowledged is lost.
        ``tl_tx_ready`` and ``tl_rx_valid`` are low during the reset and
-       ``tl_link_up`` falls. On the ``pclk`` side the PIPE controls return to
-       their reset values (rate 2.5 GT/s, P1, transmitters in electrical idle),
-       and both sides of every lane FIFO are emptied. The settings and
-       ``IRQ_STATUS`` keep their values, the event counters (``ERR_LCRC`` to
-       ``ERR_RECEIVER``) are cleared, and the link down that the reset causes
-       sets no ``IRQ_STATUS`` bit.
+       ``tl_link_up`` falls. On the ``pclk`` side the transmitters go to
+       electrical idle, then the PIPE controls return to their reset values
+       (rate 2.5 GT/s, P1), and both sides of every lane FIFO are emptied. The
+       settings and ``IRQ_STATUS`` keep their values, the event counters
+       (``ERR_LCRC`` to ``ERR_RECEIVER``) are cleared, and the link down that
+       the reset causes sets no ``IRQ_STATUS`` bit.
    * - ``rst_pclk_n``
      - The PIPE input and output registers, scramblers and ordered-set
        detectors reset, the transmitters go to electrical idle, and every lane
-       FIFO is emptied on both sides. The core side sees the lanes drop out, so
-       the LTSSM leaves its state (to Recovery from L0, else to Detect) and the
-       link trains again.
+       FIFO is emptied on both sides. A rate or power-down change that the PHY
+       has not answered yet is kept. The LTSSM is not told. In L0 the packets
+       cut by the reset give framing errors, so the link goes to Recovery. In
+       any other state the LTSSM carries on, and a PIPE request that was
+       waiting for the PHY completes only once the PHY has answered it after
+       the reset.
    * - ``rst_cfg_n``
      - The AXI4-Lite port and the settings return to their reset values and
        ``IRQ_STATUS`` to 0. ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
@@ -202,7 +205,8 @@ Receive
      - 12
      - PIPE status per lane: 3'b011 receiver detected (with
        ``pipe_phy_status`` in Detect.Active), 3'b100 decode error, 3'b111
-       disparity error, 3'b001 SKP added, 3'b010 SKP removed
+       disparity error, 3'b001 SKP added, 3'b010 SKP removed (with the
+       word that takes the removed set's place)
    * - ``pipe_phy_status``
      - 4
      - PHY status pulse per lane: receiver detection done, rate or power-down
@@ -472,8 +476,8 @@ Registers
    * - 0x02C
      - ``ERR_DLLP``
      - RO, write clears
-     - [15:0] DLLPs with a bad CRC, counted once a beat, and ACKs and NAKs
-       out of range (saturating)
+     - [15:0] DLLPs with a bad CRC, counted once a beat, and every ACK and
+       NAK out of range (saturating)
    * - 0x030
      - ``REPLAYS``
      - RO, write clears
@@ -553,8 +557,8 @@ Where requests meet
   link is active when the write is taken. The value the DL_Init uses is the
   one in the register when DL_Init starts.
 
-Release 2.0
------------
+Releases 2.0 and 2.1
+--------------------
 
 Release 2.0, the derivative with 12-entry deskew FIFOs, has the ports,
 registers and timing budgets of release 1.1, with the same names, directions,
@@ -565,3 +569,14 @@ is larger (pcie_dll specification, section Derivative: outline), and the pins
 keep their edges, groups and lane order but move with it, so release 2.0 has
 its own abstract and pin table. Its receive lanes absorb more skew, and the
 result beyond that skew is specified (section PIPE, Receive).
+
+Release 2.1 is release 2.0 with fourteen RTL defects mended, and has release
+2.0's ports, registers, outline and pins; ``STATUS[19:16]`` reads 12 in both.
+This document states release 2.1's behaviour. Releases 1.0, 1.1 and 2.0 keep
+the defects that the design review lists for release 2.1 (rows F-1 to F-15);
+at these ports that means, among others, that ``rst_core_n`` changes
+``pipe_rate`` and ``pipe_power_down`` one ``pclk`` cycle before the
+transmitters enter electrical idle, that ``rst_pclk_n`` alone can be taken by
+the core as the PHY's answer to a waiting request, and that a SKP ordered set
+removed by the PHY at 8b/10b (``pipe_rx_status`` 010b) can corrupt received
+TLPs on that lane.

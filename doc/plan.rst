@@ -83,7 +83,7 @@ the LTSSM's timers.
 Every signal from ``pclk`` to ``clk_core`` or back is first sampled by a
 two-flop synchronizer. Multi-bit values cross as Gray-coded FIFO pointers,
 as levels that are held stable while a toggle crosses (PIPE controls), or as
-levels that stay stable until a clear handshake (training-set detection). The
+levels that change only while their flag is low (training-set detection). The
 constraints bound every such path to one ``clk_core`` period.
 
 Each domain has an active-low reset input. It is synchronized by a two-flop
@@ -109,21 +109,27 @@ one domain alone does this:
        half of the PIPE control sees the reset through its own synchronizer
        and returns the PIPE outputs to their reset values (rate 2.5 GT/s, P1,
        no detection, P1's coefficients, no polarity inversion) while it lasts,
-       and the lanes hold their FIFO pointers, so the transmitters are in
+       the rate and power-down once the transmitters are in electrical idle.
+       The lanes hold their FIFO pointers, so the transmitters go to
        electrical idle. After the reset the core half of the PIPE control
-       stays busy until the ``pclk`` half's acknowledge matches its own
-       toggle, so a stale acknowledge is never taken. The reset must last two
-       ``pclk`` cycles at the slowest rate (32 ns) to be seen.
+       stays busy until the ``pclk`` half's taken and acknowledge toggles
+       match its own toggle, so a stale acknowledge is never taken. The reset
+       must last two ``pclk`` cycles at the slowest rate (32 ns) to be seen.
    * - ``rst_pclk_n``
      - The lane columns (PIPE registers, scramblers, ordered-set detection,
        FIFO pointers) and the ``pclk`` half of the PIPE control reset, and the
        core halves of the lane FIFOs are held. The transmitters are in
-       electrical idle. After the reset the PIPE control takes the core's
-       current request again, waits for ``pipe_phy_status`` where the rate or
-       power-down differs from its reset value, and acknowledges with the
-       core's toggle value. The LTSSM is not told. The receive deskew seeks
-       again, and the packets cut by the reset give framing errors on both
-       sides, so a link in L0 goes to Recovery.
+       electrical idle. The ``pclk`` half keeps its handshake toggles and
+       detection result through the reset, and a rate or power-down change
+       that the PHY has not answered yet stays in place. After the reset the
+       PIPE control takes the core's current request again, waits for
+       ``pipe_phy_status`` where the rate or power-down differs from its reset
+       value or an answer is still due, and acknowledges with the core's
+       toggle value, so a request that was waiting completes only once the
+       PHY has answered it. The LTSSM is not told and carries on in its
+       state. The receive deskew seeks again, and the packets cut by the
+       reset give framing errors on both sides, so a link in L0 goes to
+       Recovery.
    * - ``rst_cfg_n``
      - The registers return to their reset values, and each unit uses the new
        value as the section Registers in use states. The tick goes on from
@@ -289,8 +295,9 @@ a beat. At a packet boundary it chooses in this order:
    types in turn.
 #. The leftover DWs with idle fill, or an idle beat.
 
-A TLP does not start while the framer still holds four DWs or more, so a
-replay's first TLP can wait one cycle behind the tail of the TLP before it.
+A TLP does not start while the framer still holds six DWs or more, nor with
+a DLLP while it holds four or more, so a replay's first TLP can wait one cycle
+behind the tail of the TLP before it.
 It also waits for a TLP in progress to end, since 128b/130b framing cannot cut
 a TLP short.
 
@@ -334,10 +341,19 @@ fill stops at 12 entries. The first replayed beat therefore never waits for a
 
 The count at the arbiter runs ahead of the FIFO as ``pclk`` sees it, by the
 three or four beats that are still crossing, and a short TLP or a lone DLLP
-can leave a beat without data. So a TLP other than a replay's first starts
-only when 12 beats are counted, and below that stock a grant that ends a
-packet fills the rest of its beat with IDL and a lone DLLP flushes. In L0 the
-FIFO as ``pclk`` sees it then keeps at least 3 beats at 32 GT/s.
+can leave a beat without data. So below a stock of 12 counted beats a grant
+that ends a packet fills the rest of its beat with IDL and a lone DLLP
+flushes. Every cycle then writes a beat, which is faster than the link at
+every rate, and only grants above that stock can leave a cycle without one.
+In L0 the FIFO as ``pclk`` sees it then keeps at least 3 beats at 32 GT/s.
+
+A TLP may start at any stock. Once started it must be sent to its length,
+and it cannot starve the FIFO on the way: every beat but the last carries
+four DWs or more, and below the stock the last one is padded. A TLP beat
+may also join a leftover of four or five DWs (section Packing), so
+back-to-back TLPs are taken at one beat a cycle. At 32 GT/s, for example,
+5-DW writes go out as 7 DWs every two cycles and fill 94.4% of the data
+stream, and TLPs whose last beat is full fill all of it.
 
 Examples. A replay of two TLPs (the first marked ``rp_first``), a new TLP, an
 ACK, a required UpdateFC for non-posted credits and a routine UpdateFC for
@@ -501,10 +517,11 @@ packet boundary with nothing waiting may fill the beat with IDL (a flush).
 
 A DLLP may lead a sop beat or trail an eop beat, never sit inside a TLP. The
 arbiter takes one DLLP and one source beat a cycle at most, and starts a new
-grant only while the leftover is 3 DWs or less. A grant adds at most 8 DWs, so
-the leftover never exceeds 7 and at most one beat leaves a cycle. Because
-packets start on a DW boundary and the shortest packet is an 8-byte DLLP, a
-beat holds at most three segments, the tail of one packet, one whole DLLP and
+grant only while the leftover is 3 DWs or less. A TLP beat without a DLLP
+adds at most 6 DWs and may also join a leftover of 4 or 5. A grant adds at
+most 8 DWs, so the leftover never exceeds 7 and at most one beat leaves a
+cycle. Because packets start on a DW boundary and the shortest packet is an
+8-byte DLLP, a beat holds at most three segments, the tail of one packet, one whole DLLP and
 the head of the next, so at most two packet boundaries fall in one beat.
 
 For example, in 128b/130b with 3 DWs left over (the last two TLP DWs and the
@@ -535,7 +552,11 @@ The ordered-set generator sends SDS and the first idle data blocks in
 Configuration.Idle and Recovery.Idle. When ``link_l0`` rises the framer lets
 the generator finish its block and continues the data stream from the next
 block boundary, without an SDS of its own. After an SDS the framer inserts no
-SKP until ``link_l0`` rises.
+SKP until ``link_l0`` rises. When either state leads to an ordered set instead
+(TS1 of Recovery.RcvrLock or Hot Reset, the TS1 of Disabled, an EIEOS), the
+generator first sends an idle data block with EDS in its last DW, and the
+ordered set follows it; a state that sends nothing, such as Detect, leaves
+the data stream without EDS.
 
 When the LTSSM asks to end the data stream, or ``link_l0`` falls, no new packet
 starts. Once the packet in progress has ended the framer pulses
@@ -543,9 +564,9 @@ starts. Once the packet in progress has ended the framer pulses
 with EDS in its last DW, but only once the generator offers its next ordered
 set (or 15 cycles after the pulse), so that the FIFO never runs dry between
 the EDS and the ordered set. In 8b/10b the stream simply ends at a beat
-boundary. If the source of a TLP in progress drops its valid while
-``link_l0`` is low (the data link going down), the rest of that TLP is given
-up.
+boundary. Link disable ends the data stream in the same way, so on every
+exit from L0 the TLP in progress is sent whole before ``link_l0`` falls and
+the data link goes down.
 
 DLLP requests
 ~~~~~~~~~~~~~
@@ -627,7 +648,9 @@ ACK/NAK processing
 
 The receive unit registers the last valid ACK or NAK of a beat in NAK-loop
 cycle 3. The check stage (cycle 4) addresses the index with (seq + 1)[5:0]
-and registers the range check. The update stage (cycle 5) acts on it:
+and registers the range check. An ACK or NAK in slot 0 that slot 1 overrides
+is range checked in the same cycle, only to count it as an error. The update
+stage (cycle 5) acts on it:
 
 #. An ACK or NAK is valid when ((NEXT_TRANSMIT_SEQ - 1) - seq) mod 4096 is at
    most ((NEXT_TRANSMIT_SEQ - 1) - ACKD_SEQ) mod 4096, where ACKD_SEQ already
@@ -665,9 +688,10 @@ replay cannot leave a gap inside the TLP.
      - Outcome
    * - NAK or replay-timer expiry
      - the replay-start register is reloaded and every read of a TLP not yet
-       started on the link is dropped. The TLP on the link ends whole, so a
-       TLP is never restarted in the middle, and the replay goes on from the
-       new start, marked as the first of a replay
+       started on the link is dropped, even a second copy of the TLP on the
+       link. The TLP on the link ends whole, so a TLP is never restarted in
+       the middle, and the replay goes on from the new start, marked as the
+       first of a replay
    * - ACK that acknowledges a TLP read but not yet started on the link, or
        the next TLP to read
      - the same reload and drop, from seq + 1 of the ACK, so no acknowledged
@@ -761,10 +785,20 @@ its first beat has the two reserved TX FIFO entries. So the loop takes 12
 cycles while the transmitter is between packets, and 13 when the framer still
 holds four or more DWs of the packet just ended. The limit is 13.
 
+Our own SKP ordered set cannot be cut either, and in 128b/130b it takes four
+beats. So in the three cycles after a NAK leaves the DLLP receive unit a due
+SKP does not put its EDS in the block, which holds it back once per SKP at
+most. A SKP already under way when the replay's first TLP is offered is then
+in its last beat and adds one cycle, within the 13.
+
 We read requirement 6 as applying while the transmitter is between packets. A
 TLP already on the link must finish first, because 128b/130b framing gives a
 TLP's length in its STP token and cannot cut it short. That wait, up to 18
 cycles for the largest TLP, is measured and reported apart from the 13 cycles.
+An ordered set under way is not set apart: a SKP that the NAK meets counts
+within the 13 cycles, and the bench's figure is the worst over NAKs aimed
+across our SKP in steps of 0.2 cycles, some of which find it already under way
+at the arbiter.
 
 Replay coverage
 ~~~~~~~~~~~~~~~
@@ -797,22 +831,23 @@ in the NAK-to-replay schedule.
        bank write registers, data half of the LCRC step. Start, index slot
        and duplicate test at STP
    * - 4
-     - bank write, or up to three cycles later while the reader holds the
+     - bank write, or up to four cycles later while the reader holds the
        bank. State half of the LCRC step, compare, verdict registered
    * - 5
      - sequence check, then commit into the index write register, or
        rewind
    * - 6
-     - index SRAM write
-   * - 7, 8
-     - index read, entry registered
-   * - 9
+     - index SRAM write, and the entry fetched from the write register
+       when the reader has fetched every earlier one
+   * - 7
+     - entry registered in the reader's queue
+   * - 8
      - the entry becomes the reader's current TLP
-   * - 10, 11
+   * - 9, 10
      - data read, ``tl_rx`` output register
 
 A TLP whose last DW is in the beat of cycle 1 shows its first beat on
-``tl_rx`` 11 cycles later, one cycle later when its LCRC is the last DW of a
+``tl_rx`` 10 cycles later, one cycle later when its LCRC is the last DW of a
 beat in 128b/130b (the EDB test needs the next DW).
 
 Deframer
@@ -923,11 +958,11 @@ with the last beat padded. The writing engine can complete two beats in one
 cycle (a full beat and the TLP's padded last beat) at consecutive addresses,
 so in different banks.
 
-Each bank has a write register with a spill register behind it, and the SRAM
-writes the older waiting beat in every cycle in which the reader does not take
-the bank. A beat that arrives while the write register's beat still waits
-pushes that beat into the spill register. The reader goes first because it
-must keep up with the link. A TLP that has passed its checks still holds its
+Each bank has a write register with two spill registers behind it, and the
+SRAM writes the oldest waiting beat in every cycle in which the reader does
+not take the bank. A beat that arrives while the write register's beat still
+waits pushes the waiting beats one register on. The reader goes first
+because it must keep up with the link. A TLP that has passed its checks still holds its
 credits until it leaves on ``tl_rx``, so a reader that falls behind the
 arrivals makes the partner wait for credits. With writes always first, the two
 address streams met whenever the arrivals skipped a cycle or wrote two beats,
@@ -942,25 +977,30 @@ checked TLPs queued for about 300 cycles before ``tl_rx``.
      - Outcome
    * - read and waiting write on one bank in a cycle
      - the read is done and the write waits a cycle
-   * - read on a bank whose write and spill registers are both full
-     - the older write is done and the read waits a cycle
+   * - read on a bank whose three registers are full, or whose write
+       waited for a read in the cycle before
+     - the oldest write is done and the read waits a cycle
    * - index write and index read in a cycle
-     - the write is done and the read waits a cycle
+     - the write is done and the read waits a cycle, unless the written
+       entry is the reader's next, which it takes from the write register
    * - reader and the index slot being written
      - only committed slots are read, so the reader never reads a slot in
        the cycle it is written
 
-A bank takes at most one new beat a cycle, and a bank with both registers full
-always writes, so no beat is lost. The reader's next beat is the next
-address, also across TLPs, so it takes the other bank, except where it passes
-a gap left by rejected TLPs (see below) and may take one bank in two cycles
-running. A beat therefore reaches its SRAM at most four cycles after it is
-loaded (cycle 7 for a beat of cycle 3), while the reader reads a TLP's first
-beat in cycle 10 at the earliest, so it never reads a beat that still waits.
+A bank takes at most one new beat a cycle, and a bank with all three
+registers full always writes, so no beat is lost. The reader's next beat is
+the next address, also across TLPs, so it usually takes the other bank.
+Where it passes gaps left by rejected TLPs (see below) it can take one bank
+in many cycles running, for example between one-beat TLPs that each follow a
+nullified copy, and the second rule of the table then lets a waiting write
+in every other cycle. A beat therefore reaches its SRAM at most five cycles
+after it is loaded (cycle 8 for a beat of cycle 3), while the reader reads a
+TLP's first beat in cycle 9 at the earliest, so it never reads a beat that
+still waits.
 Only TLPs with a few DW of payload (DR-1) bring more than one stored beat a
 cycle. Back-to-back TLPs
-of 9 DW, for example, store 3 beats for every 2.75 on the link, so both
-registers of a bank fill and the reader waits for the writes.
+of 9 DW, for example, store 3 beats for every 2.75 on the link, so the
+registers of a bank can fill and the reader then waits for the writes.
 
 At its STP (cycle 3) a TLP that is not a duplicate gets the current write
 pointer as its start and one of the 64 index slots. It is refused a place, so
@@ -1030,19 +1070,25 @@ NEXT_RCV_SEQ and bring a NAK, and the partner's replay fills the gap. A TLP
 that got a place but turns out to be a duplicate in cycle 5 (its twin was
 accepted meanwhile) is rejected as above.
 
-The reader prefetches one index entry, reads the data beats of the current
-entry from their banks and captures the SRAM data directly in the ``tl_rx``
-output register, or in a skid register when ``tl_rx_ready`` is low. It issues
-a read only when its data will have a register, so at most two beats wait
-(output register and skid register). ``tl_rx_end_dw`` is (len_dw - 1) mod 4.
-With ``tl_rx_ready`` high the reader gives one beat a cycle for TLPs of two
-beats or more and one TLP every two cycles for one-beat TLPs, because the
-index is read once a TLP. Index writes go first, though, so while TLPs arrive
-the reader reads the index only in the cycles that the writes leave.
-Back-to-back 3-DW TLPs at 32 GT/s (5 DW framed) bring 0.94 x 4 / 5 = 0.75
-index writes a cycle, which leaves the reader about one TLP in four cycles
-until the burst ends. The rest wait in the buffer, within their credits, and
-the reader is back to one TLP in two cycles once the burst is over.
+The reader prefetches up to three index entries into a queue, reads the data
+beats of the current entry from their banks and captures the SRAM data
+directly in the ``tl_rx`` output register, or in a skid register when
+``tl_rx_ready`` is low. It issues a read only when its data will have a
+register, so at most two beats wait (output register and skid register).
+``tl_rx_end_dw`` is (len_dw - 1) mod 4.
+
+The reader fetches an entry only when a queue place is free whatever it
+takes in that cycle, and each fetch fills its place one cycle later. Index
+writes go first, and the reader reads the index in the cycles that the writes
+leave. An entry written while the reader has fetched every earlier one is
+taken from the index write register instead, so a reader that keeps up never
+needs the port. With ``tl_rx_ready`` high the reader then gives one beat a
+cycle for TLPs of every length. A reader that has fallen behind, for example
+after ``tl_rx_ready`` was low, reads one entry in every cycle without an
+index write. It catches up unless one-beat TLPs keep arriving at one every
+two cycles or faster (3-DW TLPs at 32 GT/s bring 0.94 x 4 / 5 = 0.75 a
+cycle). It then delivers one TLP every two cycles, within the credits, until
+the arrivals slow down.
 
 On ``dl_down`` the reader finishes the TLP it has started on ``tl_rx`` and
 then clears its pointers. A TLP has started once its first beat has been read
@@ -1361,11 +1407,12 @@ at FFFFh advanced by three symbols otherwise.
 In 128b/130b every symbol advances the state except the symbols of a SKP
 ordered set, and an EIEOS block returns it to the lane's seed. Data-block
 symbols are scrambled. In TS1 and TS2 blocks symbol 0 is not scrambled and
-symbols 1 to 15 are. Other ordered sets are not scrambled. In a SKP block
-that follows a data block the transmitter puts {data parity, state[22:16]} in
-symbol 13, state[15:8] in symbol 14 and state[7:0] in symbol 15. The data
-parity is the XOR of every scrambled data-block bit sent on the lane since
-the last SDS or SKP. The receiver does not check these symbols.
+symbols 1 to 15 are. Other ordered sets are not scrambled. In every SKP block
+the transmitter puts {data parity, state[22:16]} in symbol 13, state[15:8] in
+symbol 14 and state[7:0] in symbol 15, with ~state[22] in place of the data
+parity when the block before was an ordered set. The data parity is the XOR
+of every scrambled data-block bit sent on the lane since the last SDS or SKP.
+The receiver does not check these symbols.
 
 Receive lane
 ~~~~~~~~~~~~
@@ -1376,10 +1423,14 @@ symbol of a block in 128b/130b), descrambles it, detects ordered sets for the
 LTSSM (section Link training), and writes the deskew FIFO. SKP ordered sets
 are dropped before the FIFO, whole blocks of any length in 128b/130b and
 single-word SKP ordered sets in 8b/10b, so SKPs that the PHY adds or removes
-never reach the core. A word with a PIPE decode or disparity error (any
+never reach the core. The word in which the PHY reports a removed set
+(``pipe_rx_status`` 010b) is descrambled from FFFFh, as the removed COM left
+the partner's scrambler. A word with a PIPE decode or disparity error (any
 ``pipe_rx_status`` of 1xxb) or a bad sync header is flagged as a lane error
-and reaches the deframer with its beat. The FIFO write side never waits for
-the reader.
+and reaches the deframer with its beat. So is the first word after a SKP
+block in 128b/130b when the data block before the SKP did not end with the
+lane's symbol of EDS, because the deframer never sees the SKP itself. The
+FIFO write side never waits for the reader.
 
 Deskew
 ~~~~~~
@@ -1588,16 +1639,17 @@ leave the 24 ms timeout longer than that, which needs a divisor of 4 or more.
 A timeout of T us expires between T - 1 and T ticks after the state is
 entered, and a wait of at least 1 us counts two ticks.
 
-"Received" means that a lane has seen eight consecutive identical TS1 or TS2.
-The LTSSM clears this detection on every state change (and in equalization
-Phase 3 after each request it handles), so a condition is met only by ordered
-sets that arrive after the state was entered. The clear is a toggle that the
-lanes echo once their flags are down, and the LTSSM ignores the flags until
-two cycles after the echo. "On all lanes" means on each of lanes 0 to 3, with
-the same field values unless a lane number is meant. The partner should
-therefore keep sending the same ordered set for 8 plus 16 (or 32) ordered sets
-before it expects a reaction. "Sent" counts complete ordered sets handed to
-the transmit path from the moment the stated condition became true.
+"Received" means that a lane has seen eight consecutive identical TS1 or TS2,
+and a lane reports the newest such run. The LTSSM clears this detection on
+every state change (and in equalization Phase 3 after each request it
+handles), so a condition is met only by ordered sets that arrive after the
+state was entered. The clear is a toggle that the lanes echo once their flags
+are down, and the LTSSM ignores the flags until two cycles after the echo. "On
+all lanes" means on each of lanes 0 to 3, with the same field values unless a
+lane number is meant. The partner should therefore keep sending the same
+ordered set for 8 plus 16 (or 32) ordered sets before it expects a reaction.
+"Sent" counts complete ordered sets handed to the transmit path from the
+moment the stated condition became true.
 
 Ordered sets
 ~~~~~~~~~~~~
@@ -2118,9 +2170,9 @@ ordered sets can come between them:
 * the end of what the state before was sending. A training set or idle block
   already started is finished. From L0 the framer first ends the data stream
   as on every exit from L0 (section Start and end of the data stream). From
-  Recovery.Idle at 8 GT/s and above the idle data blocks are followed by the
-  first TS1 without an EDS, as when Recovery.Idle returns to
-  Recovery.RcvrLock.
+  Recovery.Idle at 8 GT/s and above the generator ends its idle data stream
+  with an idle block that carries EDS in its last DW, as on every ordered set
+  that follows Configuration.Idle or Recovery.Idle.
 * SKP ordered sets, on the framer's schedule (section SKP schedule).
 * at 8 GT/s and above, an EIEOS when 32 TS1 or TS2 have been sent since the
   last one, counting those of the states before. One that falls due with the
@@ -2134,12 +2186,13 @@ as soon as any lane leaves electrical idle. A bit set again after 12 ms in
 Detect.Quiet therefore starts detection at once.
 
 The data link goes down at the entry into Disabled, in the same cycles as at
-an entry into Detect.Quiet from L0. ``link_l0`` falls and new TLPs are
-blocked from the entry, and ``dl_down`` is set from the cycle after it. The
-data link returns to DL_Inactive, so ``tl_link_up`` falls, ``tl_tx_ready`` is
-low until the next DL_Active, TLPs not yet acknowledged are lost, a TLP
-already started on ``tl_rx`` is finished and the rest of the receive buffer
-is dropped, and ``IRQ_STATUS.link_down`` is set.
+an entry into Detect.Quiet from L0. From L0 the LTSSM enters Disabled only
+at ``end_data_stream_done``, with new TLPs blocked from the cycle that sees
+the 0. ``link_l0`` falls at the entry, and ``dl_down`` is set from the cycle
+after it. The data link returns to DL_Inactive, so ``tl_link_up`` falls,
+``tl_tx_ready`` is low until the next DL_Active, TLPs not yet acknowledged
+are lost, a TLP already started on ``tl_rx`` is finished and the rest of the
+receive buffer is dropped, and ``IRQ_STATUS.link_down`` is set.
 
 PIPE control
 ~~~~~~~~~~~~
@@ -2148,17 +2201,25 @@ The LTSSM makes one PIPE request at a time. Its core half holds the whole
 request (rate, power-down, detection, 72 bits of coefficients, polarity) in
 registers and toggles a request bit. The ``pclk`` half samples the values and
 the toggle through synchronizers, uses the toggle one register later than the
-values, and loads its PIPE output registers at once. When the rate or
+values, and loads its PIPE output registers at once, or for a change of rate
+or power-down once every transmitter is in electrical idle. When the rate or
 power-down changes or detection is asked for, it waits for a rising
 ``pipe_phy_status`` on each of the four lanes (taking ``pipe_rx_status``
 011b in that cycle as a detected receiver), drops ``pipe_tx_detect_rx``, and
 toggles its acknowledge one cycle after the detection result has settled.
-Coefficient and polarity changes are acknowledged without waiting. The core
-half takes the result through a synchronizer and the acknowledge one register
-later. A new request abandons one that still waits for the PHY. The rate only
-changes in electrical idle (Recovery.Speed and Detect.Quiet). Power-down is
-P1 in Detect, in L1.Idle and after reset, and P0 from Polling.Active to
-L1.Entry and in Disabled.
+Coefficient and polarity changes are acknowledged without waiting. The
+``pclk`` half also returns the toggle of the request it has taken, one cycle
+after it loads the request. The core half takes the result through a
+synchronizer and both toggles one register later, and counts a request done
+when both match its own toggle. The rate only changes in electrical idle
+(Recovery.Speed and Detect.Quiet). Power-down is P1 in Detect, in L1.Idle and
+after reset, and P0 from Polling.Active to L1.Entry and in Disabled.
+
+A new request abandons one that still waits for the PHY. The LTSSM sends it
+at once, and the core half passes it on as soon as the ``pclk`` half has taken
+the waiting one. On taking it the ``pclk`` half sets its acknowledge to the
+abandoned request's toggle, so the abandoned request is never reported done
+and a request that the PHY never answers holds up no later one.
 
 .. list-table::
    :header-rows: 1
@@ -2683,7 +2744,14 @@ base specification allows at 32 GT/s with the PHY's own SKP changes on top,
 which releases 1.0 and 1.1 cannot do (section Deskew). Everything else in this
 specification holds for release 2.0 as written, apart from the outline, the
 pin positions, the spare cells, the behaviour beyond the absorbed skew and the
-new ``STATUS`` field described below.
+new ``STATUS`` field described below, and the defects below.
+
+Release 2.1 is release 2.0 with fourteen defects of its RTL mended
+(deep/r21/rtl.patch, with deep/r21/tb.patch for the testbench, applied after
+release 2.0's patches), laid out again on release 2.0's outline. This
+specification states release 2.1's behaviour throughout. Releases 1.0, 1.1
+and 2.0 keep the defects that the design review lists for release 2.1 (rows
+F-1 to F-15), each shown by the bench run named there.
 
 Its sources are release 1.0's with ECO 1's patches, which make release 1.1,
 and four more. deep/deep_rtl.patch sets the default of ``LANE_DESKEW_DEPTH``
@@ -2836,35 +2904,20 @@ wrong data passes. The lane-skew runs of the testbench check the 10-word
 limit at 16 GT/s, 9 words at 32 GT/s with either outcome accepted, and 11
 words at 32 GT/s and 12 at 16 GT/s, where the flag must come.
 
-Derivative: ECO 2 candidate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Derivative: deframer restart on a seek
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trace of the ``lane_stop`` run after release 2.0 was signed off found a
-defect of the block. A seek drops every word up to its marker, so the
-ordered sets that would end the data stream never reach the deframer. A TLP
-cut by a lane's lock loss is then still in progress when the next data
-stream begins, and its stale length ends the stream with a framing error.
-That counts an LCRC error, or sends the link to Recovery a second time. The
-partner's replay of the NAKed TLP can then meet the second Recovery and is
-lost until the partner's replay timer runs out (3 us). The run passes
-because the traffic completes in the end. A probe outside the committed
-checks saw a second Recovery in 39 and an LCRC error in 21 of 60 lock losses
-(``lane_stop`` alone, seeds 1 to 30), and a replay on the partner's timer in
-about half of the seeds.
-
-The fix is held as an ECO 2 candidate in deep/eco2 and is not part of
-release 2.0. eco2_rtl.patch makes the deframer start clean in every cycle
-that the deskew seeks with no beat, as it does at a rate change, and abort
-the TLP in progress, which is NAKed and counted in no error register. A NAK
-also waits while the LTSSM ends the data stream and goes out once L0
-returns, so that the replay it asks for is not sent into our own Recovery.
-eco2_tb.patch makes ``lane_stop`` require exactly one exit from L0, no LCRC
-error and no replay on the partner's timer for each lock loss. ``make
-deep-eco2-check`` runs the sign-off bench's ``short_tlps,lane_stop`` run
-with the stricter check on release 2.0, where it fails, and with the fix,
-where it passes. The candidate has not been through layout or sign-off.
-Release 2.0 has spare cells for such a change (section Derivative: spare
-cells).
+A seek drops every word up to its marker, so the ordered sets that would end
+the data stream never reach the deframer. A TLP cut by a lane's lock loss
+would then still be in progress when the next data stream begins, and its
+stale length would end that stream with a framing error. The deframer
+therefore starts clean in every cycle that the deskew seeks with no beat, as
+it does at a rate change, and aborts the TLP in progress, which is NAKed and
+counted in no error register. A NAK also waits while the LTSSM ends the data
+stream and goes out once L0 returns, so that the replay it asks for is not
+sent into our own Recovery. The ``lane_stop`` run requires exactly one exit
+from L0 for each lock loss, no LCRC error and no replay on the partner's
+timer.
 
 Derivative: outline
 ~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-# Release 2.0, the deep-deskew derivative, on its own outline
+# Release 2.1, the deep-deskew derivative, on its own outline
 include = "signoff/pcie_dll_deep.limits.toml"
 design = "deep/design.json"
 patience = 4
@@ -6,7 +6,7 @@ patience = 4
 # clk_cfg is clk_core divided by two in the chip clock generator, edge-aligned at the block's pins
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# release 1.1's sources with deep/*.patch applied (make deep-sources), their synthesis and the derivative's
+# release 1.1's sources with deep/*.patch and deep/r21/*.patch applied (make deep-sources), their synthesis and the derivative's
 # routed database (make deep-finish)
 [files]
 synth = "build/deep/synth/synth.v"
@@ -45,6 +45,15 @@ reason = "registers are 32-bit words: byte address bits 1:0 select nothing"
 what = "unread_input"
 names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register has a writable field above bit 24"
+
+# back-to-back TLPs of each length from 3 to 33 DW at 32 GT/s, the worst ratio to what one beat a cycle gives
+[[goal]]
+figure = "bench_tx_short_ratio_pct"
+min = 99
+
+[[goal]]
+figure = "bench_rx_short_ratio_pct"
+min = 99
 
 [power]
 mode = "func"
