@@ -26,8 +26,8 @@ words at the lower rates, on a new outline with spare cells (pcie_dll
 specification, section Derivative: deeper deskew). It is a new hard block,
 not an ECO of release 1.1, and the chip takes new views for it. Release 2.1
 is release 2.0 with fourteen RTL defects mended (pcie_dll specification and
-interface state the behaviour), laid out again on the same outline with the
-same pins, so the chip takes release 2.1's views in place of release 2.0's.
+interface state the behaviour), laid out again on the same outline, so the
+chip takes release 2.1's views in place of release 2.0's.
 Of what the chip sees, the resets change: ``rst_core_n`` puts the
 transmitters in electrical idle before the PIPE rate and power-down return
 to their reset values, and after ``rst_pclk_n`` alone a rate or power-down
@@ -42,8 +42,12 @@ database equals the one the views were written from):
   inset 1.08 um on every side, so the chip's slot grows by 8.53 um along the
   strip and 1.89 um across it. Pin edges, layers, groups and lane order are
   unchanged, but every pin moves with the larger die: ``clk_core`` sits at
-  202.476 um on the north edge (was 198.252) and ``pclk`` at 192.012 um on
-  the south edge (was 187.788). The abstract is ``views/deep/pcie_dll.lef``
+  202.476 um on the north edge (was 198.252). The pins' places along their
+  edges follow the placement, so release 2.1's differ from release 2.0's:
+  the ``tl_tx`` group sits at 237.036 to 249.804 um on the north edge (was
+  358.764 to 371.532 in release 2.0) and ``pclk`` at 204.684 um on the south
+  edge (was 192.012), with the PIPE control pins beside it; every other pin
+  moved by 1.44 um or less. The abstract is ``views/deep/pcie_dll.lef``
   and the pin table doc/pins_deep.rst, both written by ``make deep-views``
   and held equal to the rebuild by the sign-off command's ``rebuilt`` check.
 - Timing views. ``views/deep/pcie_dll_slow.lib`` and
