@@ -89,10 +89,12 @@ output_ns = [0.0, 4.0]
 # toggles pass two-flop synchronizers. The multi-bit groups that also pass them are held stable around a
 # handshake: the PIPE controls (held_*) from before request_toggle turns until acknowledge_toggle returns, the
 # detection result until the acknowledge, the deskew boundary pointers from the seek until seek_ack, and the
-# FIFO pointers are Gray coded, so one bit changes a cycle.
+# FIFO pointers are Gray coded, so one bit changes a cycle. The training-set fields (seen_*) follow the current
+# run of identical sets only while their flag is low, so they hold for at least a set before the flag rises; a
+# newer run replaces them three pclk cycles after the flag has fallen and three before it rises again.
 [[crossing]]
 scheme = "synchroniser"
-from = ["lanes.deskew.seek_request", "lanes.lane[*].column.os_detect.eieos_seen", "lanes.lane[*].column.os_detect.eios_seen", "lanes.lane[*].column.os_detect.idle_seen", "lanes.lane[*].column.os_detect.run_pad", "lanes.lane[*].column.os_detect.run_symbols", "lanes.lane[*].column.os_detect.run_ts2", "lanes.lane[*].column.os_detect.ts_inverted", "lanes.lane[*].column.os_detect.ts_seen", "lanes.lane[*].column.os_detect.ei_exit", "lanes.lane[*].column.rx_decode.rx_elec_idle_q", "lanes.lane[*].column.rx_decode.rx_valid_q", "lanes.lane[*].column.rx_fifo.boundary", "lanes.lane[*].column.rx_fifo.write_gray", "lanes.pclk_control.clear_ack", "lanes.pclk_control.seek_ack", "lanes.pclk_control.tx_read_gray", "lanes.tx_write_control.write_gray", "ltssm.ts_clear", "pipe_control.held_deemph", "pipe_control.held_detect", "pipe_control.held_polarity", "pipe_control.held_power_down", "pipe_control.held_rate", "pipe_control.request_toggle", "pipe_outputs.acknowledge_toggle", "pipe_outputs.detect_result"]
+from = ["lanes.deskew.seek_request", "lanes.lane[*].column.os_detect.eieos_seen", "lanes.lane[*].column.os_detect.eios_seen", "lanes.lane[*].column.os_detect.idle_seen", "lanes.lane[*].column.os_detect.seen_pad", "lanes.lane[*].column.os_detect.seen_symbols", "lanes.lane[*].column.os_detect.seen_ts2", "lanes.lane[*].column.os_detect.ts_inverted", "lanes.lane[*].column.os_detect.ts_seen", "lanes.lane[*].column.os_detect.ei_exit", "lanes.lane[*].column.rx_decode.rx_elec_idle_q", "lanes.lane[*].column.rx_decode.rx_valid_q", "lanes.lane[*].column.rx_fifo.boundary", "lanes.lane[*].column.rx_fifo.write_gray", "lanes.pclk_control.clear_ack", "lanes.pclk_control.seek_ack", "lanes.pclk_control.tx_read_gray", "lanes.tx_write_control.write_gray", "ltssm.ts_clear", "pipe_control.held_deemph", "pipe_control.held_detect", "pipe_control.held_polarity", "pipe_control.held_power_down", "pipe_control.held_rate", "pipe_control.request_toggle", "pipe_outputs.acknowledge_toggle", "pipe_outputs.detect_result", "pipe_outputs.taken_toggle"]
 reason = "two-flop synchronizers: flags, toggles, Gray FIFO pointers, and multi-bit groups held stable around a request and acknowledge handshake"
 
 [[crossing]]
