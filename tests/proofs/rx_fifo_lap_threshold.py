@@ -12,7 +12,7 @@ import solver
 # Entry e is written only while the write address is e, and the address follows the pointer modulo the depth,
 # so entry 2 sees the pointer at 2 or 14, where "at least 8" and "at least 12" agree. Entry 8 sees 8 and 20,
 # where they do not, which the wrong twin claims.
-LAP_TERM = "{write_ptr >= POINTER_BITS'(DEPTH), word_error,"
+LAP_TERM = "{write_ptr >= POINTER_BITS'(DEPTH), word_error"
 
 CLOCK_GATE_MODEL = """// Model of the kit's integrated clock gate for the proof: the enable is latched while the clock is low.
 module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
