@@ -574,8 +574,8 @@ deep-fix-check`` runs each on both). Release 2.1's RTL is release 2.0's with
      - medium
      - The reader queues up to three index entries and takes an entry from
        the index write register when it has fetched every earlier one
-       (section Receive buffer reader). 5-DW TLPs still reach 92.3% of the
-       data stream against 94.3% for one beat a cycle, a listed miss.
+       (section Receive buffer). 5-DW TLPs still reach 92.8% of the data
+       stream against 94.3% for one beat a cycle (run 042), a listed miss.
      - ``short_tlp_rate``, figure ``rx_short_ratio_pct`` (open)
    * - F-5
      - A receiver detection that the PHY never answers leaves the PIPE
@@ -619,7 +619,7 @@ deep-fix-check`` runs each on both). Release 2.1's RTL is release 2.0's with
        15.
      - low
      - Every SKP block carries the LFSR, with ~LFSR[22] after an ordered
-       set (section Scrambling).
+       set (section Scramblers).
      - ``skp_after_os``
    * - F-11
      - 33 training sets between EIEOS at 32 GT/s.
@@ -651,8 +651,7 @@ deep-fix-check`` runs each on both). Release 2.1's RTL is release 2.0's with
    * - F-15
      - Configuration.Idle or Recovery.Idle at 8 GT/s and above that leads to
        an ordered set: the idle data stream is not ended by EDS, which the
-       partner takes as a framing error (found by the ``recovery_idle_surplus``
-       run once F-2 was mended).
+       partner takes as a framing error.
      - low
      - The ordered-set generator ends its idle data stream with an idle
        block carrying EDS (section Start and end of the data stream).

@@ -35,7 +35,7 @@ change that the PHY has not answered stays on the pins and the LTSSM carries
 on in its state, going to Recovery only from L0 (pcie_dll interface, Clocks
 and resets). The rest of this page describes
 releases 1.0 and 1.1; for release 2.1 these points change, with figures from
-its routed layout (@RUN@, ``make signoff-2.1`` from a clean checkout, whose
+its routed layout (run 042, ``make signoff-2.1`` from a clean checkout, whose
 database equals the one the views were written from):
 
 - Outline. The block is 393.66 x 87.48 um (was 385.128 x 85.59), with its core
@@ -53,14 +53,15 @@ database equals the one the views were written from):
 - Timing views. ``views/deep/pcie_dll_slow.lib`` and
   ``views/deep/pcie_dll_fast.lib``, each written in a session with only its
   corner loaded. Port budgets, clocks and modes are those of release 1.x.
-- Clock trees. Insertion is 319.3 ps for ``clk_core``, 306.1 ps for
-  ``clk_cfg`` and 291.1 ps for ``pclk`` at the slow corner (175.9, 168.5 and
-  153.5 ps at the fast corner), 25 ps more than release 1.0's on
-  ``clk_core`` and 51 ps more on ``pclk``, with 25.0, 6.1 and 18.0 ps of
-  skew. The ten SRAM clocks keep their -100 ps row in the derivative's own
-  skew table (flow/deep_skew_table.tcl), matched on the routed tree within
-  6 ps (doc/skew_table_deep.rst). The chip's tree must be balanced to the
-  new views' arcs.
+- Clock trees. Insertion is 313.9 ps for ``clk_core``, 312.2 ps for
+  ``clk_cfg`` and 255.9 ps for ``pclk`` at the slow corner (174.9, 168.6 and
+  145.4 ps at the fast corner), 19.7 ps more than release 1.0's on
+  ``clk_core`` and 16.2 ps more on ``pclk``, with 25.2, 4.2 and 12.5 ps of
+  skew (release 2.0: 319.3, 306.1 and 291.1 ps). The ten SRAM clocks keep
+  their -100 ps row in the derivative's own skew table
+  (flow/deep_skew_table.tcl), matched on the routed tree within 8.3 ps
+  (doc/skew_table_deep.rst). The chip's tree must be balanced to the new
+  views' arcs.
 - PHY. The block absorbs 8 words at 32 GT/s in all, of which the base
   specification's 5 ns and two words of SKP changes take 7, so the PHY's own
   fixed skew between its lanes must stay within 1 ns (pcie_dll interface,
