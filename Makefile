@@ -72,7 +72,8 @@ unit:
 
 # Proofs of drawn mutants that survive the bench because they change no output, or none with legal TLPs: each
 # must prove, and its wrong twin must fail, on the ECO's patched copy (these modules are release 1.0's), and the
-# lap bit of the receive FIFO on the derivative's copy, whose depth is 12
+# lap bit of the receive FIFO, the replay controller's clear term and the LTSSM's quiet generator in L0 on the
+# derivative's copy, whose depth is 12 and whose replay controller and LTSSM release 2.1 changes
 .PHONY: proofs
 proofs: eco-sources deep-sources
 	python3 tests/proofs/rx_fifo_lap_threshold.py --rtl $(DEEP_SRC)/rtl --out $(BUILD)/proofs/rx_fifo_lap_threshold
@@ -81,12 +82,18 @@ proofs: eco-sources deep-sources
 	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term
 	python3 tests/proofs/replay_clear_term.py --bad --rtl $(ECO_BUILD)/src/rtl/dltx/pcie_replay_ctrl.sv \
 	  --clock-gate $(ECO_BUILD)/src/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term_bad
+	python3 tests/proofs/replay_clear_term.py --rtl $(DEEP_SRC)/rtl/dltx/pcie_replay_ctrl.sv \
+	  --clock-gate $(DEEP_SRC)/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term_deep
+	python3 tests/proofs/replay_clear_term.py --bad --rtl $(DEEP_SRC)/rtl/dltx/pcie_replay_ctrl.sv \
+	  --clock-gate $(DEEP_SRC)/rtl/lib/pcie_clock_gate.sv --out $(BUILD)/proofs/replay_clear_term_deep_bad
 	python3 tests/proofs/tx_arbiter_reserve.py --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_arbiter_reserve
 	python3 tests/proofs/tx_arbiter_reserve.py --bad --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_arbiter_reserve_bad
 	python3 tests/proofs/tx_open_stream.py --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream
 	python3 tests/proofs/tx_open_stream.py --bad --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream_bad
 	python3 tests/proofs/tx_open_stream_quiet.py --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream_quiet
 	python3 tests/proofs/tx_open_stream_quiet.py --bad --rtl $(ECO_BUILD)/src/rtl --out $(BUILD)/proofs/tx_open_stream_quiet_bad
+	python3 tests/proofs/tx_open_stream_quiet.py --rtl $(DEEP_SRC)/rtl --out $(BUILD)/proofs/tx_open_stream_quiet_deep
+	python3 tests/proofs/tx_open_stream_quiet.py --bad --rtl $(DEEP_SRC)/rtl --out $(BUILD)/proofs/tx_open_stream_quiet_deep_bad
 
 # Surviving drawn mutants that a unit testbench catches: each script runs the testbench on an unchanged copy,
 # which must pass, and on a mutated one, which must fail
