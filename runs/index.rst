@@ -428,3 +428,33 @@ bench and documents.
      - 0
      - 17,141
      - 040-releases-1.x-again
+   * - 041
+     - 215d548, e2c3425 (release 2.1)
+     - fix check and runs on releases 1.x in the working tree, trial layout, GDS from a clean checkout, whole sign-off (FAIL on crossings)
+     - +32.3 (command)
+     - 0
+     - +13.0 (command, FF)
+     - 0
+     - 0
+     - 18,133
+     - 041-release-2.1-first
+   * - 042
+     - 7b27a28 (release 2.1)
+     - GDS from a clean checkout, whole sign-off (OPEN on the listed receive goal) with every own check
+     - +32.3 (command)
+     - 0
+     - +13.0 (command, FF)
+     - 0
+     - 0
+     - 18,133
+     - 042-release-2.1
+   * - 043
+     - 82c146b (release 2.1)
+     - testbench additions: the command's design, bench, coverage, mutants and goals in the working tree
+     - (not timed)
+     - (not timed)
+     - (not timed)
+     - (not routed)
+     - (not routed)
+     - (not measured)
+     - 043-release-2.1-bench

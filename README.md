@@ -5,12 +5,13 @@
 keeps sent TLPs in a replay buffer until they are acknowledged, checks and buffers received TLPs until their
 LCRC has checked, and trains the link from Detect to L0 at 32 GT/s with equalization. Toward the transaction
 layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The block is one flat level with
-ten SRAM macros in a 4.5:1 strip, closed with scheduled clock skew on the SRAM clocks. Three releases stand in
-this repository: release 2.0, a derivative with deeper deskew FIFOs on its own outline (393.66 x 87.48 um,
-76,223 placed cells); release 1.1, release 1.0 with one functional ECO on its routed database; and release
-1.0 (385.128 x 85.59 um, 71,721 placed cells).
+ten SRAM macros in a 4.5:1 strip, closed with scheduled clock skew on the SRAM clocks. Three releases are
+built from this repository: release 2.1, the derivative with deeper deskew FIFOs on its own outline
+(393.66 x 87.48 um, 77,973 placed cells), which mends fourteen RTL defects of release 2.0; release 1.1,
+release 1.0 with one functional ECO on its routed database; and release 1.0 (385.128 x 85.59 um, 71,721
+placed cells). Release 2.0 (commit e288a14) is superseded by release 2.1.
 
-![Floorplan of release 2.0 (run 039): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
+![Floorplan of release 2.1 (run 042): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst),
@@ -18,6 +19,132 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 routed trees in [doc/skew_table.rst](doc/skew_table.rst) and [doc/skew_table_deep.rst](doc/skew_table_deep.rst),
 the pins in [doc/pins.rst](doc/pins.rst) and [doc/pins_deep.rst](doc/pins_deep.rst), and the runs of the flow
 in [runs/index.rst](runs/index.rst). Release 1.0's layout picture is [doc/layout.png](doc/layout.png).
+
+## Release 2.1: fourteen RTL defects of release 2.0 mended
+
+Release 2.1 is release 2.0 with fourteen defects of its RTL mended, each of which showed at the ports, laid
+out again on release 2.0's outline with its spare cells and skew table. The RTL change is
+`deep/r21/rtl.patch` and the testbench change `deep/r21/tb.patch`, applied after release 2.0's patches by
+`make deep-sources`. Every mend is stated where the specification describes the behaviour (doc/plan.rst,
+doc/interface.rst, doc/integration.rst), and doc/design_review.rst (Release 2.1, F-1 to F-15) gives each
+failing case, its fix and its run. Each defect has a run in the sign-off bench that fails on release 2.0's
+RTL and passes on release 2.1's: `make deep-fix-check` builds the bench on both and runs the sixteen runs of
+`tests/fixes/runs.txt` on each (run 041).
+
+| Defect (review row) | Unit mended | Bench run | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|
+| A replay reloaded while it runs, then an ACK of every TLP: transmission stops for good (F-1) | replay control | `replay_reload` | 0 of 3 new TLPs reach the partner | pass |
+| Training-set detection freezes on sets that do not move the state on (F-2) | lane ordered-set detection, LTSSM | `polling_surplus`, `recovery_idle_surplus` | Polling.Configuration and Recovery.Idle time out | pass |
+| Back-to-back short TLPs on transmit (F-3) | transmit arbiter and packing | `short_tlp_rate` | worst ratio 14.41% | 99.73% |
+| Back-to-back one- and two-beat TLPs on receive (F-4) | receive buffer reader | `short_tlp_rate` | worst ratio 49.71% | 98.34% at 5 DW, a listed miss |
+| A receiver detection never answered leaves Detect.Quiet for good (F-5) | PIPE control | `detect_unanswered` | no receiver detection again | pass |
+| `rst_pclk_n` while a PIPE request waits is taken for the PHY's answer (F-6) | PIPE control | `pclk_reset_request` | the lanes leave electrical idle before the PHY answers | pass |
+| Link disable cuts a TLP on the link (F-7) | LTSSM, transmit arbiter | `link_disable_in_tlp` | the partner sees framing or LCRC errors | pass |
+| A SKP ordered set removed by the PHY at 8b/10b upsets the descrambler (F-8) | receive lane decoder | `skp_removed_8b10b` | 24 TLPs with a bad LCRC | pass |
+| A lane's loss of lock in L0 counts `ERR_LCRC` or a second Recovery (F-9) | deframer, NAK timing | `short_tlps,lane_stop` | one loss takes the link out of L0 twice | pass |
+| SKP symbols 13 to 15 after an ordered-set block (F-10) | transmit lane | `skp_after_os` | 00h 00h 00h | pass |
+| 33 training sets between EIEOS at 32 GT/s (F-11) | ordered-set generator | `eieos_interval` | 13 intervals of 33 | pass |
+| A SKP block without EDS is not caught (F-12) | receive lane | `skp_without_eds` | `ERR_RECEIVER` 0, no Recovery | pass |
+| Rate and power-down change before electrical idle on a core reset (F-13) | PIPE control | `core_reset_idle` | `pipe_rate` 4 to 0 with the transmitters active | pass |
+| An out-of-range ACK beside a good one is not counted (F-14) | DLLP receive, replay control | `ack_range_pair` | `ERR_DLLP` 0 of 8 | pass |
+| The idle data stream of Configuration.Idle and Recovery.Idle ends without EDS (F-15) | ordered-set generator | `recovery_idle_surplus` | not reached (the run stops at F-2) | pass |
+| NAK to replay behind our SKP already under way (requirement 6) | transmit arbiter (a due SKP's EDS waits after a NAK) | `nak_latency` | 14 core cycles | 11 core cycles |
+
+**Listed miss.** Back-to-back 5-DW posted writes on receive at 32 GT/s carry 92.77% of the data stream
+against the 94.3% that one beat a cycle gives, a ratio of 98.34%, under the 99% bar (requirement 1, exit
+criterion 2). A 5-DW TLP is two beats on `tl_rx`, and the link brings 1.06 beats a cycle, so `tl_rx` must
+give a beat in every cycle. It gives none in about 2% of the cycles of the measurement window (30 of 1,573 cycles at 5 DW),
+where the writes of arriving beats take a bank's one SRAM port from the reader (pcie_dll specification,
+section Receive buffer); the TLPs then wait in the buffer with their credits, and the partner waits for credit.
+Every other length from 3 to 33 DW meets the bar each way (`short_tlp_rate`; sign-off goals
+`bench_tx_short_ratio_pct` 99.73% and `bench_rx_short_ratio_pct` 98.34%, the worst ratio over the lengths).
+The receive goal stands in `signoff/pending` with its figure and cause, so release 2.1 is not SIGNOFF
+PASS.
+
+Releases 1.0 and 1.1 stay byte for byte and keep these defects. The same runs were run on their RTL with
+release 2.1's testbench (run 041):
+
+| Defect | Release 1.0 | Release 1.1 |
+|---|---|---|
+| F-1 to F-8, F-10 to F-14, and NAK to replay behind a SKP | kept: each run fails as on release 2.0 | kept: each run fails as on release 2.0 |
+| F-9 (lock loss) | not shown: the `short_tlps,lane_stop` run passes on their RTL (seed 1). Their deframer is release 2.0's but for the Recovery request that release 2.0 added, so the defect is not ruled out either | as release 1.0 |
+| F-15 (EDS) | kept: the same ordered-set generator; the run stops at F-2 first, so it does not show it | as release 1.0 |
+| Short TLPs | transmit worst ratio 14.53%, receive 69.90% | the same |
+
+Scripts of earlier changes that release 2.1 no longer needs stay in the tree, outside the build and CI:
+the ECO 2 candidate of release 2.0 (`deep/eco2/eco2_rtl.patch`, `deep/eco2/eco2_tb.patch`), now part of
+`deep/r21/*.patch`, and its check `tests/eco2/stream_cut.sh`, which run as `make deep-eco2-check` at commit
+d3675d6. Release 2.0 itself is commit e288a14 (run 039); `make signoff-2.0` there rebuilds it.
+
+**Release 2.1 ends SIGNOFF OPEN, with the one listed miss, at commit 7b27a28.** Run 042
+(runs/042-release-2.1.rst) ran `make signoff-2.1 SIGNOFF_ARGS=--record THREADS=8` in a fresh clone with an
+empty build folder at that commit. It built release 2.1 from the sources to GDS and its views, the layout
+came out byte for byte as the working tree's (SHA-1 of `6_final.odb` 97c45243d18cff766151b35e00a23111dc43c2cb),
+and the sign-off command ended **SIGNOFF OPEN** on `signoff/pcie_dll_deep.toml`: 29 passed, goals open on
+`bench_rx_short_ratio_pct` alone (98.34 against 99, the row in `signoff/pending`), frozen, antenna, levels
+and record not applicable. Every own check passed on the same database. Its record is in runs/signoff.csv.
+The release bars (`--release`) were not run for release 2.1. Commit 82c146b, after the record run, adds the
+ACK sweep to `replay_reload` and a check to `recovery_idle_surplus` in the testbench patch (the RTL is
+unchanged); run 043 ran the command's `design`, `bench`, `coverage`, `mutants` and `goals` on it
+(runs/043-release-2.1-bench.rst: all pass, goals open on the same receive ratio; mutant 94 is now caught). The first whole run, run 041 at e2c3425, failed on `crossings` only, whose entries did not yet
+name the lanes' new registers (commit 48459ee).
+
+### Release 2.1 targets and results
+
+Every figure of release 2.1 comes from run 042: the sign-off command's whole run on
+`signoff/pcie_dll_deep.toml` (recorded in runs/signoff.csv) or the own checks in the same run. Release 2.0's
+column is run 039's. SRAM timing and power rest on the typical-only SRAM views, so every figure that involves
+an SRAM is an estimate.
+
+| Target (requirements, section 4, exit criteria, locked goals) | Limit | Release 2.1, run 042 | Release 2.0, run 039 | Source |
+|---|---|---|---|---|
+| Setup, SS, `func` | WNS >= 0 | +32.3 ps (TT +207.5, FF +271.5); `shift` +5.18 ns | +35.3 ps (TT +211.1, FF +270.7); `shift` +5.39 ns | sign-off, `slack` |
+| Hold, SS, TT and FF | WNS >= 0 | +33.6, +20.2, +13.0 ps | +38.1, +26.3, +15.8 ps | sign-off, `slack` |
+| Clock slew | <= 60 ps | 28.6 ps | 31.0 ps | sign-off, `clocks` |
+| Insertion delay before offsets | <= 350 ps | clk_core 313.9, clk_cfg 312.2, pclk 255.9 ps | clk_core 319.3, clk_cfg 306.1, pclk 291.1 ps | `make deep-check-targets` |
+| Skew among sinks without an offset | <= 80 ps | 25.2, 4.2, 12.5 ps | 25.0, 6.1, 18.0 ps | `make deep-check-targets` |
+| Scheduled offsets (ten SRAM clocks, -100 ps, the derivative's own table) | within 15 ps | -91.7 to -104.4 ps SS (-53.2 to -66.3 ps FF) | -94.3 to -105.9 ps SS | `make deep-check-targets` |
+| Hold buffers | < 8% of cell area | 5.29% | 5.51% | `make deep-check-targets` |
+| SLVT cells | <= 32% | 3.86% | 3.45% | `make deep-check-targets` |
+| Utilization, standard cells and SRAMs over the core (`core_utilization`) | 53% (goal 53 to 55%) | 54.29% with the spares, 54.12% without (`core_utilization` 0.543) | 53.36% with the spares, 53.19% without | sign-off, `goals`; `make deep-check-targets` |
+| Die aspect ratio (`die_aspect_ratio`) | 4.45 to 4.55 | 4.500 (393.66 x 87.48 um) | 4.500 | sign-off, `goals` |
+| Static IR drop | 3% per rail | 2.04% (14.3 mV) | 2.04% (14.3 mV) | sign-off, `ir` |
+| `bench_tx_link_pct`, `bench_rx_link_pct` (posted writes of 32 to 256 bytes) | >= 99 | 99.59, 99.58 | 99.13, 99.59 | sign-off, `goals` |
+| Short TLPs back to back at 32 GT/s, each length from 3 to 33 DW, worst ratio to one beat a cycle (`bench_tx_short_ratio_pct`, `bench_rx_short_ratio_pct`) | >= 99% | transmit 99.73%; receive 98.34% at 5 DW (92.77% of the data stream against 94.3%), **listed miss**; every other length 99% or more | transmit 14.41%, receive 49.71% (release 2.0's RTL with release 2.1's bench, run 041's fix check) | sign-off, `goals` |
+| NAK to replay (`bench_nak_replay_cycles`) | <= 13 core cycles | 11, NAKs aimed across our SKP included | 12, without a SKP under way; up to 3 more behind one | sign-off, `goals` |
+| Lane skew absorbed at 32 GT/s (`bench_lane_skew_words`) | >= 7 words | 8 words | 8 words | sign-off, `goals` |
+| Line and branch coverage | >= 90% | 97.7%, 96.2% | 97.3%, 95.5% | sign-off, `coverage` |
+| Mutants caught (all, control) | >= 85%, >= 70% | 86.7% (26 of 30), 85% (17 of 20) | 86.7% (26 of 30), 90% (18 of 20) | sign-off, `mutants` |
+| Power in the workload | none | 82.6 mW (64.9 in the SRAMs) | 82.0 mW (64.9 in the SRAMs) | sign-off, `power` |
+| Placed cells, wire | none | 77,973 cells, 568,403 um | 76,223 cells, 548,892 um | sign-off |
+| Spare cells | about 0.5% of cell area | 405 cells (27 groups and their ties), 0.46% | 405 cells, 0.47% | `make deep-check-targets` |
+| Scan shift, reset check, view check | pass | 16 chains SCAN PASS; RESET PASS on the RTL and the final netlist; 0 failures in the view check; NAK points 11 cycles at every rate (12 with one cycle behind our SKP at 32 GT/s); credit ways pass | SCAN PASS, RESET PASS, 0 failures | own checks |
+
+The mutants that survived the bench in run 042, and what answers each:
+
+- 13, the replay reserve flag of the transmit arbiter (`reserve_ok`), and 99, the ordered-set grant as the
+  data stream opens: `make proofs` proves both change no output (with legal TLPs for the first) on release
+  1.1's arbiter. Release 2.1's arbiter has a new start rule: the reserve proof no longer finds the update it
+  states, and the open-stream proof run on release 2.1's arbiter fails in its base case at step 2, which has
+  not been looked into. The LTSSM half of the second, that `os_valid` is low whenever `link_l0` is high,
+  proves on release 2.1's LTSSM (`make proofs`). Both are listed as open for release 2.1.
+- 18, the deframer's start shift after a framing error at 8b/10b: caught by the receive unit testbench's
+  `cut_tlp_room` on release 1.0's deframer (`make mutant-tests`); release 2.1's deframer adds the clean
+  restart on a seek, and the unit test was not run on it.
+- 19, the lap-bit threshold of FIFO entry 2: `make proofs` proves it changes nothing for that entry on
+  release 2.1's copy, with a twin for entry 8 that must fail.
+- 92, the PAD term of the link-number match: argued in the specification, no test.
+- 94, the replay controller's test for a queued start of packet (`sop_waiting`), new with the mend of the
+  replay hang: the bench of run 042 did not catch it, and the bench of run 043 does. `replay_reload` now also sweeps the ACK from 0 to 240
+  cycles after the NAK; with the mutant the link hangs at 81 cycles (0 of 3 new TLPs reach the partner),
+  and without it the run passes (Verilator, seed 1, run 043).
+- 106 in run 043 (proved equivalent by the command in run 042), the `~reading` term of the replay
+  controller's `replaying` clear: `make proofs` proves it redundant on release 2.1's copy in every state
+  after a reset, and its wrong twin fails.
+- 1, the LTSSM's `!fresh` term in its qualified conditions. Transitions are not evaluated in the first
+  cycle of a state at all, so the term acts only in the first cycle after a step change inside a state,
+  where the clear handshake already guards the conditions; the mutant then acts on them one cycle early.
+  It has no test or proof, and is listed here.
 
 ## Release 2.0: deeper deskew on a new outline
 
@@ -60,9 +187,9 @@ check of release 2.0 passing on the same database (targets, views, scan shift, r
 The record it wrote was committed as e288a14, and the release bars, `signoff run signoff/pcie_dll_deep.toml --release` in the same clone at that commit, ended **SIGNOFF PASS** (31 passed, the record among them). The first record run, run 038 at commit
 3371860, failed on one port left without its buffer by the placement repair (runs/038-release-2.0-first-record.rst);
 the fix is in flow/place_repair.tcl and the placed-design check. The layout came out byte for byte as in the
-working tree (SHA-1 of `6_final.odb` 9622dae96dc95d3393f204aeee130fb7b6bce163). The commits after e288a14
-change only documents and run records, and the figures in this README come from runs 039 (release 2.0), 036
-(release 1.1) and 034 (release 1.0).
+working tree (SHA-1 of `6_final.odb` 9622dae96dc95d3393f204aeee130fb7b6bce163). The figures of this
+section come from run 039. Release 2.1 keeps the derivative's depth, outline, spare cells and skew table
+described here.
 
 ### Release 2.0 targets and results
 
@@ -237,10 +364,10 @@ involves an SRAM is an estimate.
 | Integration notes | [doc/integration.rst](doc/integration.rst) | written from the views of run 033, with the changes of release 1.1 from the ECO's views |
 | Release 1.1: database, DEF, GDS, netlists, SPEF, plain SDC | `build/eco1/views/` (same names) | `make eco-views` |
 | Release 1.1: Liberty, slow and fast corner | `views/eco1/pcie_dll_slow.lib`, `views/eco1/pcie_dll_fast.lib`; the abstract and pin table are release 1.0's, held equal to the ECO's rebuild | `make eco-update-views` |
-| Release 2.0: database, DEF, GDS, netlists, SPEF, plain SDC by mode | `build/deep/views/` (same names) | `make deep-views` |
-| Release 2.0: abstract, Liberty at both corners, pin table | `views/deep/pcie_dll.lef`, `views/deep/pcie_dll_slow.lib`, `views/deep/pcie_dll_fast.lib`, [doc/pins_deep.rst](doc/pins_deep.rst), held equal to the rebuild by sign-off's `rebuilt` | `make deep-update-views` |
-| Release 2.0: skew table | `flow/deep_skew_table.tcl`, against the routed tree in [doc/skew_table_deep.rst](doc/skew_table_deep.rst) | source; `make deep-skew-table` |
-| Release 2.0: integration notes | [doc/integration.rst](doc/integration.rst), section Release 2.0 (outline, pins, clocks, PHY budget, what changes from release 1.x) | written from the views of run 039's layout |
+| Release 2.1: database, DEF, GDS, netlists, SPEF, plain SDC by mode | `build/deep/views/` (same names) | `make deep-views` |
+| Release 2.1: abstract, Liberty at both corners, pin table | `views/deep/pcie_dll.lef`, `views/deep/pcie_dll_slow.lib`, `views/deep/pcie_dll_fast.lib`, [doc/pins_deep.rst](doc/pins_deep.rst), held equal to the rebuild by sign-off's `rebuilt` | `make deep-update-views` |
+| Release 2.1: skew table | `flow/deep_skew_table.tcl`, against the routed tree in [doc/skew_table_deep.rst](doc/skew_table_deep.rst) | source; `make deep-skew-table` |
+| Release 2.1: integration notes | [doc/integration.rst](doc/integration.rst), section Releases 2.0 and 2.1 (outline, pins, clocks, PHY budget, what changes from release 1.x) | written from the views of release 2.1's layout, which run 042 rebuilt byte for byte |
 
 Databases, GDS, netlists and SPEF are built, not committed. `make check-views` (and `make eco-check-views` for
 release 1.1) holds the Liberty views to flat timing of the routed block at both corners, the abstract to the
@@ -262,7 +389,7 @@ Closed for release 1.0: the specification and its three reviews, the protocol mo
 self-checking testbench (twelve runs, all passing) and five unit testbenches, the constraints of both modes,
 the layout flow from synthesis to GDS with no overflow after global routing and no router violation, the
 clock ECO that matches the SRAM clocks to the skew table on the routed block, the views for chip integration,
-every own check, and the sign-off of release 1.0 (run 034). Nothing stands in `signoff/pending`.
+every own check, and the sign-off of release 1.0 (run 034), with nothing in `signoff/pending` for it.
 
 Release 2.0 (the deep-deskew derivative) adds its patches, settings, checks and runs beside releases 1.0
 and 1.1. Of the files that their builds read it changes the make rules, which now take each release's
@@ -280,53 +407,66 @@ CI failed on commit 8ac73ec, after the release: under `make ci`'s `make -j 2` th
 started the floorplan before the synthesized database was written. The flow's make now always runs one job
 (commit 2a3c441), which changes no result, and `make ci` passed whole at commit 03a61ff.
 
-Closed for release 2.0: the specification of the derivative and its review (R2-1 to R2-13), the four RTL
-patches and the testbench patch, the layout on the new outline with spare cells and its own skew table, every
-own check on its database, the views for chip integration and the integration notes, and the sign-off of run
-039. Nothing stands in `signoff/pending`.
+Closed for release 2.0 (run 039): the specification of the derivative and its review (R2-1 to R2-13), the
+four RTL patches and the testbench patch, the layout on the new outline with spare cells and its own skew
+table, every own check on its database, the views for chip integration and the integration notes, and the
+sign-off.
 
-Open or weak in release 2.0, each listed here because no check fails on it:
+Closed for release 2.1 (run 042): the fourteen defects of release 2.0 and the EDS at the end of the idle data
+stream, each mended, stated in the specification and covered by a bench run that fails on release 2.0
+(`make deep-fix-check`); NAK to replay within 13 cycles with a SKP under way; full rate with short TLPs on
+transmit; the layout again on release 2.0's outline, every own check on its database, and the views.
 
-- Surviving drawn mutants are listed in the release 2.0 status above, with the test or proof that answers
+Open in release 2.1: full rate on receive with back-to-back 5-DW TLPs (98.34% of one beat a cycle against
+99%, above), listed in `signoff/pending`, so the sign-off command ends **SIGNOFF OPEN** (29 passed; open: goals).
+
+Weak in release 2.1, each listed here because no check fails on it:
+
+- Surviving drawn mutants are listed in the release 2.1 results above, with the test or proof that answers
   each, or the argument where there is none.
-- Hot Reset is run only in the training unit testbench (`tb_train`: the partner's TS1 with the Hot Reset bit
-  in Recovery.RcvrCfg, Hot Reset with the data link down, Detect.Quiet 2 ms later). The top-level bench's
-  partner model cannot send it, so what the rest of the block does across a Hot Reset is not run, as in
-  release 1.1.
-- The lane-skew runs found and the derivative fixes three behaviours that releases 1.0 and 1.1 keep: a
-  framing error in Recovery.Idle leaves the deframer waiting for an ordered set that never comes in L0 at
-  128b/130b, so the link carries no TLP until the replay number rolls over (about 6 us); a deskew seek in L0
-  that no flagged beat announces (an overrun, a lane's lock coming back, a seek pending at L0 entry) leaves
-  the link in L0 with no data, for good in 8b/10b; and at 8 GT/s and below the FIFO's full check limits the
-  skew absorbed to one word less than the plan's table for depth 6 gives (4 words, which still covers the
-  base specification there).
-- A defect found after the sign-off, by tracing the `lane_stop` run: a TLP cut by a lane's lock loss stays
-  in progress in the deframer through the deskew seek and the Recovery that follows, and the next data
-  stream ends it with a framing error. That counts an LCRC error or sends the link to Recovery a second
-  time, and the partner's replay can meet that Recovery and wait for the partner's replay timer (3 us). The
-  partner model behaves as the base specification allows. A probe outside the committed checks saw a second
-  Recovery in 39 and an LCRC error in 21 of 60 lock losses (`lane_stop` alone, seeds 1 to 30). The sign-off
-  bench's run passes, because the traffic completes. The fix and a stricter `lane_stop` check are held as an
-  ECO 2 candidate in deep/eco2 (doc/plan.rst, section Derivative: ECO 2 candidate). `make deep-eco2-check`
-  shows the stricter run failing on release 2.0, a listed miss, and passing with the fix. The candidate has
-  not been through layout or sign-off. Releases 1.0 and 1.1 have the same deframer, but `lane_stop` is not
-  run on them.
+- Hot Reset: the top-level bench's `recovery_idle_surplus` run sends TS1 with the Hot Reset bit from
+  Recovery.Idle and sees the block enter Hot Reset, take the data link down and train again; the training
+  unit testbench (`tb_train`) runs it from Recovery.RcvrCfg. A transaction layer's own reset across a Hot
+  Reset is not run.
+- The check for a SKP block after a data block without EDS compares the symbols that end the data block on
+  each lane with that lane's symbol of EDS. Lane 3's symbol is 00h, which idle data also carries, so lane 3
+  alone cannot tell; the other three lanes can, unless a scrambled block ends in 1Fh 80h 90h there by chance
+  (once in 2^24).
+- An ACK or NAK in slot 1 of a beat that is older than a valid one in slot 0 is not counted as an error.
+- The PIPE has one `pipe_phy_status` a lane, so a late answer to an abandoned request is taken as the answer
+  to the request that abandoned it.
+- The transmit arbiter no longer gives up a TLP when its source drops valid; it relies on the LTSSM, which
+  now leaves L0 only after the framer has ended the data stream, so `link_l0` never falls inside a TLP.
+- A due SKP is held back for up to three cycles after a NAK, once per SKP; the interval between SKPs with
+  NAKs arriving is not measured directly.
+- In Configuration.Idle and Recovery.Idle the idle data stream carries no SKP, so one that lasts longer than
+  370 blocks (about 1.5 us at 32 GT/s) exceeds the SKP interval.
+- A receive reader that has fallen behind, for example after `tl_rx_ready` was low, delivers one TLP every
+  two cycles while one-beat TLPs keep arriving at one every two cycles or faster (stated in the
+  specification).
+- The receive bank rule that lets a waiting write in after a read took its bank is not shown failing by any
+  run.
+- A core and a `pclk` reset together shorter than five `pclk` cycles leave X in four-state simulation.
 - At 16 and 32 GT/s a deskew seek in L0 that the next SKP ends (about 150 to 260 cycles) passes the lane
   runs' stall check, whose bound is 300 cycles there.
 - The 9-word run at 32 GT/s is absorbed without `pclk` jitter and goes the Recovery way with it, as the plan
   allows; the sign-off bench takes the first, so the 9-word Recovery path is covered only by the 11-word step.
 - Training straight into 11 or 12 words of skew from reset at 8b/10b is not run (the step into 12 words is
   set in Recovery).
-- Sign-off's bench runs take about 63 s together, over the command's 40 s guide.
-- `make ci` takes 24 minutes (run whole through `.ci/run` in a fresh clone with an empty `HOME` at commit
-  03a61ff, exit 0 in 1,440 s), over the 20 minutes aimed at. It passed again at 6f56f1d, at low priority
-  beside a sign-off run (1,877 s). The derivative's mutants (17 minutes at 8 jobs)
-  and its flow followed by the unit testbenches and proofs (24 minutes) are the two long chains.
-- The utilization is 53.36% with the spares and 53.19% without (run 039), 0.2 points above the 53% floor
-  (review R2-11): the outline was fixed from the cells after the tree, and the routed layout needed fewer
-  hold buffers than the first one.
+- Sign-off's bench runs took 84 s together in run 042 and 110 s with the replay sweep in run 043 (beside its mutants), over the command's 40 s guide, which makes gate-level
+  simulation and mutants slow.
+- `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit 53434c4, in 21
+  minutes at low priority beside a sign-off run (run 041). The replay sweep added after it lengthens the
+  bench, and CI was not timed again with it.
 
-Known weaknesses of releases 1.0 and 1.1, which no check fails on:
+Known weaknesses of releases 1.0 and 1.1, which no check of theirs fails on:
+
+- They keep the defects of the release 2.1 table above, each of which its bench run shows on their RTL
+  (run 041), among them the replay hang, the training-set detection that freezes, and short TLPs at 14.5%
+  of the data stream on transmit and 69.9% of one beat a cycle on receive. Their sign-off benches do not
+  run these runs.
+- NAK to replay behind a SKP already under way takes 14 core cycles at 32 GT/s, a miss of requirement 6 as
+  the specification now reads it for an ordered set under way (the `nak_latency` run on their RTL).
 
 - The deskew FIFOs (depth 6) absorb about 2 ns of lane-to-lane skew at 32 GT/s, against the 5 ns that the PCI
   Express Base Specification lets a receiver see there. The plan lists it as a known miss, and the `train` run
@@ -364,11 +504,11 @@ Known weaknesses of release 1.1, besides those above that it keeps:
   them only outside L0 and Recovery, and only in DL_Active; the block does not check it (review E1-3, E1-8).
 - The credit registers have no lower bound: 0 advertises infinite credits (review E1-4, release 1.0 too).
 - A transaction layer reset other than `rst_core_n`, such as a Hot Reset's function reset, must return the
-  credits of what it drops, or DL_Init waits until `rst_core_n` (review E1-2). The top-level bench's partner
-  model cannot send Hot Reset, so no run covers it.
+  credits of what it drops, or DL_Init waits until `rst_core_n` (review E1-2). Release 1.1's bench does not
+  send Hot Reset, so no run of it covers that.
 - NAK to replay at the lane FIFOs, from RTL probes outside the sign-off bench (`make eco-nak-points`): 11
   core cycles between packets at every rate; at 32 GT/s up to 3 more behind a SKP ordered set already under
-  way, reported apart as the plan reads requirement 6. The TX FIFO holds 12 to 14 entries at the write at
+  way, a miss of the 13 cycles (see the first item above). The TX FIFO holds 12 to 14 entries at the write at
   2.5 GT/s but only 7 to 10 at 16 and 32 GT/s, so the full-FIFO case is not reached there, and the replay
   reserve (`reserve_ok`) is never set, at any level (see the mutant proofs above). The probes do not exist in the netlists, so the figure is the RTL's.
 - The ECO finds the changed inputs by eight random simulations of both netlists and by the sources that the
@@ -398,26 +538,26 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It applies the patches of releases 1.1 and 2.0 to copies (`make eco-sources`, `make deep-sources`) and runs,
+It applies the patches of releases 1.1 and 2.1 to copies (`make eco-sources`, `make deep-sources`) and runs,
 side by side, the sign-off command's `lock`, `design` and `bench` on release 1.0 and on release 1.1, and
-`lock`, `design`, `bench`, `coverage` and `mutants` on release 2.0 (the mutants in a run of their own), so
-that a patch that no longer applies or a bench that fails fails CI. Beside them run release 2.0's synthesis
+`lock`, `design`, `bench`, `coverage` and `mutants` on release 2.1 (the mutants in a run of their own), so
+that a patch that no longer applies or a bench that fails fails CI. Beside them run release 2.1's synthesis
 and flow through placement with the project's checks on the placed database (constraints, macros, supplies,
 floorplan, scan and spare-cell rules), equivalence of the placed netlist with the RTL and the sign-off
 command's early run on the placed DEF, and then the five unit testbenches (`make unit`) and the proofs of
-surviving mutants that change no output (`make proofs`). It took 24 minutes at commit 03a61ff. To keep CI
+surviving mutants that change no output (`make proofs`). It took 21 minutes at commit 53434c4 (run 041). To keep CI
 near 20 minutes, two things that CI ran before release 2.0 left it: release 1.0's flow
 through placement with its checks (`make release-flow-checks` runs them), because release 2.0's flow runs
 the same scripts with its own settings; and the coverage and mutants of release 1.1, because release 2.0's
 RTL is release 1.1's with the depth and three small patches, and carries the bars now.
 
 `make signoff` judges every release in the tree, one after the other, and each release has a target of its
-own: `make signoff-1.0`, `make signoff-1.1` and `make signoff-2.0`. Each builds its release from the sources
+own: `make signoff-1.0`, `make signoff-1.1` and `make signoff-2.1`. Each builds its release from the sources
 to GDS and its views, runs the sign-off command whole on its configuration (`signoff/pcie_dll.toml`,
 `signoff/pcie_dll_eco1.toml`, `signoff/pcie_dll_deep.toml`) and every own check of that release on its
 final database: the target check (insertion, skew, the skew table against the tree, hold-buffer and SLVT
-shares, and for release 2.0 the utilization with and without spares), the view check, the scan shift through
-every chain and the four-state reset check, and for releases 1.1 and 2.0 the NAK loop at the lane FIFOs and
+shares, and for release 2.1 the utilization with and without spares), the view check, the scan shift through
+every chain and the four-state reset check, and for releases 1.1 and 2.1 the NAK loop at the lane FIFOs and
 the credit test by every way into DL_Init. Each own check passes or stands in `signoff/pending` under its
 name, and every check runs even after another fails. `SIGNOFF_ARGS` passes options to the command, such as
 `--record`. The release bars are separate runs, `signoff run CONFIG --release`, since the command compares a
@@ -431,9 +571,12 @@ with SHA-1 96a0ff85e97ea89a76450578e83c50a8c740aacc and release 1.1's with
 The derivative's layout stages are `make deep-place`, `deep-cts`, `deep-route` and `deep-finish`.
 
 `make mutant-tests` runs the unit testbenches that catch surviving drawn mutants on an unchanged and a
-mutated copy of the RTL (about five minutes, outside CI). `make deep-eco2-check` builds the bench of release
-2.0 with the stricter `lane_stop` check, without and with the ECO 2 candidate's fix, and passes when the
-first fails and the second passes (about eight minutes, outside CI).
+mutated copy of the RTL (about five minutes, outside CI). `make deep-fix-check` builds release 2.1's bench on
+release 2.0's RTL and on release 2.1's, runs each line of `tests/fixes/runs.txt` on both, and passes when
+each run fails on release 2.0 with its own error, or misses its figure's bound there, and passes on release
+2.1; a run marked as a listed miss must miss its bound on both (8 minutes at 4 jobs, outside CI).
+`bash tests/fixes/before_after.sh DIR --bad` builds release 2.0's RTL in place of release 2.1's and must
+fail.
 
 Other targets: `make place`, `make cts`, `make route`, `make finish` (release 1.0's GDS), `make model` (the
 Murphi models, needs rumur). Stages redo when the content of their inputs changes. `build/` may be a link to
