@@ -455,9 +455,9 @@ Weak in release 2.1, each listed here because no check fails on it:
   set in Recovery).
 - Sign-off's bench runs took 84 s together in run 042 and 110 s with the replay sweep in run 043 (beside its mutants), over the command's 40 s guide, which makes gate-level
   simulation and mutants slow.
-- `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit 53434c4, in 21
-  minutes at low priority beside a sign-off run (run 041). The replay sweep added after it lengthens the
-  bench, and CI was not timed again with it.
+- `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit f9aa7ee, with
+  the replay sweep and the added proofs, in 997 s (17 minutes) on an otherwise idle machine, and at 53434c4
+  in 21 minutes at low priority beside a sign-off run (run 041).
 
 Known weaknesses of releases 1.0 and 1.1, which no check of theirs fails on:
 
@@ -545,7 +545,7 @@ that a patch that no longer applies or a bench that fails fails CI. Beside them 
 and flow through placement with the project's checks on the placed database (constraints, macros, supplies,
 floorplan, scan and spare-cell rules), equivalence of the placed netlist with the RTL and the sign-off
 command's early run on the placed DEF, and then the five unit testbenches (`make unit`) and the proofs of
-surviving mutants that change no output (`make proofs`). It took 21 minutes at commit 53434c4 (run 041). To keep CI
+surviving mutants that change no output (`make proofs`). It took 17 minutes at commit f9aa7ee. To keep CI
 near 20 minutes, two things that CI ran before release 2.0 left it: release 1.0's flow
 through placement with its checks (`make release-flow-checks` runs them), because release 2.0's flow runs
 the same scripts with its own settings; and the coverage and mutants of release 1.1, because release 2.0's
