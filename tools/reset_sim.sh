@@ -16,10 +16,13 @@ tb/models/fakeram_256x64.sv
 tb/models/fakeram7_64x28.sv
 tests/reset/reset_xcheck_tb.sv
 LIST
-poppy sim -f "$work/rtl.f" --top reset_xcheck_tb > "$work/rtl.log" 2>&1 || true
-echo "RTL:"
-grep -h "unknown\|RESET\|rror" "$work/rtl.log" | head -20
-grep -q "RESET PASS" "$work/rtl.log" || status=1
+# at 32 and 2.5 GT/s
+for half in 500 8000; do
+  poppy sim -f "$work/rtl.f" --top reset_xcheck_tb +pclk_half_ps=$half > "$work/rtl_$half.log" 2>&1 || true
+  echo "RTL, pclk half period $half ps:"
+  grep -h "unknown\|RESET\|rror" "$work/rtl_$half.log" | head -20
+  grep -q "RESET PASS" "$work/rtl_$half.log" || status=1
+done
 
 if [ -n "$netlist" ]; then
   models=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -37,9 +40,11 @@ tb/models/fakeram7_64x28.sv
 $netlist
 tests/reset/reset_xcheck_tb.sv
 LIST
-  poppy sim -f "$work/netlist.f" --top reset_xcheck_tb -nospecify > "$work/netlist.log" 2>&1 || true
-  echo "netlist:"
-  grep -h "unknown\|RESET\|rror" "$work/netlist.log" | head -20
-  grep -q "RESET PASS" "$work/netlist.log" || status=1
+  for half in 500 8000; do
+    poppy sim -f "$work/netlist.f" --top reset_xcheck_tb -nospecify +pclk_half_ps=$half > "$work/netlist_$half.log" 2>&1 || true
+    echo "netlist, pclk half period $half ps:"
+    grep -h "unknown\|RESET\|rror" "$work/netlist_$half.log" | head -20
+    grep -q "RESET PASS" "$work/netlist_$half.log" || status=1
+  done
 fi
 exit $status
