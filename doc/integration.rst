@@ -311,10 +311,12 @@ Resets
 Each domain has an active-low reset that may be asserted and released
 asynchronously and alone. Inside, it passes a two-flop synchronizer in its own
 domain and one more register in each region, and is then used as a
-synchronous reset. A reset must be held for at least four cycles of its clock.
-``rst_core_n`` must also last two ``pclk`` cycles at the slowest rate (32 ns),
-because the ``pclk`` half of the PIPE control sees it through a synchronizer
-of its own. The reset pins are timed to their synchronizers within one
+synchronous reset. ``rst_cfg_n`` must be held for at least four ``clk_cfg``
+cycles and ``rst_core_n`` for at least four ``clk_core`` cycles. ``rst_core_n``
+must also last two ``pclk`` cycles at the slowest rate (32 ns), because the
+``pclk`` half of the PIPE control sees it through a synchronizer of its own.
+``rst_pclk_n``, alone or together with ``rst_core_n``, must be held for at
+least five ``pclk`` cycles. A shorter reset can leave registers unknown. The reset pins are timed to their synchronizers within one
 ``clk_core`` period (941 ps), and the views carry that as a setup arc.
 
 .. list-table::
@@ -342,8 +344,9 @@ of its own. The reset pins are timed to their synchronizers within one
      - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low. The LTSSM and
        data link carry on.
      - The three ready outputs stay low in the first cycle after the reset.
-       The registers hold their reset values, which take effect where the
-       specification reads each setting.
+       The settings hold their reset values, which take effect where the
+       specification reads each setting, and ``IRQ_STATUS`` is 0. The event
+       counters keep counting.
 
 No port accepts a transfer while the logic behind it is in reset. Apart from
 the AXI4-Lite readies, every port behaves in the first cycle after its reset

@@ -34,9 +34,12 @@ Clocks and resets
      - in
      - Active-low reset of each domain. Each may be asserted alone and
        asynchronously. Inside, each is synchronized in its own domain and used
-       as a synchronous reset. Hold a reset for at least four cycles of its
-       clock, and ``rst_core_n`` for at least 32 ns, because the ``pclk`` half
-       of the block samples it through its own synchronizer.
+       as a synchronous reset. Hold ``rst_cfg_n`` for at least four
+       ``clk_cfg`` cycles, and ``rst_core_n`` for at least four ``clk_core``
+       cycles and at least 32 ns, because the ``pclk`` half of the block
+       samples it through its own synchronizer. Hold ``rst_pclk_n``, alone or
+       together with ``rst_core_n``, for at least five ``pclk`` cycles. A
+       shorter reset can leave registers unknown.
 
 Every output comes straight from a register. Every input is sampled into a
 register on the rising edge of its clock, with these exceptions. The ready

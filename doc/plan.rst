@@ -104,8 +104,8 @@ one domain alone does this:
    * - ``rst_core_n``
      - Every core unit returns to its reset state. The LTSSM goes to
        Detect.Quiet with ``dl_down`` set and the data link to DL_Inactive.
-       Both buffers, sequence numbers, credits, event counters and pending
-       interrupt events are cleared. The core half of every lane FIFO is held. The ``pclk``
+       Both buffers, sequence numbers, credits and event counters are
+       cleared, and ``IRQ_STATUS`` keeps its bits. The core half of every lane FIFO is held. The ``pclk``
        half of the PIPE control sees the reset through its own synchronizer
        and returns the PIPE outputs to their reset values (rate 2.5 GT/s, P1,
        no detection, P1's coefficients, no polarity inversion) while it lasts,
@@ -131,8 +131,9 @@ one domain alone does this:
        reset give framing errors on both sides, so a link in L0 goes to
        Recovery.
    * - ``rst_cfg_n``
-     - The registers return to their reset values, and each unit uses the new
-       value as the section Registers in use states. The tick goes on from
+     - The settings return to their reset values and ``IRQ_STATUS`` to 0,
+       and each unit uses the new value as the section Registers in use
+       states. The event counters are core state and keep counting. The tick goes on from
        the new divisor. The toggles return to 0 while the core ignores them,
        so no retrain, L1 request or counter clear is seen. Interrupt events
        during the reset are kept and appear in ``IRQ_STATUS`` after it. The

@@ -6,7 +6,9 @@ module reset_xcheck_tb;
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_pclk_n = 1'b0;
 
   wire [15:0]  scan_out;
   wire [127:0] pipe_tx_data;
@@ -47,11 +49,17 @@ module reset_xcheck_tb;
   // clk_cfg rises with every second clk_core edge
   always #470.588 clk_core = ~clk_core;
   always @(posedge clk_core) clk_cfg <= ~clk_cfg;
-  always #500 pclk = ~pclk;
+  // pclk at 32 GT/s unless +pclk_half_ps says otherwise
+  longint pclk_half_ps = 500;
+
+  initial begin
+    void'($value$plusargs("pclk_half_ps=%d", pclk_half_ps));
+    forever #(pclk_half_ps) pclk = ~pclk;
+  end
 
   pcie_dll dut (
     .clk_core, .clk_cfg, .pclk,
-    .rst_core_n(rst_n), .rst_cfg_n(rst_n), .rst_pclk_n(rst_n),
+    .rst_core_n, .rst_cfg_n, .rst_pclk_n,
     .scan_en(1'b0), .scan_in('0), .scan_out,
     .pipe_tx_data, .pipe_tx_datak, .pipe_tx_start_block, .pipe_tx_sync_header, .pipe_tx_data_valid,
     .pipe_tx_elec_idle, .pipe_tx_detect_rx, .pipe_tx_deemph, .pipe_rate, .pipe_power_down, .pipe_rx_polarity,
@@ -77,9 +85,36 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // The three resets fall together and each rises after the shortest time that the interface allows:
+  // rst_pclk_n after +reset_pclk_cycles (5), rst_core_n after four cycles and +reset_core_ns (32), rst_cfg_n
+  // after four cycles.
   initial begin
-    repeat (20) @(posedge pclk);
-    rst_n = 1'b1;
+    int reset_cycles;
+    longint core_reset_ps;
+    int core_reset_ns;
+
+    if (!$value$plusargs("reset_pclk_cycles=%d", reset_cycles))
+      reset_cycles = 5;
+    if (!$value$plusargs("reset_core_ns=%d", core_reset_ns))
+      core_reset_ns = 32;
+    core_reset_ps = 1000 * core_reset_ns;
+    fork
+      begin
+        repeat (reset_cycles) @(posedge pclk);
+        rst_pclk_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge clk_core);
+        if ($time < core_reset_ps)
+          #(core_reset_ps - $time);
+        @(posedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge clk_cfg);
+        rst_cfg_n = 1'b1;
+      end
+    join
     repeat (40) @(posedge pclk);
     @(negedge clk_core);
     known("pipe_tx_elec_idle", pipe_tx_elec_idle, 4);

@@ -446,7 +446,6 @@ Weak in release 2.1, each listed here because no check fails on it:
   specification).
 - The receive bank rule that lets a waiting write in after a read took its bank is not shown failing by any
   run.
-- A core and a `pclk` reset together shorter than five `pclk` cycles leave X in four-state simulation.
 - At 16 and 32 GT/s a deskew seek in L0 that the next SKP ends (about 150 to 260 cycles) passes the lane
   runs' stall check, whose bound is 300 cycles there.
 - The 9-word run at 32 GT/s is absorbed without `pclk` jitter and goes the Recovery way with it, as the plan
