@@ -100,12 +100,12 @@
     "timescale": "1ps/1ps",
     "plusargs": [
       "+test=train +pclk_jitter_ps=400",
-      "+test=workload",
-      "+test=errors,lane_skew_16gt,eieos_interval",
-      "+test=nak_latency",
+      "+test=workload,pclk_reset_rate,skp_after_eds",
+      "+test=errors,lane_skew_16gt,eieos_interval,updatefc_floor",
+      "+test=nak_latency,ack_pair_order",
       "+test=resets,pclk_reset_request",
       "+test=l1 +pclk_jitter_ps=400",
-      "+test=short_tlp_rate,rx_backpressure",
+      "+test=short_tlp_rate,rx_backpressure,replay_timer_idle",
       "+test=axi,lane_skew_beyond,link_disable_in_tlp",
       "+test=replay,lane_skew_8b10b,replay_reload,ack_range_pair",
       "+test=short_tlps,lane_stop,skp_removed_8b10b,skp_without_eds,skp_after_os",

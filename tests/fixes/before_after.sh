@@ -1,10 +1,13 @@
 #!/bin/bash
-# Release 2.1's added bench runs: each must fail on release 2.0's RTL with its own error, and pass on release 2.1's
+# The bench runs added with a release's mends: each must fail on the RTL of the release before it (2.0 or 2.1)
+# with its own error, and pass on release 2.2's. Both copies take release 2.2's testbench.
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-WORK=${1:?usage: before_after.sh WORK [--bad]}
-BAD=${2:-}
-RUNS=$ROOT/tests/fixes/runs.txt
+WORK=${1:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
+RUNS=${2:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
+BEFORE=${3:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
+BAD=${4:-}
+NOW=2.2
 SOURCE=$ROOT/build/deep/src
 JOBS=${JOBS:-4}
 
@@ -17,7 +20,7 @@ fail() {
 [ -f "$RUNS" ] || fail "$RUNS is missing"
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 
-# release 2.0's RTL with release 2.1's testbench
+# an earlier release's RTL with release 2.2's testbench
 prepare() {
   copy=$1
   shift
@@ -51,19 +54,27 @@ build() {
 }
 
 mkdir -p "$WORK" || fail "cannot create $WORK"
-# in the order that make deep-sources applies them: release 1.1's, then release 2.0's
+# in the order that make deep-sources applies them: release 1.1's, release $BEFORE's, then the later RTL patches
 release_patches="$(cd "$ROOT" && ls eco/*.patch | sort) $(cd "$ROOT" && ls deep/*.patch | sort)"
-prepare release $release_patches deep/r21/tb.patch || fail "release 2.0's patches and the testbench patch do not apply"
+case "$BEFORE" in
+  2.0) ;;
+  2.1) release_patches="$release_patches deep/r21/rtl.patch" ;;
+  *) fail "no release $BEFORE" ;;
+esac
+testbench_patches="deep/r21/tb.patch deep/r22/tb.patch"
+# shellcheck disable=SC2086
+prepare release $release_patches $testbench_patches || fail "release $BEFORE's patches and the testbench patches do not apply"
 if [ "$BAD" = "--bad" ]; then
   # the check must fail when the mended copy lacks the mends
-  prepare mended $release_patches deep/r21/tb.patch || fail "the patches do not apply"
+  # shellcheck disable=SC2086
+  prepare mended $release_patches $testbench_patches || fail "the patches do not apply"
 else
   rm -rf "$WORK/mended"
   mkdir -p "$WORK/mended"
   cp -r "$SOURCE/rtl" "$SOURCE/tb" "$WORK/mended/"
 fi
-file_list "$WORK/release" || fail "no file list for release 2.0"
-file_list "$WORK/mended" || fail "no file list for release 2.1"
+file_list "$WORK/release" || fail "no file list for release $BEFORE"
+file_list "$WORK/mended" || fail "no file list for release $NOW"
 
 build "$WORK/release" &
 release_job=$!
@@ -71,10 +82,10 @@ build "$WORK/mended" &
 mended_job=$!
 wait $release_job
 wait $mended_job
-[ -f "$WORK/release/build.failed" ] && fail "the bench on release 2.0 did not build ($WORK/release/build.log)"
-[ -f "$WORK/mended/build.failed" ] && fail "the bench on release 2.1 did not build ($WORK/mended/build.log)"
+[ -f "$WORK/release/build.failed" ] && fail "the bench on release $BEFORE did not build ($WORK/release/build.log)"
+[ -f "$WORK/mended/build.failed" ] && fail "the bench on release $NOW did not build ($WORK/mended/build.log)"
 
-# one line a run: plusargs | error expected on release 2.0
+# one line a run: plusargs | error expected on release $BEFORE
 index=0
 sed -e 's/#.*//' -e '/^ *$/d' "$RUNS" > "$WORK/runs.txt"
 [ -s "$WORK/runs.txt" ] || fail "no runs listed in $RUNS"
@@ -122,47 +133,47 @@ while IFS='|' read -r index plusargs pattern; do
   release_end=$(grep -E -m 1 "^BENCH (PASS|FAIL)" "$release_log")
   case "$pattern" in
     FIGURE*)
-      # FIGURE name >= bound: the bound is met on release 2.1 and missed on release 2.0
+      # FIGURE name >= bound: the bound is met on release $NOW and missed on release $BEFORE
       set -- $pattern
       name=$2
       bound=$4
       mended_value=$(figure_of "$name" "$mended_log")
       release_value=$(figure_of "$name" "$release_log")
       if [ "$mended_end" != "BENCH PASS" ]; then
-        echo "before_after: run $index ($plusargs) ends with '$mended_end' on release 2.1 ($mended_log)"
+        echo "before_after: run $index ($plusargs) ends with '$mended_end' on release $NOW ($mended_log)"
         status=1
       elif [ -z "$mended_value" ] || [ -z "$release_value" ]; then
-        echo "before_after: run $index ($plusargs) printed no FIGURE $name (release 2.1 '$mended_value', release 2.0 '$release_value')"
+        echo "before_after: run $index ($plusargs) printed no FIGURE $name (release $NOW '$mended_value', release $BEFORE '$release_value')"
         status=1
       elif meets "$release_value" "$bound"; then
-        echo "before_after: run $index ($plusargs) gives $name $release_value on release 2.0, so it misses the fault"
+        echo "before_after: run $index ($plusargs) gives $name $release_value on release $BEFORE, so it misses the fault"
         status=1
       elif [ $miss -eq 1 ]; then
         if meets "$mended_value" "$bound"; then
           echo "before_after: run $index ($plusargs) now meets $name >= $bound ($mended_value), so its listing as a miss must go"
           status=1
         else
-          echo "before_after: run $index ($plusargs) is a listed miss: $name $mended_value on release 2.1, $release_value on release 2.0, bound $bound"
+          echo "before_after: run $index ($plusargs) is a listed miss: $name $mended_value on release $NOW, $release_value on release $BEFORE, bound $bound"
         fi
       elif ! meets "$mended_value" "$bound"; then
-        echo "before_after: run $index ($plusargs) gives $name $mended_value on release 2.1, bound $bound"
+        echo "before_after: run $index ($plusargs) gives $name $mended_value on release $NOW, bound $bound"
         status=1
       else
-        echo "before_after: run $index ($plusargs) gives $name $mended_value on release 2.1 and $release_value on release 2.0, bound $bound"
+        echo "before_after: run $index ($plusargs) gives $name $mended_value on release $NOW and $release_value on release $BEFORE, bound $bound"
       fi
       ;;
     *)
       if [ "$mended_end" != "BENCH PASS" ]; then
-        echo "before_after: run $index ($plusargs) ends with '$mended_end' on release 2.1 ($mended_log)"
+        echo "before_after: run $index ($plusargs) ends with '$mended_end' on release $NOW ($mended_log)"
         status=1
       elif [ "$release_end" != "BENCH FAIL" ]; then
-        echo "before_after: run $index ($plusargs) ends with '$release_end' on release 2.0, so it misses the fault"
+        echo "before_after: run $index ($plusargs) ends with '$release_end' on release $BEFORE, so it misses the fault"
         status=1
       elif ! grep -q "ERROR.*$pattern" "$release_log"; then
-        echo "before_after: run $index ($plusargs) fails on release 2.0 for another reason: $(grep -m 1 ERROR "$release_log")"
+        echo "before_after: run $index ($plusargs) fails on release $BEFORE for another reason: $(grep -m 1 ERROR "$release_log")"
         status=1
       else
-        echo "before_after: run $index ($plusargs) passes on release 2.1 and fails on release 2.0: $(grep -m 1 "ERROR.*$pattern" "$release_log")"
+        echo "before_after: run $index ($plusargs) passes on release $NOW and fails on release $BEFORE: $(grep -m 1 "ERROR.*$pattern" "$release_log")"
       fi
       ;;
   esac
