@@ -28,12 +28,15 @@ not an ECO of release 1.1, and the chip takes new views for it. Release 2.1
 is release 2.0 with fourteen RTL defects mended (pcie_dll specification and
 interface state the behaviour), laid out again on the same outline, so the
 chip takes release 2.1's views in place of release 2.0's.
-Of what the chip sees, the resets change: ``rst_core_n`` puts the
-transmitters in electrical idle before the PIPE rate and power-down return
-to their reset values, and after ``rst_pclk_n`` alone a rate or power-down
-change that the PHY has not answered stays on the pins and the LTSSM carries
-on in its state, going to Recovery only from L0 (pcie_dll interface, Clocks
-and resets). The rest of this page describes
+Of what the chip sees, the resets and the PIPE handshake change. ``rst_core_n``
+puts the transmitters in electrical idle before the PIPE rate and power-down
+return to their reset values. After ``rst_pclk_n`` alone a request that the
+PHY has not answered stays on the pins, and the LTSSM carries on in its state,
+going to Recovery only from L0. Every change of the rate or the power-down,
+the ones that a reset makes included, waits for the PHY's answer, a change of
+both for two answers on each lane (one for each), and the transmitters stay in
+electrical idle until the PHY has answered (pcie_dll interface, Clocks and
+resets). The PHY must answer every such change. The rest of this page describes
 releases 1.0 and 1.1; for release 2.1 these points change, with figures from
 its routed layout (run 042, ``make signoff-2.1`` from a clean checkout, whose
 database equals the one the views were written from):
@@ -334,12 +337,15 @@ least five ``pclk`` cycles. A shorter reset can leave registers unknown. The res
        ``tl_link_up`` and ``tl_tx_ready`` stay low until the link trains. Every
        TLP not yet delivered or acknowledged is lost.
    * - ``rst_pclk_n``
-     - PIPE input and output registers reset, transmitters in electrical idle,
-       lane FIFOs emptied.
-     - The PIPE control takes the core's request again and waits for
-       ``pipe_phy_status`` where the rate or power state differs from its
-       reset value. The core sees the lanes drop out, so a link in L0 goes to
-       Recovery and trains again.
+     - PIPE input registers reset, transmitters in electrical idle, lane FIFOs
+       emptied, coefficients and polarity at their reset values. A request
+       that waits for the PHY keeps the rate, power-down and detection on the
+       pins. Otherwise the rate returns to 0 and the power-down to P1 once the
+       transmitters are idle, and the PHY's answer is waited for.
+     - The PIPE control takes the core's request again once no answer is
+       due, and the transmitters stay in electrical idle until the PHY has
+       answered every change. The core sees the lanes drop out, so a link in
+       L0 goes to Recovery and trains again.
    * - ``rst_cfg_n``
      - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low. The LTSSM and
        data link carry on.

@@ -65,19 +65,30 @@ What a reset of one domain alone does:
        ``tl_tx_ready`` and ``tl_rx_valid`` are low during the reset and
        ``tl_link_up`` falls. On the ``pclk`` side the transmitters go to
        electrical idle, then the PIPE controls return to their reset values
-       (rate 2.5 GT/s, P1), and both sides of every lane FIFO are emptied. The
+       (rate 2.5 GT/s, P1), and both sides of every lane FIFO are emptied. A
+       rate or power-down change that waits for the PHY stays on the pins
+       until the PHY has answered it, and the return follows then. The
        settings and ``IRQ_STATUS`` keep their values, the event counters
        (``ERR_LCRC`` to ``ERR_RECEIVER``) are cleared, and the link down that
        the reset causes sets no ``IRQ_STATUS`` bit.
    * - ``rst_pclk_n``
-     - The PIPE input and output registers, scramblers and ordered-set
-       detectors reset, the transmitters go to electrical idle, and every lane
-       FIFO is emptied on both sides. A rate or power-down change that the PHY
-       has not answered yet is kept. The LTSSM is not told. In L0 the packets
-       cut by the reset give framing errors, so the link goes to Recovery. In
-       any other state the LTSSM carries on, and a PIPE request that was
-       waiting for the PHY completes only once the PHY has answered it after
-       the reset.
+     - The PIPE input registers, scramblers and ordered-set detectors reset,
+       the transmitters go to electrical idle about five ``pclk`` cycles after
+       the reset falls, and every lane FIFO is emptied on both sides.
+       ``pipe_tx_deemph`` and ``pipe_rx_polarity`` return to their reset
+       values. A request that waits for the PHY (rate, power-down or
+       detection) keeps ``pipe_rate``, ``pipe_power_down`` and
+       ``pipe_tx_detect_rx`` as they are, and a ``pipe_phy_status`` pulse
+       during the reset counts as its answer. Otherwise ``pipe_rate`` returns
+       to 0 and ``pipe_power_down`` to P1 once the transmitters are idle, and
+       the block waits for the PHY to answer that change; a shorter reset
+       leaves both as they were. After the reset the block asks for the
+       LTSSM's rate and power-down again, and the transmitters stay in
+       electrical idle until the PHY has answered every change. The LTSSM is
+       not told. In L0 the packets cut by the reset give framing errors, so
+       the link goes to Recovery. In any other state the LTSSM carries on, and
+       a PIPE request that was waiting for the PHY completes only once the PHY
+       has answered it.
    * - ``rst_cfg_n``
      - The AXI4-Lite port and the settings return to their reset values and
        ``IRQ_STATUS`` to 0. ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``

@@ -110,6 +110,9 @@ one domain alone does this:
        and returns the PIPE outputs to their reset values (rate 2.5 GT/s, P1,
        no detection, P1's coefficients, no polarity inversion) while it lasts,
        the rate and power-down once the transmitters are in electrical idle.
+       It drops a waiting detection, but a rate or power-down change that
+       waits for the PHY stays on the pins until the PHY has answered it, and
+       the return to the reset values is then a change of its own.
        The lanes hold their FIFO pointers, so the transmitters go to
        electrical idle. After the reset the core half of the PIPE control
        stays busy until the ``pclk`` half's taken and acknowledge toggles
@@ -118,16 +121,25 @@ one domain alone does this:
    * - ``rst_pclk_n``
      - The lane columns (PIPE registers, scramblers, ordered-set detection,
        FIFO pointers) and the ``pclk`` half of the PIPE control reset, and the
-       core halves of the lane FIFOs are held. The transmitters are in
-       electrical idle. The ``pclk`` half keeps its handshake toggles and
-       detection result through the reset, and a rate or power-down change
-       that the PHY has not answered yet stays in place. After the reset the
-       PIPE control takes the core's current request again, waits for
-       ``pipe_phy_status`` where the rate or power-down differs from its reset
-       value or an answer is still due, and acknowledges with the core's
-       toggle value, so a request that was waiting completes only once the
-       PHY has answered it. The LTSSM is not told and carries on in its
-       state. The receive deskew seeks again, and the packets cut by the
+       core halves of the lane FIFOs are held. The transmitters go to
+       electrical idle about five ``pclk`` cycles after the reset falls. The
+       ``pclk`` half keeps its handshake toggles and detection result, and
+       counts every rising ``pipe_phy_status`` of the reset for the request
+       it waits on. A request that waits for the PHY (rate, power-down or
+       detection) keeps ``pipe_rate``, ``pipe_power_down`` and
+       ``pipe_tx_detect_rx`` as they are. Otherwise the rate returns to
+       2.5 GT/s and the power-down to P1 once the transmitters are idle, and
+       the PHY's answer to that change is waited for; a reset that ends
+       before the transmitters are idle leaves both as they were. After the
+       reset the PIPE control takes the core's current request again once no
+       answer is due. A waiting request completes when every lane has
+       answered, answers inside the reset included. A request that differs
+       from the pins, such as 32 GT/s and P0 again after the return to
+       2.5 GT/s and P1, is a change of its own, so the core sees it done only
+       after the PHY has answered it. The transmit FIFOs stay held, and the
+       transmitters in electrical idle, until the core's request is back in
+       place and no answer is due. The LTSSM is not told and carries on in
+       its state. The receive deskew seeks again, and the packets cut by the
        reset give framing errors on both sides, so a link in L0 goes to
        Recovery.
    * - ``rst_cfg_n``
@@ -541,7 +553,10 @@ of the block, puts EDS in the last DW, and sends the SKP block, after which
 the data stream goes on. Outside L0 it goes before the generator's next
 ordered set. In 128b/130b it never goes before an idle data block, which
 belongs to a data stream, nor straight after the EDS that ends the data
-stream, where the partner would take the SKP as a pause rather than the end.
+stream, the framer's or the one that ends the generator's idle data stream,
+where the partner would take the SKP as a pause rather than the end. There
+the due SKP follows the ordered set that comes after the EDS (EIEOS, SKP,
+then TS1 in Recovery.RcvrLock, for example).
 The count starts again whenever the FIFO runs empty. Under random traffic the
 framer's unit test measured 1484 to 1508 beats between SKPs in 128b/130b and
 1180 to 1296 symbols in 8b/10b.
@@ -648,10 +663,17 @@ ACK/NAK processing
 ~~~~~~~~~~~~~~~~~~
 
 The receive unit registers the last valid ACK or NAK of a beat in NAK-loop
-cycle 3. The check stage (cycle 4) addresses the index with (seq + 1)[5:0]
-and registers the range check. An ACK or NAK in slot 0 that slot 1 overrides
-is range checked in the same cycle, only to count it as an error. The update
-stage (cycle 5) acts on it:
+cycle 3, and the first one as well when the beat holds two. The two take
+effect in slot order, as if they had come in two beats. The check stage
+(cycle 4) range checks the first against the current state and the second
+against the state that the first leaves: when the first is in range, the
+second is in range if it is now and is not behind the first in sequence
+order. Each one out of range counts in ``ERR_DLLP``. The last one in range
+acts for both, and a first NAK in range with a TLP to replay that is followed
+by one that still acts adds its own replay start (``REPLAYS`` and REPLAY_NUM)
+ahead of it. An ACK that repeats the sequence number of a NAK before it
+changes nothing. The index is addressed with (seq + 1)[5:0] of the one that
+acts. The update stage (cycle 5) acts on it:
 
 #. An ACK or NAK is valid when ((NEXT_TRANSMIT_SEQ - 1) - seq) mod 4096 is at
    most ((NEXT_TRANSMIT_SEQ - 1) - ACKD_SEQ) mod 4096, where ACKD_SEQ already
@@ -720,9 +742,12 @@ Replay timer and REPLAY_NUM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timer counts core cycles while it runs and ``link_l0`` is high, so it
-holds its count in Recovery. It starts when the arbiter takes the eop of any
-TLP, new or replayed, and it is not running. An ACK or NAK that purges at
-least one TLP restarts it from zero, or stops it when no sent TLP is left. A
+holds its count in Recovery. It holds at zero while no sent TLP waits for
+its ACK, a TLP counting as sent from its sop. It starts when the arbiter takes
+the eop of a TLP, new or replayed, while it is stopped and a sent TLP is
+unacknowledged, so the rest of a replayed copy whose TLP an ACK has just
+purged starts nothing. An ACK or NAK that purges at least one TLP restarts it
+from zero, or stops it when no sent TLP is left. A
 replay start stops and clears it, so it starts again at the end of the first
 TLP sent after that. When the count reaches ``REPLAY_TIMEOUT`` the timer
 enters the check stage as a NAK of ACKD_SEQ in the next cycle that has no
@@ -2208,6 +2233,9 @@ power-down changes or detection is asked for, it waits for a rising
 ``pipe_phy_status`` on each of the four lanes (taking ``pipe_rx_status``
 011b in that cycle as a detected receiver), drops ``pipe_tx_detect_rx``, and
 toggles its acknowledge one cycle after the detection result has settled.
+A change of both the rate and the power-down is answered twice on each lane,
+once for each. Nothing new is loaded while a rate or power-down answer is
+due.
 Coefficient and polarity changes are acknowledged without waiting. The
 ``pclk`` half also returns the toggle of the request it has taken, one cycle
 after it loads the request. The core half takes the result through a
@@ -2216,11 +2244,13 @@ when both match its own toggle. The rate only changes in electrical idle
 (Recovery.Speed and Detect.Quiet). Power-down is P1 in Detect, in L1.Idle and
 after reset, and P0 from Polling.Active to L1.Entry and in Disabled.
 
-A new request abandons one that still waits for the PHY. The LTSSM sends it
-at once, and the core half passes it on as soon as the ``pclk`` half has taken
-the waiting one. On taking it the ``pclk`` half sets its acknowledge to the
-abandoned request's toggle, so the abandoned request is never reported done
-and a request that the PHY never answers holds up no later one.
+A new request abandons a receiver detection that still waits for the PHY.
+The LTSSM sends it at once, and the core half passes it on as soon as the
+``pclk`` half has taken the waiting one. On taking it the ``pclk`` half sets
+its acknowledge to the abandoned request's toggle, so the abandoned detection
+is never reported done and a detection that the PHY never answers holds up
+no later request. A rate or power-down change is never abandoned, because the
+PHY answers every one, so a request after it waits for that answer.
 
 .. list-table::
    :header-rows: 1
