@@ -469,7 +469,9 @@ Registers
    * - 0x018
      - ``FC_UPDATE_INTERVAL``
      - RW
-     - [7:0] UpdateFC timer in microseconds (30)
+     - [7:0] UpdateFC timer in microseconds (30). 0 counts as 1.
+       ``TICK_DIVISOR`` x ``FC_UPDATE_INTERVAL`` must be at least 1,024
+       cycles, or the posted UpdateFCs keep the others out.
    * - 0x01C
      - ``FC_INIT_P``
      - RW, checked

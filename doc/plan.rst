@@ -2342,7 +2342,12 @@ takes effect, which also fixes what a reset of the cfg domain alone changes.
      - in every cycle, as for ``REPLAY_TIMEOUT``
    * - ``FC_UPDATE_INTERVAL``
      - UpdateFC timer
-     - at every tick
+     - at every tick. 0 counts as 1. ``TICK_DIVISOR`` x
+       ``FC_UPDATE_INTERVAL`` must be at least 1,024 cycles, or the posted
+       UpdateFCs keep the others out: required UpdateFCs go posted before
+       non-posted, and while TLPs are sent one DLLP goes out at about each
+       TLP boundary, which at 2.5 GT/s comes every 323 cycles with TLPs of
+       64 DW
    * - ``FC_INIT_P``, ``FC_INIT_NP``
      - receive credits
      - loaded while ``dl_down`` is set, so at the next DL_Init after a link
