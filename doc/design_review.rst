@@ -656,3 +656,60 @@ deep-fix-check`` runs each on both). Release 2.1's RTL is release 2.0's with
      - The ordered-set generator ends its idle data stream with an idle
        block carrying EDS (section Start and end of the data stream).
      - ``recovery_idle_surplus``
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with four defects of its RTL mended, each seen at
+the ports, and laid out again on the same outline. Each row's bench run fails
+on release 2.1's RTL and passes on release 2.2's (``make deep-fix-check``
+runs each on both). Its RTL is release 2.1's with ``deep/r22/rtl.patch``, and
+its testbench is release 2.1's with ``deep/r22/tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-16
+     - ``rst_pclk_n`` while the PHY carries out a rate change: an answer
+       given inside the reset is lost, so Recovery.Speed waits for its 48 ms
+       timeout. After ``rst_pclk_n`` in L0 at 32 GT/s the lanes send the data
+       stream while the change back to 32 GT/s is unanswered.
+     - high
+     - The ``pclk`` half counts the PHY's answers in every cycle of a wait,
+       resets included, waits for the answer to the change that a reset
+       makes, and holds the transmit FIFOs, so the transmitters stay in
+       electrical idle, until no answer is due (sections PIPE control and
+       Clocks and resets).
+     - ``pclk_reset_rate``
+   * - F-17
+     - ACK n + 2 in slot 0 and ACK n in slot 1 of one beat: slot 1 acts and
+       is not counted as out of range, so TLPs n + 1 and n + 2 stay
+       unacknowledged.
+     - medium
+     - Two ACK/NAKs of one beat take effect in slot order, the second range
+       checked against the state that the first leaves, and each one out of
+       range counts in ``ERR_DLLP`` (section ACK/NAK processing).
+     - ``ack_pair_order``
+   * - F-18
+     - The rest of a replayed copy whose TLP an ACK has just purged starts
+       the replay timer with nothing unacknowledged, so the next TLP is
+       replayed before ``REPLAY_TIMEOUT`` has passed since it was sent.
+     - medium
+     - The timer holds at zero while no sent TLP is unacknowledged and
+       starts at an eop only while one is (section Replay timer and
+       REPLAY_NUM).
+     - ``replay_timer_idle``
+   * - F-19
+     - A SKP that falls due in the idle data stream of Configuration.Idle or
+       Recovery.Idle goes straight after the generator's EDS, so the partner
+       sees the next ordered set inside a data stream.
+     - low
+     - The arbiter takes every generator data block as one that may close
+       the data stream, as it does its own EDS (section SKP schedule).
+     - ``skp_after_eds``
