@@ -94,7 +94,7 @@ output_ns = [0.0, 4.0]
 # newer run replaces them three pclk cycles after the flag has fallen and three before it rises again.
 [[crossing]]
 scheme = "synchroniser"
-from = ["lanes.deskew.seek_request", "lanes.lane[*].column.os_detect.eieos_seen", "lanes.lane[*].column.os_detect.eios_seen", "lanes.lane[*].column.os_detect.idle_seen", "lanes.lane[*].column.os_detect.seen_pad", "lanes.lane[*].column.os_detect.seen_symbols", "lanes.lane[*].column.os_detect.seen_ts2", "lanes.lane[*].column.os_detect.ts_inverted", "lanes.lane[*].column.os_detect.ts_seen", "lanes.lane[*].column.os_detect.ei_exit", "lanes.lane[*].column.rx_decode.rx_elec_idle_q", "lanes.lane[*].column.rx_decode.rx_valid_q", "lanes.lane[*].column.rx_fifo.boundary", "lanes.lane[*].column.rx_fifo.write_gray", "lanes.pclk_control.clear_ack", "lanes.pclk_control.seek_ack", "lanes.pclk_control.tx_read_gray", "lanes.tx_write_control.write_gray", "ltssm.ts_clear", "pipe_control.held_deemph", "pipe_control.held_detect", "pipe_control.held_polarity", "pipe_control.held_power_down", "pipe_control.held_rate", "pipe_control.request_toggle", "pipe_outputs.acknowledge_toggle", "pipe_outputs.detect_result", "pipe_outputs.taken_toggle"]
+from = ["lanes.deskew.seek_request", "lanes.lane[*].column.os_detect.eieos_seen", "lanes.lane[*].column.os_detect.eios_seen", "lanes.lane[*].column.os_detect.idle_seen", "lanes.lane[*].column.os_detect.seen_pad", "lanes.lane[*].column.os_detect.seen_symbols", "lanes.lane[*].column.os_detect.seen_ts2", "lanes.lane[*].column.os_detect.ts_inverted", "lanes.lane[*].column.os_detect.ts_seen", "lanes.lane[*].column.os_detect.ei_exit", "lanes.lane[*].column.rx_decode.rx_elec_idle_q", "lanes.lane[*].column.rx_decode.rx_valid_q", "lanes.lane[*].column.rx_fifo.boundary", "lanes.lane[*].column.rx_fifo.write_gray", "lanes.pclk_control.clear_ack", "lanes.pclk_control.seek_ack", "lanes.pclk_control.tx_read_gray", "lanes.tx_write_control.write_gray", "ltssm.ts_clear", "pipe_control.held_deemph", "pipe_control.held_detect", "pipe_control.held_polarity", "pipe_control.held_power_down", "pipe_control.held_rate", "pipe_control.request_toggle", "lanes.pclk_control.tx_hold_q", "pipe_outputs.acknowledge_toggle", "pipe_outputs.detect_result", "pipe_outputs.taken_toggle", "pipe_outputs.tx_hold"]
 reason = "two-flop synchronizers: flags, toggles, Gray FIFO pointers, and multi-bit groups held stable around a request and acknowledge handshake"
 
 [[crossing]]
