@@ -100,10 +100,10 @@
     "timescale": "1ps/1ps",
     "plusargs": [
       "+test=train +pclk_jitter_ps=400",
-      "+test=workload,pclk_reset_rate,skp_after_eds",
+      "+test=workload",
       "+test=errors,lane_skew_16gt,eieos_interval,updatefc_floor",
       "+test=nak_latency,ack_pair_order",
-      "+test=resets,pclk_reset_request",
+      "+test=resets,pclk_reset_request,pclk_reset_rate,skp_after_eds",
       "+test=l1 +pclk_jitter_ps=400",
       "+test=short_tlp_rate,rx_backpressure,replay_timer_idle",
       "+test=axi,lane_skew_beyond,link_disable_in_tlp",
