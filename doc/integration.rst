@@ -318,8 +318,14 @@ synchronous reset. ``rst_cfg_n`` must be held for at least four ``clk_cfg``
 cycles and ``rst_core_n`` for at least four ``clk_core`` cycles. ``rst_core_n``
 must also last two ``pclk`` cycles at the slowest rate (32 ns), because the
 ``pclk`` half of the PIPE control sees it through a synchronizer of its own.
-``rst_pclk_n``, alone or together with ``rst_core_n``, must be held for at
-least five ``pclk`` cycles. A shorter reset can leave registers unknown. The reset pins are timed to their synchronizers within one
+``rst_pclk_n`` must be held for at least five ``pclk`` cycles, and where
+``rst_core_n`` is asserted with it, as at power-up, ``rst_core_n`` must not be
+released before ``rst_pclk_n``. A shorter reset can leave registers unknown.
+For example, with ``rst_core_n`` released after 32 ns at 2.5 GT/s while
+``rst_pclk_n`` is still low, the PIPE control holds ``pipe_rate`` and
+``pipe_power_down`` at their power-up values until the transmitters are idle,
+and a four-state simulation of the netlist leaves ``pipe_power_down``
+unknown. The reset pins are timed to their synchronizers within one
 ``clk_core`` period (941 ps), and the views carry that as a setup arc.
 
 .. list-table::

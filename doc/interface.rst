@@ -37,9 +37,10 @@ Clocks and resets
        as a synchronous reset. Hold ``rst_cfg_n`` for at least four
        ``clk_cfg`` cycles, and ``rst_core_n`` for at least four ``clk_core``
        cycles and at least 32 ns, because the ``pclk`` half of the block
-       samples it through its own synchronizer. Hold ``rst_pclk_n``, alone or
-       together with ``rst_core_n``, for at least five ``pclk`` cycles. A
-       shorter reset can leave registers unknown.
+       samples it through its own synchronizer. Hold ``rst_pclk_n`` for at
+       least five ``pclk`` cycles, and where ``rst_core_n`` is asserted with
+       it, as at power-up, release ``rst_core_n`` no earlier than
+       ``rst_pclk_n``. A shorter reset can leave registers unknown.
 
 Every output comes straight from a register. Every input is sampled into a
 register on the rising edge of its clock, with these exceptions. The ready

@@ -86,8 +86,8 @@ module reset_xcheck_tb;
   endtask
 
   // The three resets fall together and each rises after the shortest time that the interface allows:
-  // rst_pclk_n after +reset_pclk_cycles (5), rst_core_n after four cycles and +reset_core_ns (32), rst_cfg_n
-  // after four cycles.
+  // rst_pclk_n after +reset_pclk_cycles (5), rst_core_n after four cycles, +reset_core_ns (32) and rst_pclk_n
+  // (or before it with +core_first), rst_cfg_n after four cycles.
   initial begin
     int reset_cycles;
     longint core_reset_ps;
@@ -107,6 +107,9 @@ module reset_xcheck_tb;
         repeat (4) @(posedge clk_core);
         if ($time < core_reset_ps)
           #(core_reset_ps - $time);
+        // asserted together, the two resets are held together
+        if (!$test$plusargs("core_first"))
+          wait (rst_pclk_n);
         @(posedge clk_core);
         rst_core_n = 1'b1;
       end
