@@ -458,3 +458,13 @@ bench and documents.
      - (not routed)
      - (not measured)
      - 043-release-2.1-bench
+   * - 044
+     - d8d8f11 (release 2.2)
+     - fix check, GDS from a clean checkout, whole sign-off (FAIL on mutants, power and ir) with every own check
+     - +31.7 (command)
+     - 0
+     - +12.2 (command)
+     - 0
+     - 0
+     - (not measured)
+     - 044-release-2.2

@@ -6,12 +6,12 @@ keeps sent TLPs in a replay buffer until they are acknowledged, checks and buffe
 LCRC has checked, and trains the link from Detect to L0 at 32 GT/s with equalization. Toward the transaction
 layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The block is one flat level with
 ten SRAM macros in a 4.5:1 strip, closed with scheduled clock skew on the SRAM clocks. Three releases are
-built from this repository: release 2.1, the derivative with deeper deskew FIFOs on its own outline
-(393.66 x 87.48 um, 77,973 placed cells), which mends fourteen RTL defects of release 2.0; release 1.1,
+built from this repository: release 2.2, the derivative with deeper deskew FIFOs on its own outline
+(393.66 x 87.48 um), which mends four RTL defects of release 2.1 (itself release 2.0 with fourteen mended); release 1.1,
 release 1.0 with one functional ECO on its routed database; and release 1.0 (385.128 x 85.59 um, 71,721
-placed cells). Release 2.0 (commit e288a14) is superseded by release 2.1.
+placed cells). Releases 2.0 (commit e288a14) and 2.1 (commit ad1ecbd, run 042) are superseded by release 2.2.
 
-![Floorplan of release 2.1 (run 042): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
+![Floorplan of release 2.2 (the working tree's layout at commit 50bf64b, which run 044 rebuilt): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst),
@@ -19,6 +19,60 @@ the notes for chip integration are in [doc/integration.rst](doc/integration.rst)
 routed trees in [doc/skew_table.rst](doc/skew_table.rst) and [doc/skew_table_deep.rst](doc/skew_table_deep.rst),
 the pins in [doc/pins.rst](doc/pins.rst) and [doc/pins_deep.rst](doc/pins_deep.rst), and the runs of the flow
 in [runs/index.rst](runs/index.rst). Release 1.0's layout picture is [doc/layout.png](doc/layout.png).
+
+## Release 2.2: four RTL defects of release 2.1 mended
+
+Release 2.2 is release 2.1 with four defects of its RTL mended, each of which showed at the ports, laid out
+again on the same outline with its spare cells and skew table. The RTL change is `deep/r22/rtl.patch` and
+the testbench change `deep/r22/tb.patch`, applied after release 2.1's patches by `make deep-sources`. Each
+mend is stated where the specification describes the behaviour, and doc/design_review.rst (Release 2.2,
+F-16 to F-19) gives each failing case, its fix and its run. Each defect has a run in the sign-off bench that
+fails on release 2.1's RTL and passes on release 2.2's: `make deep-fix-check` runs the seven runs of
+`tests/fixes/runs_2.2.txt` on both, and release 2.1's sixteen runs (`tests/fixes/runs_2.1.txt`) on release
+2.0's RTL and on release 2.2's (run 044: both lists pass; the check's `--bad` mode, with release 2.1's RTL
+in place of the mended one, fails as it must).
+
+| Defect (review row) | Unit mended | Bench run | Release 2.1 | Release 2.2 |
+|---|---|---|---|---|
+| `rst_pclk_n` while the PHY carries out a rate change: an answer inside the reset is lost, and after the reset in L0 the lanes send data before the PHY has answered (F-16) | PIPE control, lane `pclk` control | `pclk_reset_rate` | Recovery.Speed still at 5,045 core cycles after the reset; 738 to 1,593 `pclk` cycles of data before the answer | L0 at 32 GT/s without a link down; electrical idle until the answer |
+| Two ACKs in one beat are not taken in order (F-17) | DLLP receive, replay control | `ack_pair_order` | `ERR_DLLP` 0 of 8 (ACK/ACK) and 0 of 4 (ACK/NAK), TLPs replayed | pass |
+| The replay timer runs with no TLP unacknowledged (F-18) | replay control | `replay_timer_idle` | timer replay of a new TLP 1,420 to 1,500 cycles after the ACK; early expiry at `REPLAY_TIMEOUT` 140 | pass |
+| A SKP straight after the EDS that ends the idle data stream (F-19) | transmit arbiter | `skp_after_eds` | SKP between the EDS block and the EIEOS on every lane | pass |
+
+The mended PIPE control keeps a request that waits for the PHY through `rst_pclk_n` and counts the PHY's
+answers given inside the reset; otherwise a reset returns the rate and power-down to 2.5 GT/s and P1 and
+waits for that answer too, and the transmitters stay in electrical idle until the core's request is back in
+place and answered (pcie_dll interface, Clocks and resets). A change of both the rate and the power-down
+waits for an answer to each on every lane, as the testbench's PHY gives them; the integration notes ask that
+of the PHY.
+
+The UpdateFC timer's shortest period is now stated: `TICK_DIVISOR` x `FC_UPDATE_INTERVAL` must be at least
+1,024 cycles (0 counts as 1). The bench run `updatefc_floor` checks it at 2.5 GT/s, where a TLP boundary comes
+every 323 cycles with 64-DW TLPs and required UpdateFCs go posted before non-posted: at that period both
+types keep reaching the partner within the period plus one wait for a boundary, for six seeds, with our
+transmit side idle, sending short TLPs and sending 64-DW TLPs; at 512 cycles three of six seeds fail that
+bound with 64-DW TLPs, and at 12 cycles or less no non-posted UpdateFC is sent at all.
+
+Releases 1.0 and 1.1 stay byte for byte. Besides release 2.1's defects (table below) they keep F-17 and F-18:
+`ack_pair_order` and `replay_timer_idle` fail on their RTL as on release 2.1 (run 044). They keep the L0 case
+of F-16 by its cause (their lanes drive `pipe_tx_elec_idle` from the TX FIFO alone), but `pclk_reset_rate`
+stops in its first case on their RTL, so no run shows it. F-19 is release 2.1's own: they end the idle data
+stream without EDS (F-15), and `skp_after_eds` fails there on that instead.
+
+**Release 2.2 is not signed off.** Run 044 (runs/044-release-2.2.rst) ran `make signoff-2.2
+SIGNOFF_ARGS=--record THREADS=8` in a fresh clone at commit d8d8f11: **SIGNOFF FAIL** (26 passed; failed:
+mutants, power, ir; open: goals on the listed receive ratio). Setup slack +31.7 ps, hold +12.2 ps,
+`core_utilization` 0.543, wire 559,535 um, coverage passed, bench 60 s; the target check, view check, scan
+shift, NAK points and credit ways passed, and the reset check failed on the netlist at 2.5 GT/s. Power and ir
+could not run because the bench run they name as the workload had new tests joined to it; the mutant bar of
+the all draw read 83.3% against 85% (survivors 1, 13, 18, 19, 30), and the control draw 85% (92, 99, 110).
+Commits 683119d to 68428ad, after the run, restore the workload run, catch mutant 110 with a new case of
+`ack_pair_order` (it fails on the mutated RTL and passes on the RTL, Verilator, seed 1), state that
+`rst_core_n` is released no earlier than `rst_pclk_n` when both are asserted (with it the reset check passes
+on the netlist at both speeds, and with `+core_first` it fails as in run 044), and list the all draw's bar in
+`signoff/pending`: mutant 30 inverts the clock of one receive FIFO entry's gate, which writes the entry half a
+`pclk` cycle early and shows at no port. The whole run on those commits (run 045) had not ended when this
+README was written; until it has, the figures above are run 044's. The release bars (`--release`) were not run.
 
 ## Release 2.1: fourteen RTL defects of release 2.0 mended
 
@@ -76,7 +130,7 @@ the ECO 2 candidate of release 2.0 (`deep/eco2/eco2_rtl.patch`, `deep/eco2/eco2_
 `deep/r21/*.patch`, and its check `tests/eco2/stream_cut.sh`, which run as `make deep-eco2-check` at commit
 d3675d6. Release 2.0 itself is commit e288a14 (run 039); `make signoff-2.0` there rebuilds it.
 
-**Release 2.1 ends SIGNOFF OPEN, with the one listed miss, at commit 7b27a28.** Run 042
+**Release 2.1 ended SIGNOFF OPEN, with the one listed miss, at commit 7b27a28; `make signoff-2.1` at commit ad1ecbd rebuilds it.** Run 042
 (runs/042-release-2.1.rst) ran `make signoff-2.1 SIGNOFF_ARGS=--record THREADS=8` in a fresh clone with an
 empty build folder at that commit. It built release 2.1 from the sources to GDS and its views, the layout
 came out byte for byte as the working tree's (SHA-1 of `6_final.odb` 97c45243d18cff766151b35e00a23111dc43c2cb),
@@ -432,9 +486,18 @@ Weak in release 2.1, each listed here because no check fails on it:
   each lane with that lane's symbol of EDS. Lane 3's symbol is 00h, which idle data also carries, so lane 3
   alone cannot tell; the other three lanes can, unless a scrambled block ends in 1Fh 80h 90h there by chance
   (once in 2^24).
-- An ACK or NAK in slot 1 of a beat that is older than a valid one in slot 0 is not counted as an error.
-- The PIPE has one `pipe_phy_status` a lane, so a late answer to an abandoned request is taken as the answer
-  to the request that abandoned it.
+- The PIPE has one `pipe_phy_status` a lane, so a late answer to an abandoned receiver detection is taken as
+  the answer to the request that abandoned it.
+- A rate or power-down change is never abandoned, so a PHY that never answers one holds up every later
+  request until a reset of both `rst_core_n` and `rst_pclk_n`.
+- A change of both the rate and the power-down (the return to 2.5 GT/s and P1 that a reset makes, for
+  example) waits for two answers on each lane, one for each, as the testbench's PHY gives them. A PHY that
+  answers such a change once would hold the wait; the integration notes ask the PHY for both.
+- After a reset of both `rst_core_n` and `rst_pclk_n` no answer is waited for, so a late answer from a PHY
+  that was not itself reset can be taken for a later request, as in release 2.1.
+- The unit testbenches (`make unit`) build on release 1.0's modules; the receive, transmit, data-link and
+  training ones do not build on the ports of release 2.1's or 2.2's modules, so those modules are checked by
+  the top-level bench alone.
 - The transmit arbiter no longer gives up a TLP when its source drops valid; it relies on the LTSSM, which
   now leaves L0 only after the framer has ended the data stream, so `link_l0` never falls inside a TLP.
 - A due SKP is held back for up to three cycles after a NAK, once per SKP; the interval between SKPs with
