@@ -121,7 +121,7 @@ release 2.1's testbench (run 041):
 | Defect | Release 1.0 | Release 1.1 |
 |---|---|---|
 | F-1 to F-8, F-10 to F-14, and NAK to replay behind a SKP | kept: each run fails as on release 2.0 | kept: each run fails as on release 2.0 |
-| F-9 (lock loss) | not shown: the `short_tlps,lane_stop` run passes on their RTL (seed 1). Their deframer is release 2.0's but for the Recovery request that release 2.0 added, so the defect is not ruled out either | as release 1.0 |
+| F-9 (lock loss) | kept: release 1.0 shares release 1.1's deframer | kept: its deframer lacks the clean restart on a seek, so a lane's lock loss in L0 with traffic both ways can count `ERR_LCRC` with no bad TLP sent; the sign-off bench's `short_tlps,lane_stop` run (seed 1) passes on its RTL and does not show it (run 041) |
 | F-15 (EDS) | kept: the same ordered-set generator; the run stops at F-2 first, so it does not show it | as release 1.0 |
 | Short TLPs | transmit worst ratio 14.53%, receive 69.90% | the same |
 
