@@ -47,7 +47,9 @@ def main():
 
     # expression as in the design
     flat = re.sub(r"\s+", " ", source)
-    if ("replaying <= replay_request | (replaying & ~(" + CLEAR_FULL + "));") not in flat:
+    # release 2.2 adds the first NAK of a pair to the set terms
+    anchor = r"replaying <= replay_request (\| \w+ )?\| \(replaying & ~\(" + re.escape(CLEAR_FULL) + r"\)\);"
+    if re.search(anchor, flat) is None:
         fail(f"the clear term of replaying in {args.rtl} is not the one this proof states")
 
     own_checks = re.search(r"\n  always_ff @\(posedge clk\) begin\n    if \(!clear\) begin\n      assert", source)
