@@ -24,7 +24,7 @@ pcie_dll,setup_slack_ns,0.057991
 pcie_dll,synth_cells,59321
 pcie_dll,timed_endpoints,60076
 pcie_dll,wire_length_um,528233
-pcie_dll_deep,bench_cycles,271278
+pcie_dll_deep,bench_cycles,158170
 pcie_dll_deep,bench_lane_skew_words,8
 pcie_dll_deep,bench_nak_replay_bound_rate0,135
 pcie_dll_deep,bench_nak_replay_bound_rate1,84
@@ -49,6 +49,7 @@ pcie_dll_deep,exceptions,14
 pcie_dll_deep,hold_slack_ns,0.012192
 pcie_dll_deep,max_delays_ns,10.941
 pcie_dll_deep,period_ns,0.941176
+pcie_dll_deep,power_mw,82.4165
 pcie_dll_deep,setup_slack_ns,0.031678
 pcie_dll_deep,synth_cells,63116
 pcie_dll_deep,timed_endpoints,66794

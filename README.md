@@ -71,8 +71,12 @@ Commits 683119d to 68428ad, after the run, restore the workload run, catch mutan
 `rst_core_n` is released no earlier than `rst_pclk_n` when both are asserted (with it the reset check passes
 on the netlist at both speeds, and with `+core_first` it fails as in run 044), and list the all draw's bar in
 `signoff/pending`: mutant 30 inverts the clock of one receive FIFO entry's gate, which writes the entry half a
-`pclk` cycle early and shows at no port. The whole run on those commits (run 045) had not ended when this
-README was written; until it has, the figures above are run 044's. The release bars (`--release`) were not run.
+`pclk` cycle early and shows at no port. Run 045 then ran `make signoff-2.2 SIGNOFF_ARGS=--record THREADS=8` in a fresh clone at
+commit 68428ad: **SIGNOFF OPEN** (28 passed; open: mutants on the all draw and goals on the receive ratio, both
+listed in `signoff/pending`), with the same layout figures (setup +31.7 ps, hold +12.2 ps, wire 559,535 um) and
+every own check passing, the reset check included. CI (`.ci/run` in a fresh clone with an empty `HOME`) failed at
+1628cef in `make proofs` (the replay clear-term proof's anchor) and passed at 011fa69, which mends it. The release
+bars (`--release`) were not run.
 
 ## Release 2.1: fourteen RTL defects of release 2.0 mended
 
