@@ -17,54 +17,57 @@ same database byte for byte and gave every figure again. The views were written 
 ``make views``. Figures that involve an SRAM rest on the typical-only SRAM
 views, derated by 10%, and are estimates.
 
-Releases 2.0 and 2.1
---------------------
+Releases 2.0 to 2.2
+-------------------
 
 Release 2.0 is the deep-deskew derivative: release 1.1 with lane FIFOs of 12
 entries, which absorb 8 words (8 ns) of lane-to-lane skew at 32 GT/s and 10
 words at the lower rates, on a new outline with spare cells (pcie_dll
 specification, section Derivative: deeper deskew). It is a new hard block,
 not an ECO of release 1.1, and the chip takes new views for it. Release 2.1
-is release 2.0 with fourteen RTL defects mended (pcie_dll specification and
-interface state the behaviour), laid out again on the same outline, so the
-chip takes release 2.1's views in place of release 2.0's.
+mends fourteen RTL defects of release 2.0 and release 2.2 four more of
+release 2.1 (pcie_dll specification and interface state the behaviour). Each
+was laid out again on the same outline, so the chip takes release 2.2's views
+in place of the earlier ones.
 Of what the chip sees, the resets and the PIPE handshake change. ``rst_core_n``
 puts the transmitters in electrical idle before the PIPE rate and power-down
-return to their reset values. After ``rst_pclk_n`` alone a request that the
-PHY has not answered stays on the pins, and the LTSSM carries on in its state,
-going to Recovery only from L0. Every change of the rate or the power-down,
-the ones that a reset makes included, waits for the PHY's answer, a change of
-both for two answers on each lane (one for each), and the transmitters stay in
-electrical idle until the PHY has answered (pcie_dll interface, Clocks and
-resets). The PHY must answer every such change. The rest of this page describes
-releases 1.0 and 1.1; for release 2.1 these points change, with figures from
-its routed layout (run 042, ``make signoff-2.1`` from a clean checkout, whose
-database equals the one the views were written from):
+return to their reset values, and must be released no earlier than
+``rst_pclk_n`` when both are asserted. After ``rst_pclk_n`` alone a request
+that the PHY has not answered stays on the pins, an answer given inside the
+reset still counts, and the LTSSM carries on in its state, going to Recovery
+only from L0. Every change of the rate or the power-down, the ones that a
+reset makes included, waits for the PHY's answer, a change of both for two
+answers on each lane (one for each), and the transmitters stay in electrical
+idle until the PHY has answered (pcie_dll interface, Clocks and resets). The
+PHY must answer every such change. The rest of this page describes releases
+1.0 and 1.1; for release 2.2 these points change, with figures from its
+routed layout (run 045, ``make signoff-2.2`` from a clean checkout at commit
+68428ad, whose database gave the same figures as the one the views were
+written from at commit 50bf64b):
 
 - Outline. The block is 393.66 x 87.48 um (was 385.128 x 85.59), with its core
   inset 1.08 um on every side, so the chip's slot grows by 8.53 um along the
   strip and 1.89 um across it. Pin edges, layers, groups and lane order are
   unchanged, but every pin moves with the larger die: ``clk_core`` sits at
   202.476 um on the north edge (was 198.252). The pins' places along their
-  edges follow the placement, so release 2.1's differ from release 2.0's:
-  the ``tl_tx`` group sits at 237.036 to 249.804 um on the north edge (was
-  358.764 to 371.532 in release 2.0) and ``pclk`` at 204.684 um on the south
-  edge (was 192.012), with the PIPE control pins beside it; every other pin
-  moved by 1.44 um or less. The abstract is ``views/deep/pcie_dll.lef``
-  and the pin table doc/pins_deep.rst, both written by ``make deep-views``
-  and held equal to the rebuild by the sign-off command's ``rebuilt`` check.
+  edges follow the placement, so release 2.2's differ from release 2.1's:
+  the ``tl_tx`` group sits at 355.308 to 368.076 um on the north edge (was
+  237.036 to 249.804 in release 2.1) and ``pclk`` at 202.476 um on the south
+  edge (was 204.684), with the PIPE control pins beside it. The scan pins
+  on the west edge moved by 4.512 um, and every other pin by less. The
+  abstract is ``views/deep/pcie_dll.lef`` and the pin table
+  doc/pins_deep.rst, both written by ``make deep-views`` and held equal to
+  the rebuild by the sign-off command's ``rebuilt`` check.
 - Timing views. ``views/deep/pcie_dll_slow.lib`` and
   ``views/deep/pcie_dll_fast.lib``, each written in a session with only its
   corner loaded. Port budgets, clocks and modes are those of release 1.x.
-- Clock trees. Insertion is 313.9 ps for ``clk_core``, 312.2 ps for
-  ``clk_cfg`` and 255.9 ps for ``pclk`` at the slow corner (174.9, 168.6 and
-  145.4 ps at the fast corner), 19.7 ps more than release 1.0's on
-  ``clk_core`` and 16.2 ps more on ``pclk``, with 25.2, 4.2 and 12.5 ps of
-  skew (release 2.0: 319.3, 306.1 and 291.1 ps). The ten SRAM clocks keep
-  their -100 ps row in the derivative's own skew table
-  (flow/deep_skew_table.tcl), matched on the routed tree within 8.3 ps
-  (doc/skew_table_deep.rst). The chip's tree must be balanced to the new
-  views' arcs.
+- Clock trees. Insertion is 320.7 ps for ``clk_core``, 314.2 ps for
+  ``clk_cfg`` and 264.5 ps for ``pclk`` at the slow corner (175.3, 164.4 and
+  141.2 ps at the fast corner), with 24.4, 10.2 and 18.3 ps of skew (19.1,
+  10.9 and 12.7 ps fast). The ten SRAM clocks keep their -100 ps row in the
+  derivative's own skew table (flow/deep_skew_table.tcl), matched on the
+  routed tree within 10.5 ps (doc/skew_table_deep.rst). The chip's tree must
+  be balanced to the new views' arcs.
 - PHY. The block absorbs 8 words at 32 GT/s in all, of which the base
   specification's 5 ns and two words of SKP changes take 7, so the PHY's own
   fixed skew between its lanes must stay within 1 ns (pcie_dll interface,
@@ -73,7 +76,7 @@ database equals the one the views were written from):
 - Software. ``STATUS[19:16]`` reads 12, the lane FIFO depth, and 0 in releases
   1.0 and 1.1, so software and the chip database can tell the releases apart.
   Beyond the absorbed skew, ``ERR_RECEIVER`` counts and the link retrains.
-- Spare cells. 27 groups of 14 spare cells with their own tie-low cells are
+- Spare cells. 28 groups of 14 spare cells with their own tie-low cells are
   spread over the core in proportion to its logic, all named ``spare_*``.
   A later functional change can use them in metal alone. Spare flops are
   ``SDFHx1``, off the scan chains with every input tied low.

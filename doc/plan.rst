@@ -3091,8 +3091,9 @@ Derivative: spare cells
 Release 2.0 carries spare cells so that a later functional change can be made
 in metal alone, which releases 1.0 and 1.1 cannot do. The flow adds them
 (flow/spares.tcl) after global placement, once the scan chains are stitched,
-so that no chain takes a spare. There are 27 groups, and each holds 14 RVT
-cells and a tie-low cell (TIELOx1) of its own:
+so that no chain takes a spare. The number of groups follows the logic area
+(27 in releases 2.0 and 2.1, 28 in release 2.2), and each holds 14 RVT cells
+and a tie-low cell (TIELOx1) of its own:
 
 .. list-table::
    :header-rows: 1
