@@ -78,6 +78,68 @@ every own check passing, the reset check included. CI (`.ci/run` in a fresh clon
 1628cef in `make proofs` (the replay clear-term proof's anchor) and passed at 011fa69, which mends it. The release
 bars (`--release`) were not run.
 
+### Release 2.2 targets and results
+
+Every figure of release 2.2 comes from run 045: `make signoff-2.2 SIGNOFF_ARGS=--record THREADS=8` in a fresh
+clone at commit 68428ad, the sign-off command's whole run on `signoff/pcie_dll_deep.toml` (recorded in
+runs/signoff.csv) and the own checks of the same run. The scheduled offsets come from `make deep-skew-table`
+on the layout at commit 50bf64b, whose clock figures run 045 gave again. Release 2.1's column is run 042's.
+SRAM timing and power rest on the typical-only SRAM views, so every figure that involves an SRAM is an
+estimate.
+
+| Target (requirements, section 4, exit criteria, locked goals) | Limit | Release 2.2, run 045 | Release 2.1, run 042 | Source |
+|---|---|---|---|---|
+| Setup, SS, `func` | WNS >= 0 | +31.7 ps (TT +260.8, FF +315.0); `shift` +5.42 ns | +32.3 ps (TT +207.5, FF +271.5); `shift` +5.18 ns | sign-off, `slack` |
+| Hold, SS, TT and FF | WNS >= 0 | +36.1, +24.7, +12.2 ps | +33.6, +20.2, +13.0 ps | sign-off, `slack` |
+| Clock slew | <= 60 ps | 31.8 ps | 28.6 ps | sign-off, `clocks` |
+| Insertion delay before offsets | <= 350 ps | clk_core 320.7, clk_cfg 314.2, pclk 264.5 ps | clk_core 313.9, clk_cfg 312.2, pclk 255.9 ps | `make deep-check-targets` |
+| Skew among sinks without an offset | <= 80 ps | 24.4, 10.2, 18.3 ps | 25.2, 4.2, 12.5 ps | `make deep-check-targets` |
+| Scheduled offsets (ten SRAM clocks, -100 ps, the derivative's own table) | within 15 ps | -89.5 to -104.6 ps SS (-45.1 to -59.2 ps FF) | -91.7 to -104.4 ps SS | `make deep-check-targets`, doc/skew_table_deep.rst |
+| Hold buffers | < 8% of cell area | 4.96% | 5.29% | `make deep-check-targets` |
+| SLVT cells | <= 32% | 5.02% | 3.86% | `make deep-check-targets` |
+| Utilization, standard cells and SRAMs over the core (`core_utilization`) | 53% (goal 53 to 55%) | 54.33% with the spares, 54.16% without (`core_utilization` 0.543) | 54.29% with the spares, 54.12% without | sign-off, `goals`; `make deep-check-targets` |
+| Die aspect ratio (`die_aspect_ratio`) | 4.45 to 4.55 | 4.500 (393.66 x 87.48 um) | 4.500 | sign-off, `goals` |
+| Static IR drop | 3% per rail | 2.04% (14.3 mV) | 2.04% (14.3 mV) | sign-off, `ir` |
+| `bench_tx_link_pct`, `bench_rx_link_pct` (posted writes of 32 to 256 bytes) | >= 99 | 99.59, 99.58 | 99.59, 99.58 | sign-off, `goals` |
+| Short TLPs back to back at 32 GT/s, each length from 3 to 33 DW, worst ratio to one beat a cycle (`bench_tx_short_ratio_pct`, `bench_rx_short_ratio_pct`) | >= 99% | transmit 99.73%; receive 98.34% at 5 DW, **listed miss** (below); every other length 99% or more | the same | sign-off, `goals` |
+| NAK to replay (`bench_nak_replay_cycles`) | <= 13 core cycles | 11 | 11 | sign-off, `goals` |
+| Lane skew absorbed at 32 GT/s (`bench_lane_skew_words`) | >= 7 words | 8 words | 8 words | sign-off, `goals` |
+| Line and branch coverage | >= 90% | 97.7%, 96.1% | 97.7%, 96.2% | sign-off, `coverage` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 (83.3%), **open** (below); 18 of 20 (90%) | 26 of 30, 17 of 20 | sign-off, `mutants` |
+| Power in the workload | none | 82.4 mW (64.9 in the SRAMs) | 82.6 mW (64.9 in the SRAMs) | sign-off, `power` |
+| Placed cells, wire | none | 77,711 cells, 559,535 um | 77,973 cells, 568,403 um | sign-off |
+| Spare cells | about 0.5% of cell area | 420 cells (28 groups and their ties), 0.47% | 405 cells (27 groups), 0.46% | `make deep-check-targets` |
+| Scan shift, reset check, view check | pass | 16 chains SCAN PASS; RESET PASS on the RTL and the final netlist at 2.5 and 32 GT/s `pclk`; 0 failures in the view check; NAK points 11 cycles at every rate (12 with one cycle behind our SKP at 32 GT/s); credit ways pass | the same, the reset check at 32 GT/s only | own checks |
+
+**Listed miss.** Back-to-back 5-DW posted writes on receive at 32 GT/s carry 92.77% of the data stream
+against the 94.3% that one beat a cycle gives, a ratio of 98.34%, under the 99% bar (requirement 1, exit
+criterion 2). A 5-DW TLP is two beats on `tl_rx`, and the link brings 1.06 beats a cycle, so `tl_rx` must
+give a beat in every cycle. It gives none in about 2% of the cycles of the measurement window (30 of 1,573
+cycles at 5 DW), where the writes of arriving beats take a bank's one SRAM port from the reader (pcie_dll
+specification, section Receive buffer); the TLPs then wait in the buffer with their credits, and the partner
+waits for credit. Every other length from 3 to 33 DW meets the bar each way. The receive goal stands in
+`signoff/pending` with its figure and cause, so neither release 2.1 nor release 2.2 is SIGNOFF PASS, and the
+release bars (`signoff run --release`, under which nothing may be open) cannot pass while it stands; they
+were not run for release 2.2.
+
+The drawn mutants that survived run 045's bench, and what answers each (the draw of releases 2.1 and 2.2
+differs with their RTL):
+
+- 13, the replay reserve flag of the transmit arbiter (`reserve_ok`): `make proofs` proves on release
+  1.1's arbiter that with TLPs of three DW or more the flag stays clear; the arbiter's start rule of release
+  2.1 keeps it open there.
+- 19, the lap-bit threshold of receive FIFO entry 2: `make proofs` proves it changes nothing for that entry,
+  with a twin for entry 8 that must fail.
+- 18, the deframer's start shift after a framing stop at 8b/10b: the receive unit testbench's
+  `cut_tlp_room` catches it on release 1.0's deframer (`make mutant-tests`); no run of the sign-off bench does.
+- 1, the LTSSM's `!fresh` term in its qualified conditions: it acts only in the first cycle after a step
+  change inside L0, where the mutant takes the partner's training sets one cycle early. No test or proof.
+- 30, the clock of one receive FIFO entry's gate inverted: the entry is written half a `pclk` cycle early,
+  before the write pointer that lets the core read it has moved, which no port shows.
+
+The sign-off command's own proofs gave no answer on 1, 13, 18 and 19 within their time, so the bar counts
+them as survivors. It stands in `signoff/pending`.
+
 ## Release 2.1: fourteen RTL defects of release 2.0 mended
 
 Release 2.1 is release 2.0 with fourteen defects of its RTL mended, each of which showed at the ports, laid
@@ -87,7 +149,7 @@ out again on release 2.0's outline with its spare cells and skew table. The RTL 
 doc/interface.rst, doc/integration.rst), and doc/design_review.rst (Release 2.1, F-1 to F-15) gives each
 failing case, its fix and its run. Each defect has a run in the sign-off bench that fails on release 2.0's
 RTL and passes on release 2.1's: `make deep-fix-check` builds the bench on both and runs the sixteen runs of
-`tests/fixes/runs.txt` on each (run 041).
+`tests/fixes/runs_2.1.txt` on each (run 041).
 
 | Defect (review row) | Unit mended | Bench run | Release 2.0 | Release 2.1 |
 |---|---|---|---|---|
@@ -108,16 +170,7 @@ RTL and passes on release 2.1's: `make deep-fix-check` builds the bench on both 
 | The idle data stream of Configuration.Idle and Recovery.Idle ends without EDS (F-15) | ordered-set generator | `recovery_idle_surplus` | not reached (the run stops at F-2) | pass |
 | NAK to replay behind our SKP already under way (requirement 6) | transmit arbiter (a due SKP's EDS waits after a NAK) | `nak_latency` | 14 core cycles | 11 core cycles |
 
-**Listed miss.** Back-to-back 5-DW posted writes on receive at 32 GT/s carry 92.77% of the data stream
-against the 94.3% that one beat a cycle gives, a ratio of 98.34%, under the 99% bar (requirement 1, exit
-criterion 2). A 5-DW TLP is two beats on `tl_rx`, and the link brings 1.06 beats a cycle, so `tl_rx` must
-give a beat in every cycle. It gives none in about 2% of the cycles of the measurement window (30 of 1,573 cycles at 5 DW),
-where the writes of arriving beats take a bank's one SRAM port from the reader (pcie_dll specification,
-section Receive buffer); the TLPs then wait in the buffer with their credits, and the partner waits for credit.
-Every other length from 3 to 33 DW meets the bar each way (`short_tlp_rate`; sign-off goals
-`bench_tx_short_ratio_pct` 99.73% and `bench_rx_short_ratio_pct` 98.34%, the worst ratio over the lengths).
-The receive goal stands in `signoff/pending` with its figure and cause, so release 2.1 is not SIGNOFF
-PASS.
+Release 2.1 keeps the listed miss on receive with 5-DW TLPs that release 2.2 keeps (above).
 
 Releases 1.0 and 1.1 stay byte for byte and keep these defects. The same runs were run on their RTL with
 release 2.1's testbench (run 041):
@@ -146,63 +199,6 @@ ACK sweep to `replay_reload` and a check to `recovery_idle_surplus` in the testb
 unchanged); run 043 ran the command's `design`, `bench`, `coverage`, `mutants` and `goals` on it
 (runs/043-release-2.1-bench.rst: all pass, goals open on the same receive ratio; mutant 94 is now caught). The first whole run, run 041 at e2c3425, failed on `crossings` only, whose entries did not yet
 name the lanes' new registers (commit 48459ee).
-
-### Release 2.1 targets and results
-
-Every figure of release 2.1 comes from run 042: the sign-off command's whole run on
-`signoff/pcie_dll_deep.toml` (recorded in runs/signoff.csv) or the own checks in the same run. Release 2.0's
-column is run 039's. SRAM timing and power rest on the typical-only SRAM views, so every figure that involves
-an SRAM is an estimate.
-
-| Target (requirements, section 4, exit criteria, locked goals) | Limit | Release 2.1, run 042 | Release 2.0, run 039 | Source |
-|---|---|---|---|---|
-| Setup, SS, `func` | WNS >= 0 | +32.3 ps (TT +207.5, FF +271.5); `shift` +5.18 ns | +35.3 ps (TT +211.1, FF +270.7); `shift` +5.39 ns | sign-off, `slack` |
-| Hold, SS, TT and FF | WNS >= 0 | +33.6, +20.2, +13.0 ps | +38.1, +26.3, +15.8 ps | sign-off, `slack` |
-| Clock slew | <= 60 ps | 28.6 ps | 31.0 ps | sign-off, `clocks` |
-| Insertion delay before offsets | <= 350 ps | clk_core 313.9, clk_cfg 312.2, pclk 255.9 ps | clk_core 319.3, clk_cfg 306.1, pclk 291.1 ps | `make deep-check-targets` |
-| Skew among sinks without an offset | <= 80 ps | 25.2, 4.2, 12.5 ps | 25.0, 6.1, 18.0 ps | `make deep-check-targets` |
-| Scheduled offsets (ten SRAM clocks, -100 ps, the derivative's own table) | within 15 ps | -91.7 to -104.4 ps SS (-53.2 to -66.3 ps FF) | -94.3 to -105.9 ps SS | `make deep-check-targets` |
-| Hold buffers | < 8% of cell area | 5.29% | 5.51% | `make deep-check-targets` |
-| SLVT cells | <= 32% | 3.86% | 3.45% | `make deep-check-targets` |
-| Utilization, standard cells and SRAMs over the core (`core_utilization`) | 53% (goal 53 to 55%) | 54.29% with the spares, 54.12% without (`core_utilization` 0.543) | 53.36% with the spares, 53.19% without | sign-off, `goals`; `make deep-check-targets` |
-| Die aspect ratio (`die_aspect_ratio`) | 4.45 to 4.55 | 4.500 (393.66 x 87.48 um) | 4.500 | sign-off, `goals` |
-| Static IR drop | 3% per rail | 2.04% (14.3 mV) | 2.04% (14.3 mV) | sign-off, `ir` |
-| `bench_tx_link_pct`, `bench_rx_link_pct` (posted writes of 32 to 256 bytes) | >= 99 | 99.59, 99.58 | 99.13, 99.59 | sign-off, `goals` |
-| Short TLPs back to back at 32 GT/s, each length from 3 to 33 DW, worst ratio to one beat a cycle (`bench_tx_short_ratio_pct`, `bench_rx_short_ratio_pct`) | >= 99% | transmit 99.73%; receive 98.34% at 5 DW (92.77% of the data stream against 94.3%), **listed miss**; every other length 99% or more | transmit 14.41%, receive 49.71% (release 2.0's RTL with release 2.1's bench, run 041's fix check) | sign-off, `goals` |
-| NAK to replay (`bench_nak_replay_cycles`) | <= 13 core cycles | 11, NAKs aimed across our SKP included | 12, without a SKP under way; up to 3 more behind one | sign-off, `goals` |
-| Lane skew absorbed at 32 GT/s (`bench_lane_skew_words`) | >= 7 words | 8 words | 8 words | sign-off, `goals` |
-| Line and branch coverage | >= 90% | 97.7%, 96.2% | 97.3%, 95.5% | sign-off, `coverage` |
-| Mutants caught (all, control) | >= 85%, >= 70% | 86.7% (26 of 30), 85% (17 of 20) | 86.7% (26 of 30), 90% (18 of 20) | sign-off, `mutants` |
-| Power in the workload | none | 82.6 mW (64.9 in the SRAMs) | 82.0 mW (64.9 in the SRAMs) | sign-off, `power` |
-| Placed cells, wire | none | 77,973 cells, 568,403 um | 76,223 cells, 548,892 um | sign-off |
-| Spare cells | about 0.5% of cell area | 405 cells (27 groups and their ties), 0.46% | 405 cells, 0.47% | `make deep-check-targets` |
-| Scan shift, reset check, view check | pass | 16 chains SCAN PASS; RESET PASS on the RTL and the final netlist; 0 failures in the view check; NAK points 11 cycles at every rate (12 with one cycle behind our SKP at 32 GT/s); credit ways pass | SCAN PASS, RESET PASS, 0 failures | own checks |
-
-The mutants that survived the bench in run 042, and what answers each:
-
-- 13, the replay reserve flag of the transmit arbiter (`reserve_ok`), and 99, the ordered-set grant as the
-  data stream opens: `make proofs` proves both change no output (with legal TLPs for the first) on release
-  1.1's arbiter. Release 2.1's arbiter has a new start rule: the reserve proof no longer finds the update it
-  states, and the open-stream proof run on release 2.1's arbiter fails in its base case at step 2, which has
-  not been looked into. The LTSSM half of the second, that `os_valid` is low whenever `link_l0` is high,
-  proves on release 2.1's LTSSM (`make proofs`). Both are listed as open for release 2.1.
-- 18, the deframer's start shift after a framing error at 8b/10b: caught by the receive unit testbench's
-  `cut_tlp_room` on release 1.0's deframer (`make mutant-tests`); release 2.1's deframer adds the clean
-  restart on a seek, and the unit test was not run on it.
-- 19, the lap-bit threshold of FIFO entry 2: `make proofs` proves it changes nothing for that entry on
-  release 2.1's copy, with a twin for entry 8 that must fail.
-- 92, the PAD term of the link-number match: argued in the specification, no test.
-- 94, the replay controller's test for a queued start of packet (`sop_waiting`), new with the mend of the
-  replay hang: the bench of run 042 did not catch it, and the bench of run 043 does. `replay_reload` now also sweeps the ACK from 0 to 240
-  cycles after the NAK; with the mutant the link hangs at 81 cycles (0 of 3 new TLPs reach the partner),
-  and without it the run passes (Verilator, seed 1, run 043).
-- 106 in run 043 (proved equivalent by the command in run 042), the `~reading` term of the replay
-  controller's `replaying` clear: `make proofs` proves it redundant on release 2.1's copy in every state
-  after a reset, and its wrong twin fails.
-- 1, the LTSSM's `!fresh` term in its qualified conditions. Transitions are not evaluated in the first
-  cycle of a state at all, so the term acts only in the first cycle after a step change inside a state,
-  where the clear handshake already guards the conditions; the mutant then acts on them one cycle early.
-  It has no test or proof, and is listed here.
 
 ## Release 2.0: deeper deskew on a new outline
 
@@ -422,10 +418,10 @@ involves an SRAM is an estimate.
 | Integration notes | [doc/integration.rst](doc/integration.rst) | written from the views of run 033, with the changes of release 1.1 from the ECO's views |
 | Release 1.1: database, DEF, GDS, netlists, SPEF, plain SDC | `build/eco1/views/` (same names) | `make eco-views` |
 | Release 1.1: Liberty, slow and fast corner | `views/eco1/pcie_dll_slow.lib`, `views/eco1/pcie_dll_fast.lib`; the abstract and pin table are release 1.0's, held equal to the ECO's rebuild | `make eco-update-views` |
-| Release 2.1: database, DEF, GDS, netlists, SPEF, plain SDC by mode | `build/deep/views/` (same names) | `make deep-views` |
-| Release 2.1: abstract, Liberty at both corners, pin table | `views/deep/pcie_dll.lef`, `views/deep/pcie_dll_slow.lib`, `views/deep/pcie_dll_fast.lib`, [doc/pins_deep.rst](doc/pins_deep.rst), held equal to the rebuild by sign-off's `rebuilt` | `make deep-update-views` |
-| Release 2.1: skew table | `flow/deep_skew_table.tcl`, against the routed tree in [doc/skew_table_deep.rst](doc/skew_table_deep.rst) | source; `make deep-skew-table` |
-| Release 2.1: integration notes | [doc/integration.rst](doc/integration.rst), section Releases 2.0 and 2.1 (outline, pins, clocks, PHY budget, what changes from release 1.x) | written from the views of release 2.1's layout, which run 042 rebuilt byte for byte |
+| Release 2.2: database, DEF, GDS, netlists, SPEF, plain SDC by mode | `build/deep/views/` (same names) | `make deep-views` |
+| Release 2.2: abstract, Liberty at both corners, pin table | `views/deep/pcie_dll.lef`, `views/deep/pcie_dll_slow.lib`, `views/deep/pcie_dll_fast.lib`, [doc/pins_deep.rst](doc/pins_deep.rst), held equal to the rebuild by sign-off's `rebuilt` | `make deep-update-views` |
+| Release 2.2: skew table | `flow/deep_skew_table.tcl`, against the routed tree in [doc/skew_table_deep.rst](doc/skew_table_deep.rst) | source; `make deep-skew-table` |
+| Release 2.2: integration notes | [doc/integration.rst](doc/integration.rst), section Releases 2.0 to 2.2 (outline, pins, clocks, PHY budget, what changes from release 1.x) | written from the views of release 2.2's layout at commit 50bf64b and the figures of run 045 |
 
 Databases, GDS, netlists and SPEF are built, not committed. `make check-views` (and `make eco-check-views` for
 release 1.1) holds the Liberty views to flat timing of the routed block at both corners, the abstract to the
@@ -475,12 +471,17 @@ stream, each mended, stated in the specification and covered by a bench run that
 (`make deep-fix-check`); NAK to replay within 13 cycles with a SKP under way; full rate with short TLPs on
 transmit; the layout again on release 2.0's outline, every own check on its database, and the views.
 
-Open in release 2.1: full rate on receive with back-to-back 5-DW TLPs (98.34% of one beat a cycle against
-99%, above), listed in `signoff/pending`, so the sign-off command ends **SIGNOFF OPEN** (29 passed; open: goals).
+Closed for release 2.2 (run 045): the four defects of release 2.1, each mended, stated in the specification
+and covered by a bench run that fails on release 2.1 (`make deep-fix-check`); the layout again on the same
+outline, every own check on its database, the views and the integration notes.
 
-Weak in release 2.1, each listed here because no check fails on it:
+Open in release 2.2: full rate on receive with back-to-back 5-DW TLPs (98.34% of one beat a cycle against
+99%) and the mutant bar of the all draw (25 of 30 caught against 26), both listed in `signoff/pending`, so
+the sign-off command ends **SIGNOFF OPEN**; the release bars, which cannot pass while an item is open.
 
-- Surviving drawn mutants are listed in the release 2.1 results above, with the test or proof that answers
+Weak in release 2.2, each listed here because no check fails on it:
+
+- Surviving drawn mutants are listed in the release 2.2 results above, with the test or proof that answers
   each, or the argument where there is none.
 - Hot Reset: the top-level bench's `recovery_idle_surplus` run sends TS1 with the Hot Reset bit from
   Recovery.Idle and sees the block enter Hot Reset, take the data link down and train again; the training
@@ -519,8 +520,8 @@ Weak in release 2.1, each listed here because no check fails on it:
   allows; the sign-off bench takes the first, so the 9-word Recovery path is covered only by the 11-word step.
 - Training straight into 11 or 12 words of skew from reset at 8b/10b is not run (the step into 12 words is
   set in Recovery).
-- Sign-off's bench runs took 84 s together in run 042 and 110 s with the replay sweep in run 043 (beside its mutants), over the command's 40 s guide, which makes gate-level
-  simulation and mutants slow.
+- Sign-off's bench runs took 114 s together in run 045, over the command's 40 s guide, which makes gate-level
+  simulation and mutants slow (the mutant check took 79 minutes of that run).
 - `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit f9aa7ee, with
   the replay sweep and the added proofs, in 997 s (17 minutes) on an otherwise idle machine, and at 53434c4
   in 21 minutes at low priority beside a sign-off run (run 041).
