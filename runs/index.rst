@@ -468,3 +468,13 @@ bench and documents.
      - 0
      - (not measured)
      - 044-release-2.2
+   * - 045
+     - 68428ad (release 2.2)
+     - GDS from a clean checkout, whole sign-off (OPEN on mutants and goals) with every own check
+     - +31.7 (command)
+     - 0
+     - +12.2 (command)
+     - 0
+     - 0
+     - (not measured)
+     - 045-release-2.2
