@@ -938,6 +938,15 @@ The deframer reports its abort with the next beat, after its start, so that
 the rejection is made for that TLP and not for the one before it. A change of
 encoding resets the deframer and aborts a TLP in progress.
 
+At 8b/10b the start offset of a TLP cut in the beat of its STP only decides
+whether the DW that it brought is written as a one-beat gap, and only when
+the next beat comes in the very next core cycle. At 2.5 and 5 GT/s beats come
+about 8 or 17 core cycles apart, so the offset never shows at the ports, and
+a mutant that flips it after a framing stop survives the top-level bench. A
+gap is room for at most one beat, which the credit limits already leave
+spare, so either way no TLP is dropped for room. The receive unit testbench,
+which gives a beat every cycle, catches the mutant (``cut_tlp_room``).
+
 TLPs alternate between two check engines at each STP, duplicates included, so
 the tail of one TLP and the head of the next in one beat go to different
 engines. DLLPs are delivered in two slots. Slot 0 holds a DLLP that started in
@@ -1670,8 +1679,15 @@ and a lane reports the newest such run. The LTSSM clears this detection on
 every state change (and in equalization Phase 3 after each request it
 handles), so a condition is met only by ordered sets that arrive after the
 state was entered. The clear is a toggle that the lanes echo once their flags
-are down, and the LTSSM ignores the flags until two cycles after the echo. "On
-all lanes" means on each of lanes 0 to 3, with the same field values unless a
+are down, and the LTSSM ignores the flags until two cycles after the echo. It
+also ignores them in the first cycle of a step within a state, which matters
+only in L0, where a TS1 that becomes received in the first cycle of a step is
+acted on one cycle later. A mutant that drops this one-cycle gate survives
+every bench. A sweep outside the bench, an L1 request against a partner's
+retrain at 221 offsets at 32 GT/s, found two offsets where we send one
+PM_Enter_L1 before Recovery and the mutant sends none; no rule tells the two
+apart, since an L0 exit cause before step 3 abandons the L1 entry either way.
+"On all lanes" means on each of lanes 0 to 3, with the same field values unless a
 lane number is meant. The partner should therefore keep sending the same
 ordered set for 8 plus 16 (or 32) ordered sets before it expects a reaction.
 "Sent" counts complete ordered sets handed to the transmit path from the

@@ -126,14 +126,22 @@ The drawn mutants that survived run 045's bench, and what answers each (the draw
 differs with their RTL):
 
 - 13, the replay reserve flag of the transmit arbiter (`reserve_ok`): `make proofs` proves on release
-  1.1's arbiter that with TLPs of three DW or more the flag stays clear; the arbiter's start rule of release
-  2.1 keeps it open there.
+  1.1's arbiter that with TLPs of three DW or more the flag stays clear. Release 2.1's start rule keeps that
+  proof from carrying over, and the NAK-points probes never saw the flag set on release 2.2's RTL.
 - 19, the lap-bit threshold of receive FIFO entry 2: `make proofs` proves it changes nothing for that entry,
   with a twin for entry 8 that must fail.
-- 18, the deframer's start shift after a framing stop at 8b/10b: the receive unit testbench's
-  `cut_tlp_room` catches it on release 1.0's deframer (`make mutant-tests`); no run of the sign-off bench does.
-- 1, the LTSSM's `!fresh` term in its qualified conditions: it acts only in the first cycle after a step
-  change inside L0, where the mutant takes the partner's training sets one cycle early. No test or proof.
+- 18, the deframer's start shift after a framing stop at 8b/10b: it decides only whether the DW that a TLP
+  cut in its STP beat brought is written as a one-beat gap, when the next beat comes in the very next core
+  cycle. At 2.5 and 5 GT/s beats come 8 to 17 core cycles apart, so it never shows at the ports (doc/plan.rst,
+  Deframer). A probe build of the twelve sign-off runs with RTL probes in the deframer (not committed) saw
+  one such cut STP beat and never a beat in the next cycle with the data link up. The receive unit
+  testbench's `cut_tlp_room`, which gives a beat every cycle, catches it on release 1.0's deframer
+  (`make mutant-tests`).
+- 1, the LTSSM's `!fresh` term in its qualified conditions: it acts only when a TS1 becomes received in the
+  first cycle of a step in L0, and then makes the recovery one cycle earlier. A sweep outside the bench (not
+  committed) of a partner's retrain against an L1 request at 221 offsets, one core cycle apart at 32 GT/s,
+  differed at two offsets only, where the RTL sends one PM_Enter_L1 before Recovery and the mutant none;
+  no rule tells the two apart (doc/plan.rst, Link training, Conventions).
 - 30, the clock of one receive FIFO entry's gate inverted: the entry is written half a `pclk` cycle early,
   before the write pointer that lets the core read it has moved, which no port shows.
 
@@ -483,6 +491,16 @@ Weak in release 2.2, each listed here because no check fails on it:
 
 - Surviving drawn mutants are listed in the release 2.2 results above, with the test or proof that answers
   each, or the argument where there is none.
+- Found by reading the LTSSM, not run: in equalization Phase 3 the cycle that carries the clear request
+  still takes the flags as received, so the same request from the partner is handled twice and the clear
+  toggles twice in two core cycles. At 8 GT/s a `pclk` of 4 ns can miss both toggles, and the request is then
+  handled again every few cycles until the partner changes it, where the plan states one clear after each
+  request. No bench run checks how often a Phase 3 request is applied.
+- Seen by the deframer probes, not looked into: after the core reset of `polling_surplus` the deskew moved
+  its read pointers 42 core cycles after it stopped, sooner than a seek on the `pclk` side takes, and two
+  beats were read back to back. The data link was down and the run passes.
+- At 8b/10b the top-level bench never gives the deframer two beats in consecutive core cycles with the data
+  link up, so logic that acts only then is checked by the receive unit testbench alone.
 - Hot Reset: the top-level bench's `recovery_idle_surplus` run sends TS1 with the Hot Reset bit from
   Recovery.Idle and sees the block enter Hot Reset, take the data link down and train again; the training
   unit testbench (`tb_train`) runs it from Recovery.RcvrCfg. A transaction layer's own reset across a Hot
