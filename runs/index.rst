@@ -478,3 +478,13 @@ bench and documents.
      - 0
      - (not measured)
      - 045-release-2.2
+   * - 046
+     - 94b4a60 (release 2.2)
+     - GDS from a clean checkout (built at 7b980d8, equal to run 045's), whole sign-off (OPEN on mutants and goals) with every own check
+     - +31.7 (command)
+     - 0
+     - +12.2 (command)
+     - 0
+     - 0
+     - (not measured)
+     - 046-release-2.2
