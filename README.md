@@ -59,24 +59,14 @@ of F-16 by its cause (their lanes drive `pipe_tx_elec_idle` from the TX FIFO alo
 stops in its first case on their RTL, so no run shows it. F-19 is release 2.1's own: they end the idle data
 stream without EDS (F-15), and `skp_after_eds` fails there on that instead.
 
-**Release 2.2 is not signed off.** Run 044 (runs/044-release-2.2.rst) ran `make signoff-2.2
-SIGNOFF_ARGS=--record THREADS=8` in a fresh clone at commit d8d8f11: **SIGNOFF FAIL** (26 passed; failed:
-mutants, power, ir; open: goals on the listed receive ratio). Setup slack +31.7 ps, hold +12.2 ps,
-`core_utilization` 0.543, wire 559,535 um, coverage passed, bench 60 s; the target check, view check, scan
-shift, NAK points and credit ways passed, and the reset check failed on the netlist at 2.5 GT/s. Power and ir
-could not run because the bench run they name as the workload had new tests joined to it; the mutant bar of
-the all draw read 83.3% against 85% (survivors 1, 13, 18, 19, 30), and the control draw 85% (92, 99, 110).
-Commits 683119d to 68428ad, after the run, restore the workload run, catch mutant 110 with a new case of
-`ack_pair_order` (it fails on the mutated RTL and passes on the RTL, Verilator, seed 1), state that
-`rst_core_n` is released no earlier than `rst_pclk_n` when both are asserted (with it the reset check passes
-on the netlist at both speeds, and with `+core_first` it fails as in run 044), and list the all draw's bar in
-`signoff/pending`: mutant 30 inverts the clock of one receive FIFO entry's gate, which writes the entry half a
-`pclk` cycle early and shows at no port. Run 045 then ran `make signoff-2.2 SIGNOFF_ARGS=--record THREADS=8` in a fresh clone at
-commit 68428ad: **SIGNOFF OPEN** (28 passed; open: mutants on the all draw and goals on the receive ratio, both
-listed in `signoff/pending`), with the same layout figures (setup +31.7 ps, hold +12.2 ps, wire 559,535 um) and
-every own check passing, the reset check included. CI (`.ci/run` in a fresh clone with an empty `HOME`) failed at
-1628cef in `make proofs` (the replay clear-term proof's anchor) and passed at 011fa69, which mends it. The release
-bars (`--release`) were not run.
+**Release 2.2 is not signed off: the sign-off command ends SIGNOFF OPEN.** Run 046 (runs/046-release-2.2.rst)
+ran `make signoff-2.2 SIGNOFF_ARGS=--record THREADS=8` at commit 94b4a60 in a fresh clone whose empty build
+folder had been filled by the layout at 7b980d8 (no layout input changed between them): 28 passed, open
+the all draw's mutant bar (25 of 30 caught against 26) and the goal on the listed receive ratio, both in
+`signoff/pending`, and every own check passed. Its layout and every figure equal run 045's (commit 68428ad,
+runs/045-release-2.2.rst), whose figures the table below gives. The commits after 68428ad change documents,
+run records and `signoff/pending` only. Run 044 (runs/044-release-2.2.rst) was the first record run of
+release 2.2. The release bars (`--release`) were not run: nothing may be open under them.
 
 ### Release 2.2 targets and results
 
