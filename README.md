@@ -116,8 +116,15 @@ The drawn mutants that survived run 045's bench, and what answers each (the draw
 differs with their RTL):
 
 - 13, the replay reserve flag of the transmit arbiter (`reserve_ok`): `make proofs` proves on release
-  1.1's arbiter that with TLPs of three DW or more the flag stays clear. Release 2.1's start rule keeps that
-  proof from carrying over, and the NAK-points probes never saw the flag set on release 2.2's RTL.
+  1.1's arbiter that with TLPs of three DW or more the flag stays clear. On release 2.2's arbiter the flag
+  does set, through the wide-leftover term, with 3- to 6-DW TLPs under frequent NAKs and a nearly full TX
+  FIFO (an arbiter probe outside the bench, 4 to 106 times a run at every rate); the NAK-points runs never
+  reach it. With the mutant the flag lasts one cycle, which matters only when the next cycle sends no beat
+  and then grants through the reserve, seen twice at 2.5 GT/s with a DLLP falling due. The beat is then
+  written into the TX FIFO up to two read intervals later, with at least 13 beats ahead of it, so it leaves
+  `pipe_tx` at the same time, and both versions grant the next beat from the same state. Stress runs of
+  the mutant bench gave `pipe_tx` traces equal to the RTL's, though they do not show that they reached the
+  case. No test or proof on release 2.2.
 - 19, the lap-bit threshold of receive FIFO entry 2: `make proofs` proves it changes nothing for that entry,
   with a twin for entry 8 that must fail.
 - 18, the deframer's start shift after a framing stop at 8b/10b: it decides only whether the DW that a TLP
@@ -491,6 +498,12 @@ Weak in release 2.2, each listed here because no check fails on it:
   beats were read back to back. The data link was down and the run passes.
 - At 8b/10b the top-level bench never gives the deframer two beats in consecutive core cycles with the data
   link up, so logic that acts only then is checked by the receive unit testbench alone.
+- Seen by the arbiter probe, not run in the bench: after a replayed single-beat 3-DW TLP lands in a wide
+  leftover, the beat that holds the next replayed TLP's STP waits for the ordinary room of three entries
+  while that TLP is waiting, so the replay's first beat does not always have the two reserved TX FIFO
+  entries that the plan gives it. It shows only as NAK-to-replay time at the TX FIFO, within the bound.
+- The replay reserve proof (`make proofs`) states release 1.1's update order and does not run on release
+  2.2's arbiter, and the NAK-points runs never set the flag there.
 - Hot Reset: the top-level bench's `recovery_idle_surplus` run sends TS1 with the Hot Reset bit from
   Recovery.Idle and sees the block enter Hot Reset, take the data link down and train again; the training
   unit testbench (`tb_train`) runs it from Recovery.RcvrCfg. A transaction layer's own reset across a Hot
