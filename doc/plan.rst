@@ -810,6 +810,11 @@ the replay buffer, a replay's first TLP outranks a due SKP and due DLLPs, and
 its first beat has the two reserved TX FIFO entries. So the loop takes 12
 cycles while the transmitter is between packets, and 13 when the framer still
 holds four or more DWs of the packet just ended. The limit is 13.
+In release 2.2 one case escapes the reserve. When a replayed single-beat
+TLP of 3 DW is granted onto four DWs still in the framer, and the next
+replayed TLP is waiting, the beat that holds that TLP's STP waits for the
+ordinary room of three entries. The FIFO is then nearly full, so the wait
+changes only when the beat is written, not when it leaves on the lanes.
 
 Our own SKP ordered set cannot be cut either, and in 128b/130b it takes four
 beats. So in the three cycles after a NAK leaves the DLLP receive unit a due
