@@ -812,7 +812,7 @@ cycles while the transmitter is between packets, and 13 when the framer still
 holds four or more DWs of the packet just ended. The limit is 13.
 In release 2.2 one case escapes the reserve. When a replayed single-beat
 TLP of 3 DW is granted onto four DWs still in the framer, and the next
-replayed TLP is waiting, the beat that holds that TLP's STP waits for the
+replayed TLP is waiting, the beat that holds the replay's STP waits for the
 ordinary room of three entries. The FIFO is then nearly full, so the wait
 changes only when the beat is written, not when it leaves on the lanes.
 

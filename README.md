@@ -499,8 +499,8 @@ Weak in release 2.2, each listed here because no check fails on it:
 - At 8b/10b the top-level bench never gives the deframer two beats in consecutive core cycles with the data
   link up, so logic that acts only then is checked by the receive unit testbench alone.
 - Seen by the arbiter probe, not run in the bench: after a replayed single-beat 3-DW TLP lands in a wide
-  leftover, the beat that holds the next replayed TLP's STP waits for the ordinary room of three entries
-  while that TLP is waiting, so the replay's first beat does not always have the two reserved TX FIFO
+  leftover, the beat that holds the replay's STP waits for the ordinary room of three entries while the
+  next replayed TLP is waiting, so the replay's first beat does not always have the two reserved TX FIFO
   entries that the plan gives it. It shows only as NAK-to-replay time at the TX FIFO, within the bound.
 - The replay reserve proof (`make proofs`) states release 1.1's update order and does not run on release
   2.2's arbiter, and the NAK-points runs never set the flag there.
