@@ -66,7 +66,9 @@ the all draw's mutant bar (25 of 30 caught against 26) and the goal on the liste
 `signoff/pending`, and every own check passed. Its layout and every figure equal run 045's (commit 68428ad,
 runs/045-release-2.2.rst), whose figures the table below gives. The commits after 68428ad change documents,
 run records and `signoff/pending` only. Run 044 (runs/044-release-2.2.rst) was the first record run of
-release 2.2. The release bars (`--release`) were not run: nothing may be open under them.
+release 2.2. The release bars (`--release`) were not run: nothing may be open under them. CI (`.ci/run` in
+a fresh clone with an empty `HOME`) passed at 94b4a60 in 20 minutes; the commits after it change documents
+and the reasons in `signoff/pending` only.
 
 ### Release 2.2 targets and results
 
