@@ -73,7 +73,7 @@ unit:
 # Proofs of drawn mutants that survive the bench because they change no output, or none with legal TLPs: each
 # must prove, and its wrong twin must fail, on the ECO's patched copy (these modules are release 1.0's), and the
 # lap bit of the receive FIFO, the replay controller's clear term and the LTSSM's quiet generator in L0 on the
-# derivative's copy, whose depth is 12 and whose replay controller and LTSSM releases 2.1 and 2.2 change
+# derivative's copy, whose depth is 12 and whose replay controller and LTSSM releases 2.1 to 2.3 change
 .PHONY: proofs
 proofs: eco-sources deep-sources
 	python3 tests/proofs/rx_fifo_lap_threshold.py --rtl $(DEEP_SRC)/rtl --out $(BUILD)/proofs/rx_fifo_lap_threshold
@@ -138,13 +138,13 @@ release-flow-checks: place
 # project's own checks on the final database. make signoff judges every release in the tree, one after the
 # other; each release also has a target of its own. SIGNOFF_ARGS passes more options to the command, such as
 # --record. Every own check runs even after a failure.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.3
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
-	$(MAKE) signoff-2.2 || status=1; \
+	$(MAKE) signoff-2.3 || status=1; \
 	exit $$status
 
 signoff-1.0: finish views
@@ -168,7 +168,7 @@ signoff-1.1: finish
 	scripts/pending_gate.sh eco1_credit_ways $(MAKE) eco-credit-ways || status=1; \
 	exit $$status
 
-signoff-2.2:
+signoff-2.3:
 	status=0; \
 	$(MAKE) deep-finish deep-views || status=1; \
 	signoff run $(DEEP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -266,12 +266,13 @@ update-views: views
 LAYOUT_RUN ?= 033
 LAYOUT_NAME = run $(LAYOUT_RUN), the layout of the sources at commit $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl)
 
-# Release 2.2, the deep-deskew derivative: release 1.1's sources (release 1.0's with eco/*.patch) with
-# release 2.0's deep/*.patch and the patches of releases 2.1 (deep/r21) and 2.2 (deep/r22) applied in that
+# Release 2.3, the deep-deskew derivative: release 1.1's sources (release 1.0's with eco/*.patch) with
+# release 2.0's deep/*.patch and the patches of releases 2.1 to 2.3 (deep/r21, deep/r22, deep/r23) applied in that
 # order, in a copy under build/deep/src, laid out on its own outline from flow/deep.mk
 DEEP_BUILD := $(BUILD)/deep
 DEEP_R20_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard deep/*.patch))
-DEEP_PATCHES := $(DEEP_R20_PATCHES) deep/r21/rtl.patch deep/r21/tb.patch deep/r22/rtl.patch deep/r22/tb.patch
+DEEP_PATCHES := $(DEEP_R20_PATCHES) deep/r21/rtl.patch deep/r21/tb.patch deep/r22/rtl.patch deep/r22/tb.patch \
+  deep/r23/rtl.patch deep/r23/tb.patch
 DEEP_SRC := $(DEEP_BUILD)/src
 
 $(DEEP_BUILD)/stamps/sources.in: FORCE
@@ -293,7 +294,7 @@ deep-sources: $(DEEP_SRC)/rtl/files.f
 # The derivative's layout and checks run the rules above with its own settings, sources and build folder.
 DEEP_CONFIG := signoff/pcie_dll_deep.toml
 DEEP_PLACED_UTILIZATION := 46 54
-DEEP_LAYOUT_NAME = the layout of release 2.2 at commit $(shell git log -1 --format=%h -- deep rtl constraints flow tools)
+DEEP_LAYOUT_NAME = the layout of release 2.3 at commit $(shell git log -1 --format=%h -- deep rtl constraints flow tools)
 DEEP_VARS = BUILD=$(DEEP_BUILD) FLOW_CONFIG=flow/deep.mk FLOW_EXTRA="flow/config.mk flow/spares.tcl flow/deep_place.tcl" \
   SKEW_TABLE_FILE=flow/deep_skew_table.tcl SYNTH_LIST=$(DEEP_BUILD)/rtl.f \
   SYNTH_SOURCES="$(DEEP_BUILD)/rtl.f $$(tr '\n' ' ' < $(DEEP_BUILD)/rtl.f)" RTL_LIST=$(DEEP_BUILD)/rtl.f \
@@ -315,12 +316,13 @@ deep-nak-points deep-credit-ways: deep-%: deep-sources
 
 .PHONY: deep-nak-points deep-credit-ways
 
-# Each bench run added with the mends of release 2.1 or 2.2 fails on the RTL of the release before and passes
-# on release 2.2's
+# Each bench run added with the mends of releases 2.1 to 2.3 fails on the RTL of the release before and passes
+# on release 2.3's
 deep-fix-check: deep-sources
 	status=0; \
 	bash tests/fixes/before_after.sh $(abspath $(BUILD))/fixes_2.1 $(abspath tests/fixes/runs_2.1.txt) 2.0 || status=1; \
 	bash tests/fixes/before_after.sh $(abspath $(BUILD))/fixes_2.2 $(abspath tests/fixes/runs_2.2.txt) 2.1 || status=1; \
+	bash tests/fixes/before_after.sh $(abspath $(BUILD))/fixes_2.3 $(abspath tests/fixes/runs_2.3.txt) 2.2 || status=1; \
 	exit $$status
 
 .PHONY: deep-fix-check

@@ -101,16 +101,16 @@
     "plusargs": [
       "+test=train +pclk_jitter_ps=400",
       "+test=workload",
-      "+test=errors,lane_skew_16gt,eieos_interval,updatefc_floor",
-      "+test=nak_latency,ack_pair_order",
-      "+test=resets,pclk_reset_request,pclk_reset_rate,skp_after_eds",
+      "+test=errors,lane_skew_16gt,eieos_interval,updatefc_floor,core_reset_8gt",
+      "+test=nak_latency,ack_pair_order,replay_timer_read_after_ack",
+      "+test=resets,pclk_reset_request,pclk_reset_rate,skp_after_eds,pclk_reset_32gt",
       "+test=l1 +pclk_jitter_ps=400",
-      "+test=short_tlp_rate,rx_backpressure,replay_timer_idle",
-      "+test=axi,lane_skew_beyond,link_disable_in_tlp",
+      "+test=short_tlp_rate,rx_backpressure,replay_timer_idle,replay_timer_read",
+      "+test=axi,lane_skew_beyond,link_disable_in_tlp,hot_reset_32gt",
       "+test=replay,lane_skew_8b10b,replay_reload,ack_range_pair",
       "+test=short_tlps,lane_stop,skp_removed_8b10b,skp_without_eds,skp_after_os",
-      "+test=dllp_pairs,polling_surplus,detect_unanswered",
-      "+test=cfg_reset,credits_link_down,recovery_idle_surplus,core_reset_idle +link_down=disable +rx_behind=3"
+      "+test=dllp_pairs,polling_surplus,detect_unanswered,disable_retrain",
+      "+test=cfg_reset,credits_link_down,recovery_idle_surplus,core_reset_idle,core_reset_32gt +link_down=disable +rx_behind=3"
     ]
   },
   "spec": "doc/plan.rst",

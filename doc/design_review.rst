@@ -713,3 +713,45 @@ its testbench is release 2.1's with ``deep/r22/tb.patch``.
      - The arbiter takes every generator data block as one that may close
        the data stream, as it does its own EDS (section SKP schedule).
      - ``skp_after_eds``
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with two defects of its RTL mended, each seen at
+the ports and each brought in by a mend of release 2.2 (F-16 and F-18), and
+laid out again on the same outline. Each row's bench run fails on release
+2.2's RTL and passes on release 2.3's (``make deep-fix-check`` runs each on
+both). Its RTL is release 2.2's with ``deep/r23/rtl.patch``, and its
+testbench is release 2.2's with ``deep/r23/tb.patch``, whose partner PHY
+completes a change of both the rate and the power-down made at one edge
+with one ``pipe_phy_status`` on each lane, as PIPE defines it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-20
+     - A change of both the rate and the power-down at one edge (the entry
+       into Detect.Quiet from P0 above 2.5 GT/s, a reset's return from L0)
+       waits for a second answer on each lane, which a PIPE PHY never gives,
+       so the link stays down after any link down above 2.5 GT/s.
+     - high
+     - One answer on each lane completes a change of both made at one edge
+       out of P0. Out of P1 the rate changes first and the power-down after
+       its answer (section PIPE control).
+     - ``disable_retrain``, ``core_reset_32gt``, ``core_reset_8gt``,
+       ``hot_reset_32gt``, ``pclk_reset_32gt``
+   * - F-21
+     - A one-beat TLP (a 3-DW read) is never timed, because the cycle that
+       takes its eop does not yet count it as sent, so a lost ACK or NAK
+       leaves it without a replay.
+     - high
+     - A new TLP whose eop is taken counts as sent in that cycle, for the
+       timer's start, its stop and the restart after a purge (section Replay
+       timer and REPLAY_NUM).
+     - ``replay_timer_read``, ``replay_timer_read_after_ack``

@@ -36,10 +36,14 @@ return to their reset values, and must be released no earlier than
 that the PHY has not answered stays on the pins, an answer given inside the
 reset still counts, and the LTSSM carries on in its state, going to Recovery
 only from L0. Every change of the rate or the power-down, the ones that a
-reset makes included, waits for the PHY's answer, a change of both for two
-answers on each lane (one for each), and the transmitters stay in electrical
+reset makes included, waits for the PHY's answer, one rising
+``pipe_phy_status`` on each lane, and the transmitters stay in electrical
 idle until the PHY has answered (pcie_dll interface, Clocks and resets). The
-PHY must answer every such change. The rest of this page describes releases
+PHY must answer every such change once, and must take a rate change at the
+same ``pclk`` edge as a change from P0 to P1, as PIPE allows. The block makes
+one at the entry into Detect.Quiet above 2.5 GT/s and when a reset returns the
+controls from L0, and takes the one answer as the end of both. Out of P1 it
+changes the rate first and the power-down after the PHY has answered it. The rest of this page describes releases
 1.0 and 1.1; for release 2.2 these points change, with figures from its
 routed layout (run 045, ``make signoff-2.2`` from a clean checkout at commit
 68428ad, whose database gave the same figures as the one the views were

@@ -84,7 +84,8 @@ What a reset of one domain alone does:
        to 0 and ``pipe_power_down`` to P1 once the transmitters are idle, and
        the block waits for the PHY to answer that change; a shorter reset
        leaves both as they were. After the reset the block asks for the
-       LTSSM's rate and power-down again, and the transmitters stay in
+       LTSSM's rate and power-down again (out of P1 the rate first, and the
+       power-down once the PHY has answered it), and the transmitters stay in
        electrical idle until the PHY has answered every change. The LTSSM is
        not told. In L0 the packets cut by the reset give framing errors, so
        the link goes to Recovery. In any other state the LTSSM carries on, and

@@ -2254,9 +2254,12 @@ power-down changes or detection is asked for, it waits for a rising
 ``pipe_phy_status`` on each of the four lanes (taking ``pipe_rx_status``
 011b in that cycle as a detected receiver), drops ``pipe_tx_detect_rx``, and
 toggles its acknowledge one cycle after the detection result has settled.
-A change of both the rate and the power-down is answered twice on each lane,
-once for each. Nothing new is loaded while a rate or power-down answer is
-due.
+A change of both the rate and the power-down follows PIPE. Out of P0 (into
+Detect.Quiet, and at a reset's return) both change at one ``pclk`` edge and
+the one answer on each lane completes them. Out of P1 (back to L0 after
+``rst_pclk_n``) the rate changes first, and the power-down only once every
+lane has answered the rate, with an answer of its own. Nothing new is loaded
+while a rate or power-down answer is due.
 Coefficient and polarity changes are acknowledged without waiting. The
 ``pclk`` half also returns the toggle of the request it has taken, one cycle
 after it loads the request. The core half takes the result through a

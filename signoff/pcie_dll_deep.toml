@@ -1,4 +1,4 @@
-# Release 2.2, the deep-deskew derivative, on its own outline
+# Release 2.3, the deep-deskew derivative, on its own outline
 include = "signoff/pcie_dll_deep.limits.toml"
 design = "deep/design.json"
 patience = 4

@@ -1,13 +1,13 @@
 #!/bin/bash
-# The bench runs added with a release's mends: each must fail on the RTL of the release before it (2.0 or 2.1)
-# with its own error, and pass on release 2.2's. Both copies take release 2.2's testbench.
+# The bench runs added with a release's mends: each must fail on the RTL of the release before it (2.0, 2.1 or 2.2)
+# with its own error, and pass on release 2.3's. Both copies take release 2.3's testbench.
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 WORK=${1:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
 RUNS=${2:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
 BEFORE=${3:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
 BAD=${4:-}
-NOW=2.2
+NOW=2.3
 SOURCE=$ROOT/build/deep/src
 JOBS=${JOBS:-4}
 
@@ -20,7 +20,7 @@ fail() {
 [ -f "$RUNS" ] || fail "$RUNS is missing"
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 
-# an earlier release's RTL with release 2.2's testbench
+# an earlier release's RTL with release 2.3's testbench
 prepare() {
   copy=$1
   shift
@@ -57,11 +57,15 @@ mkdir -p "$WORK" || fail "cannot create $WORK"
 # in the order that make deep-sources applies them: release 1.1's, release $BEFORE's, then the later RTL patches
 release_patches="$(cd "$ROOT" && ls eco/*.patch | sort) $(cd "$ROOT" && ls deep/*.patch | sort)"
 case "$BEFORE" in
+  # releases 1.0 and 1.1 with the derivative's testbench, to show which defects they keep
+  1.0) release_patches="eco/eco1_tb.patch deep/deep_tb.patch" ;;
+  1.1) release_patches="$(cd "$ROOT" && ls eco/*.patch | sort) deep/deep_tb.patch" ;;
   2.0) ;;
   2.1) release_patches="$release_patches deep/r21/rtl.patch" ;;
+  2.2) release_patches="$release_patches deep/r21/rtl.patch deep/r22/rtl.patch" ;;
   *) fail "no release $BEFORE" ;;
 esac
-testbench_patches="deep/r21/tb.patch deep/r22/tb.patch"
+testbench_patches="deep/r21/tb.patch deep/r22/tb.patch deep/r23/tb.patch"
 # shellcheck disable=SC2086
 prepare release $release_patches $testbench_patches || fail "release $BEFORE's patches and the testbench patches do not apply"
 if [ "$BAD" = "--bad" ]; then

@@ -42,9 +42,9 @@ in place of the mended one, fails as it must).
 The mended PIPE control keeps a request that waits for the PHY through `rst_pclk_n` and counts the PHY's
 answers given inside the reset; otherwise a reset returns the rate and power-down to 2.5 GT/s and P1 and
 waits for that answer too, and the transmitters stay in electrical idle until the core's request is back in
-place and answered (pcie_dll interface, Clocks and resets). A change of both the rate and the power-down
-waits for an answer to each on every lane, as the testbench's PHY gives them; the integration notes ask that
-of the PHY.
+place and answered (pcie_dll interface, Clocks and resets). Release 2.2 waits for an answer to each of
+the rate and the power-down on every lane where both change at one edge, which no PIPE PHY gives, so it
+stays in Detect.Quiet after any link down above 2.5 GT/s (F-20, mended in release 2.3).
 
 The UpdateFC timer's shortest period is now stated: `TICK_DIVISOR` x `FC_UPDATE_INTERVAL` must be at least
 1,024 cycles (0 counts as 1). The bench run `updatefc_floor` checks it at 2.5 GT/s, where a TLP boundary comes
@@ -518,9 +518,6 @@ Weak in release 2.2, each listed here because no check fails on it:
   the answer to the request that abandoned it.
 - A rate or power-down change is never abandoned, so a PHY that never answers one holds up every later
   request until a reset of both `rst_core_n` and `rst_pclk_n`.
-- A change of both the rate and the power-down (the return to 2.5 GT/s and P1 that a reset makes, for
-  example) waits for two answers on each lane, one for each, as the testbench's PHY gives them. A PHY that
-  answers such a change once would hold the wait; the integration notes ask the PHY for both.
 - After a reset of both `rst_core_n` and `rst_pclk_n` no answer is waited for, so a late answer from a PHY
   that was not itself reset can be taken for a later request, as in release 2.1.
 - The unit testbenches (`make unit`) build on release 1.0's modules; the receive, transmit, data-link and
