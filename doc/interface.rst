@@ -575,8 +575,8 @@ Where requests meet
   link is active when the write is taken. The value the DL_Init uses is the
   one in the register when DL_Init starts.
 
-Releases 2.0 and 2.1
---------------------
+Releases 2.0 to 2.3
+-------------------
 
 Release 2.0, the derivative with 12-entry deskew FIFOs, has the ports,
 registers and timing budgets of release 1.1, with the same names, directions,
@@ -588,11 +588,29 @@ keep their edges, groups and lane order but move with it, so release 2.0 has
 its own abstract and pin table. Its receive lanes absorb more skew, and the
 result beyond that skew is specified (section PIPE, Receive).
 
-Release 2.1 is release 2.0 with fourteen RTL defects mended, and has release
-2.0's ports, registers, outline and pins; ``STATUS[19:16]`` reads 12 in both.
-This document states release 2.1's behaviour. Releases 1.0, 1.1 and 2.0 keep
-the defects that the design review lists for release 2.1 (rows F-1 to F-15);
-at these ports that means, among others, that ``rst_core_n`` changes
+Release 2.1 is release 2.0 with fourteen RTL defects mended, release 2.2 is
+release 2.1 with four more mended, and release 2.3, the delivered design, is
+release 2.2 with two more mended. All four have release 2.0's ports,
+registers, outline and pin edges, and ``STATUS[19:16]`` reads 12 in each.
+This document states release 2.3's behaviour. The earlier releases keep the
+defects that the design review lists for the releases after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Design review rows it keeps
+   * - 2.2
+     - F-20 and F-21
+   * - 2.1
+     - F-16 to F-19, and F-21 where the one-beat TLP is taken as an ACK of
+       every TLP before it purges
+   * - 1.0, 1.1 and 2.0
+     - F-1 to F-15, F-17, F-18, the L0 case of F-16, and F-21 as release 2.1
+
+At the ports release 2.2 stays in Detect.Quiet after any link down above
+2.5 GT/s, and never replays a one-beat TLP (a 3-DW read) by its timer. For
+releases 1.0, 1.1 and 2.0, rows F-1 to F-15 mean, among others, that ``rst_core_n`` changes
 ``pipe_rate`` and ``pipe_power_down`` one ``pclk`` cycle before the
 transmitters enter electrical idle, that ``rst_pclk_n`` alone can be taken by
 the core as the PHY's answer to a waiting request, and that a SKP ordered set
