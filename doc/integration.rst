@@ -17,7 +17,7 @@ same database byte for byte and gave every figure again. The views were written 
 ``make views``. Figures that involve an SRAM rest on the typical-only SRAM
 views, derated by 10%, and are estimates.
 
-Releases 2.0 to 2.2
+Releases 2.0 to 2.3
 -------------------
 
 Release 2.0 is the deep-deskew derivative: release 1.1 with lane FIFOs of 12
@@ -25,10 +25,10 @@ entries, which absorb 8 words (8 ns) of lane-to-lane skew at 32 GT/s and 10
 words at the lower rates, on a new outline with spare cells (pcie_dll
 specification, section Derivative: deeper deskew). It is a new hard block,
 not an ECO of release 1.1, and the chip takes new views for it. Release 2.1
-mends fourteen RTL defects of release 2.0 and release 2.2 four more of
-release 2.1 (pcie_dll specification and interface state the behaviour). Each
-was laid out again on the same outline, so the chip takes release 2.2's views
-in place of the earlier ones.
+mends fourteen RTL defects of release 2.0, release 2.2 four more of release
+2.1 and release 2.3 two more of release 2.2 (pcie_dll specification and
+interface state the behaviour). Each was laid out again on the same outline,
+so the chip takes release 2.3's views in place of the earlier ones.
 Of what the chip sees, the resets and the PIPE handshake change. ``rst_core_n``
 puts the transmitters in electrical idle before the PIPE rate and power-down
 return to their reset values, and must be released no earlier than
@@ -44,33 +44,35 @@ same ``pclk`` edge as a change from P0 to P1, as PIPE allows. The block makes
 one at the entry into Detect.Quiet above 2.5 GT/s and when a reset returns the
 controls from L0, and takes the one answer as the end of both. Out of P1 it
 changes the rate first and the power-down after the PHY has answered it. The rest of this page describes releases
-1.0 and 1.1; for release 2.2 these points change, with figures from its
-routed layout (run 045, ``make signoff-2.2`` from a clean checkout at commit
-68428ad, whose database gave the same figures as the one the views were
-written from at commit 50bf64b):
+1.0 and 1.1; for release 2.3 these points change, with figures from its
+routed layout (run 047, ``make signoff-2.3`` from a clean checkout at commit
+02ded00, whose database gave the same views as the one they were written
+from at commit 24df193):
 
 - Outline. The block is 393.66 x 87.48 um (was 385.128 x 85.59), with its core
   inset 1.08 um on every side, so the chip's slot grows by 8.53 um along the
   strip and 1.89 um across it. Pin edges, layers, groups and lane order are
   unchanged, but every pin moves with the larger die: ``clk_core`` sits at
   202.476 um on the north edge (was 198.252). The pins' places along their
-  edges follow the placement, so release 2.2's differ from release 2.1's:
-  the ``tl_tx`` group sits at 355.308 to 368.076 um on the north edge (was
-  237.036 to 249.804 in release 2.1) and ``pclk`` at 202.476 um on the south
-  edge (was 204.684), with the PIPE control pins beside it. The scan pins
-  on the west edge moved by 4.512 um, and every other pin by less. The
+  edges follow the placement, so release 2.3's differ from release 2.2's:
+  the ``cfg_*`` group sits at 65.292 to 75.468 um on the east edge (was
+  37.644 to 47.820 in release 2.2), ``pclk`` at 189.420 um on the south edge
+  (was 202.476), with ``rst_pclk_n`` and the PIPE control pins beside it, and
+  the ``tl_tx_fc_*`` outputs at 210.924 to 216.588 um on the north edge (4.416
+  um west of release 2.2's). The scan pins on the west edge moved by 2.4 um,
+  and every other pin by 1.152 um or less. The
   abstract is ``views/deep/pcie_dll.lef`` and the pin table
   doc/pins_deep.rst, both written by ``make deep-views`` and held equal to
   the rebuild by the sign-off command's ``rebuilt`` check.
 - Timing views. ``views/deep/pcie_dll_slow.lib`` and
   ``views/deep/pcie_dll_fast.lib``, each written in a session with only its
   corner loaded. Port budgets, clocks and modes are those of release 1.x.
-- Clock trees. Insertion is 320.7 ps for ``clk_core``, 314.2 ps for
-  ``clk_cfg`` and 264.5 ps for ``pclk`` at the slow corner (175.3, 164.4 and
-  141.2 ps at the fast corner), with 24.4, 10.2 and 18.3 ps of skew (19.1,
-  10.9 and 12.7 ps fast). The ten SRAM clocks keep their -100 ps row in the
+- Clock trees. Insertion is 306.3 ps for ``clk_core``, 283.9 ps for
+  ``clk_cfg`` and 284.4 ps for ``pclk`` at the slow corner (167.9, 142.9 and
+  154.1 ps at the fast corner), with 26.1, 12.2 and 13.8 ps of skew (21.2,
+  7.1 and 11.2 ps fast). The ten SRAM clocks keep their -100 ps row in the
   derivative's own skew table (flow/deep_skew_table.tcl), matched on the
-  routed tree within 10.5 ps (doc/skew_table_deep.rst). The chip's tree must
+  routed tree within 6.1 ps (doc/skew_table_deep.rst). The chip's tree must
   be balanced to the new views' arcs.
 - PHY. The block absorbs 8 words at 32 GT/s in all, of which the base
   specification's 5 ns and two words of SKP changes take 7, so the PHY's own
@@ -80,7 +82,7 @@ written from at commit 50bf64b):
 - Software. ``STATUS[19:16]`` reads 12, the lane FIFO depth, and 0 in releases
   1.0 and 1.1, so software and the chip database can tell the releases apart.
   Beyond the absorbed skew, ``ERR_RECEIVER`` counts and the link retrains.
-- Spare cells. 28 groups of 14 spare cells with their own tie-low cells are
+- Spare cells. 27 groups of 14 spare cells with their own tie-low cells are
   spread over the core in proportion to its logic, all named ``spare_*``.
   A later functional change can use them in metal alone. Spare flops are
   ``SDFHx1``, off the scan chains with every input tied low.
