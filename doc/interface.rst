@@ -606,7 +606,9 @@ defects that the design review lists for the releases after them:
      - F-16 to F-19, and F-21 where the one-beat TLP is taken as an ACK of
        every TLP before it purges
    * - 1.0, 1.1 and 2.0
-     - F-1 to F-15, F-17, F-18, the L0 case of F-16, and F-21 as release 2.1
+     - F-1 to F-15, F-17, F-18, the L0 case of F-16, F-21 as release 2.1,
+       and of F-20 the change out of P1 (after ``rst_pclk_n`` in L0 they
+       change the rate and the power-down at one edge from P1 to P0)
 
 At the ports release 2.2 stays in Detect.Quiet after any link down above
 2.5 GT/s, and never replays a one-beat TLP (a 3-DW read) by its timer. For
