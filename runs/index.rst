@@ -488,3 +488,13 @@ bench and documents.
      - 0
      - (not measured)
      - 046-release-2.2
+   * - 047
+     - 02ded00 (release 2.3)
+     - GDS from a clean checkout (equal to the working tree's), whole sign-off (FAIL on gatesim, the testbench's power-up rule; OPEN on mutants and goals) with every own check passing
+     - +47.5 (command)
+     - 0
+     - +13.6 (command)
+     - 0
+     - 0
+     - (not measured)
+     - 047-release-2.3

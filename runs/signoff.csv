@@ -27,7 +27,7 @@ pcie_dll,wire_length_um,528233
 pcie_dll_deep,bench_cycles,158170
 pcie_dll_deep,bench_lane_skew_words,8
 pcie_dll_deep,bench_nak_replay_bound_rate0,135
-pcie_dll_deep,bench_nak_replay_bound_rate1,84
+pcie_dll_deep,bench_nak_replay_bound_rate1,76
 pcie_dll_deep,bench_nak_replay_bound_rate2,38
 pcie_dll_deep,bench_nak_replay_cycles,11
 pcie_dll_deep,bench_rx_delivered_pct,98.32
@@ -39,21 +39,21 @@ pcie_dll_deep,bench_tx_link_pct,99.59
 pcie_dll_deep,bench_tx_short_ratio_pct,99.73
 pcie_dll_deep,bench_workload_end_ns,146980
 pcie_dll_deep,bench_workload_start_ns,128140
-pcie_dll_deep,cell_area_um2,12355.7
+pcie_dll_deep,cell_area_um2,12407.7
 pcie_dll_deep,core_area_um2,33402.8
-pcie_dll_deep,core_utilization,0.543344
+pcie_dll_deep,core_utilization,0.5449
 pcie_dll_deep,die_area_um2,34437.4
 pcie_dll_deep,die_aspect_ratio,4.5
 pcie_dll_deep,excepted_endpoints,2780
 pcie_dll_deep,exceptions,14
-pcie_dll_deep,hold_slack_ns,0.012192
+pcie_dll_deep,hold_slack_ns,0.013594
 pcie_dll_deep,max_delays_ns,10.941
 pcie_dll_deep,period_ns,0.941176
-pcie_dll_deep,power_mw,82.4165
-pcie_dll_deep,setup_slack_ns,0.031678
-pcie_dll_deep,synth_cells,63116
-pcie_dll_deep,timed_endpoints,66794
-pcie_dll_deep,wire_length_um,559535
+pcie_dll_deep,power_mw,82.3799
+pcie_dll_deep,setup_slack_ns,0.047547
+pcie_dll_deep,synth_cells,63088
+pcie_dll_deep,timed_endpoints,66778
+pcie_dll_deep,wire_length_um,562137
 pcie_dll_eco1,bench_cycles,157804
 pcie_dll_eco1,bench_nak_replay_bound_rate0,152
 pcie_dll_eco1,bench_nak_replay_bound_rate1,67
