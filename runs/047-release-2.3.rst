@@ -46,8 +46,8 @@ partner PHY took that for a PIPE violation. Seeds 1 and 2, the all-ones start
 and every run on the final netlist passed. The partner now judges the rule
 from the block's first receiver detection after power-up (commit d9a7241), and
 run 048 (``signoff run --only lock,design,bench,gatesim`` in the working tree,
-from 01:58) had passed ``lock`` and ``design`` and not yet ended when this
-record was written.
+from 01:58) passed ``lock`` and ``design`` and was stopped unfinished at 02:46,
+still building the bench, so ``bench`` and ``gatesim`` on it have no result.
 
 The mutant draw of release 2.3 caught 25 of 30 again: the survivors are 1
 (LTSSM ``!fresh``), 13 (``reserve_ok``), 19 (the deframer's start shift at
@@ -67,8 +67,7 @@ placed cells, wire 562,137 um, power 82.4 mW, IR 2.04%, coverage 97.6 / 96.1%.
 What stays open
 ---------------
 
-- gatesim: the whole run on the mended testbench is not repeated; run 048
-  covers it alone.
+- gatesim: neither the whole run nor run 048 ended on the mended testbench.
 - mutants: the all draw's bar (25 of 30 against 26), in ``signoff/pending``.
 - goals: the receive ratio with 5-DW TLPs (98.34%), the listed miss.
 - The release bars were not run, since nothing may be open under them.

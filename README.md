@@ -67,8 +67,8 @@ netlist from random flop values (seed 3) only, at 88 ns in every run: the block'
 the random 32 GT/s and P2 to 2.5 GT/s and P1 at one edge just after the resets, before any request, and the
 testbench's partner PHY took that for a PIPE violation. The partner now judges that rule from the block's first
 receiver detection after power-up (commit d9a7241, testbench only); run 048 ran the command's `lock`,
-`design`, `bench` and `gatesim` on it in the working tree from 01:58, and had not ended when these figures were
-committed, so its result is not known here. The whole run was not repeated on that testbench. CI was not run to
+`design`, `bench` and `gatesim` on it in the working tree from 01:58, passed `lock` and `design`, and was stopped
+unfinished at 02:46 while it still built the bench, so `bench` and `gatesim` on it have no result. The whole run was not repeated on that testbench. CI was not run to
 the end on release 2.3: a `.ci/run` at commit 9bbeecf in a fresh clone with an empty `HOME` was stopped after 30
 minutes to leave the machine to run 047. The own checks
 of run 047 all passed: targets, views, scan shift (16 chains), reset (RTL and netlist at 2.5 and 32 GT/s
@@ -536,7 +536,7 @@ database (targets, views, scan shift, reset, NAK points, credit ways: all pass i
 integration notes.
 
 Open in release 2.3: the gate-level simulation that failed in run 047 on the testbench's power-up rule (mended
-in the testbench at d9a7241, whose run 048 had not ended), with no whole run since; full rate on receive with back-to-back 5-DW TLPs (98.34%
+in the testbench at d9a7241, whose run 048 was stopped unfinished), with no whole run since; full rate on receive with back-to-back 5-DW TLPs (98.34%
 of one beat a cycle against 99%) and the mutant bar of the all draw (25 of 30 caught against 26), both in
 `signoff/pending`; the release bars, which cannot pass while an item is open. The sign-off command ends
 **SIGNOFF FAIL** in run 047.
