@@ -498,3 +498,13 @@ bench and documents.
      - 0
      - (not measured)
      - 047-release-2.3
+   * - 049
+     - abf56fe (release 2.3)
+     - GDS from a clean checkout (equal to run 047's and the working tree's), whole sign-off (OPEN on mutants and goals, gatesim passing) with every own check passing
+     - +47.5 (command)
+     - 0
+     - +13.6 (command)
+     - 0
+     - 0
+     - (not measured)
+     - 049-release-2.3

@@ -12,7 +12,7 @@ built from this repository: release 2.3, the derivative with deeper deskew FIFOs
 release 1.0 (385.128 x 85.59 um, 71,721 placed cells). Releases 2.0 (commit e288a14), 2.1 (commit ad1ecbd,
 run 042) and 2.2 (commit 59ab3db, run 046) are superseded by release 2.3.
 
-![Floorplan of release 2.3 (the working tree's layout of commit 24df193's sources, which run 047 rebuilt with the same SHA-1): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
+![Floorplan of release 2.3 (the working tree's layout of commit 24df193's sources, which runs 047 and 049 rebuilt with the same SHA-1): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst),
@@ -32,8 +32,9 @@ its runs. The testbench's partner PHY now completes a change of both the rate an
 `pclk` edge from P0 with one `pipe_phy_status` on each lane, as PIPE defines it, and reports any other
 one-edge change of both as a PIPE violation. Each defect has runs in the sign-off bench that fail on release
 2.2's RTL and pass on release 2.3's: `make deep-fix-check` runs the seven runs of `tests/fixes/runs_2.3.txt`
-on both, besides the lists of releases 2.1 and 2.2 (all three pass in the working tree at 24df193's
-sources, exit 0; the runs of `runs_2.3.txt` fail on release 2.2 with the errors the list names).
+on both, besides the lists of releases 2.1 and 2.2 (all three pass in the working tree at abf56fe's
+sources, with the final testbench, exit 0, as they did at 24df193's; the runs of `runs_2.3.txt` fail on release
+2.2 with the errors the list names).
 
 | Defect (review row) | Unit mended | Bench runs | Release 2.2 | Release 2.3 |
 |---|---|---|---|---|
@@ -58,31 +59,31 @@ whether a TLP was unacknowledged at the check; `replay_timer_read` and the sweep
 `replay_timer_read_after_ack` (seed 1) pass on release 1.1 and do not show it. Release 1.0 shares release
 1.1's PIPE control and replay controller (ECO 1 changes receive units only), so it keeps the same.
 
-**Release 2.3 is not signed off: the sign-off command ends SIGNOFF FAIL.** Run 047 (runs/047-release-2.3.rst)
-ran `make signoff-2.3 SIGNOFF_ARGS=--record THREADS=8` at commit 02ded00 in a fresh clone with an empty build
-folder. The layout came out equal to the working tree's (SHA-1 of `6_final.odb` f4054ed1), and the command
-ended **SIGNOFF FAIL**: 27 passed, failed `gatesim`, open the all draw's mutant bar (25 of 30 caught against
-26) and the goal on the listed receive ratio, both in `signoff/pending`. `gatesim` failed on the synthesized
-netlist from random flop values (seed 3) only, at 88 ns in every run: the block's PIPE controls settled from
-the random 32 GT/s and P2 to 2.5 GT/s and P1 at one edge just after the resets, before any request, and the
-testbench's partner PHY took that for a PIPE violation. The partner now judges that rule from the block's first
-receiver detection after power-up (commit d9a7241, testbench only); run 048 ran the command's `lock`,
-`design`, `bench` and `gatesim` on it in the working tree from 01:58, passed `lock` and `design`, and was stopped
-unfinished at 02:46 while it still built the bench, so `bench` and `gatesim` on it have no result. The whole run was not repeated on that testbench. CI was not run to
-the end on release 2.3: a `.ci/run` at commit 9bbeecf in a fresh clone with an empty `HOME` was stopped after 30
-minutes to leave the machine to run 047. The own checks
-of run 047 all passed: targets, views, scan shift (16 chains), reset (RTL and netlist at 2.5 and 32 GT/s
-`pclk`), NAK points (11 cycles at every rate, 12 with the wait at 32 GT/s) and credit ways. The release bars (`--release`) were not run: nothing may be open under them.
+**Release 2.3 is not signed off: the sign-off command ends SIGNOFF OPEN.** Run 049 (runs/049-release-2.3.rst)
+ran `make signoff-2.3 SIGNOFF_ARGS=--record THREADS=8` at commit abf56fe, release 2.3's final sources and
+testbench, in a fresh clone with an empty build folder, from 03:30 to 06:36. The layout came out equal to the
+working tree's and to run 047's (SHA-1 of `6_final.odb` f4054ed1), and the command ended **SIGNOFF OPEN**: 28
+passed, `gatesim` among them (24 of 24 runs on the synthesized and the final netlist), and open are only the
+two items of `signoff/pending`, the all draw's mutant bar (25 of 30 caught against 26) and the goal on the
+listed receive ratio. The earlier run 047 at commit 02ded00 had ended SIGNOFF FAIL on `gatesim`: the synthesized
+netlist, started from random flop values (seed 3), settled its PIPE controls from 32 GT/s and P2 to 2.5 GT/s
+and P1 at one edge before any request, and the testbench's partner PHY took that for a PIPE violation. The
+partner judges that rule from the block's first receiver detection after power-up since commit d9a7241
+(testbench only), which run 049 includes. Every own check of run 049 passed: targets, views, scan shift (16
+chains), reset (RTL and netlist at 2.5 and 32 GT/s `pclk`), NAK points (11 cycles at every rate, 12 with the
+wait at 32 GT/s) and credit ways. The release bars (`--release`) were not run: nothing may be open under them.
+CI (`.ci/run`, the test command below) passed at commit abf56fe in 2,541 s.
 
 ### Release 2.3 targets and results
 
-Every figure of release 2.3 comes from run 047: the sign-off command's whole run on `signoff/pcie_dll_deep.toml`
-(recorded in runs/signoff.csv) and the own checks on the same layout. The clock figures come from
-`make deep-check-targets` and `make deep-skew-table` on the working tree's layout, equal by SHA-1 to run 047's.
+Every figure of release 2.3 comes from run 049: the sign-off command's whole run on `signoff/pcie_dll_deep.toml`
+(recorded in runs/signoff.csv, where its figures equal run 047's to the last digit) and the own checks on the
+same layout. The clock figures come from
+`make deep-check-targets` and `make deep-skew-table` on the working tree's layout, equal by SHA-1 to runs 047 and 049.
 Release 2.2's column is run 045's. SRAM timing and power rest on the typical-only SRAM views, so every figure
 that involves an SRAM is an estimate.
 
-| Target (requirements, section 4, exit criteria, locked goals) | Limit | Release 2.3, run 047 | Release 2.2, run 045 | Source |
+| Target (requirements, section 4, exit criteria, locked goals) | Limit | Release 2.3, run 049 | Release 2.2, run 045 | Source |
 |---|---|---|---|---|
 | Setup, `func` | WNS >= 0 | +47.5 ps SS (TT +201.3, FF +277.2); `shift` +5.53 ns TT | +31.7 ps (TT +260.8, FF +315.0); `shift` +5.42 ns | sign-off, `slack` |
 | Hold, TT and FF | WNS >= 0 | +19.5, +13.6 ps | +24.7, +12.2 ps | sign-off, `slack` |
@@ -101,7 +102,7 @@ that involves an SRAM is an estimate.
 | Lane skew absorbed at 32 GT/s | >= 7 words | 8 words | 8 words | sign-off, `goals` |
 | Line and branch coverage | >= 90% | 97.6%, 96.1% | 97.7%, 96.1% | sign-off, `coverage` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 25 of 30 (83.3%), **open**; 18 of 20 | 25 of 30, 18 of 20 | sign-off, `mutants` |
-| Gate-level simulation | pass | **fail** on the synthesized netlist with seed 3 (testbench rule, above); pass in run 048 | pass | sign-off, `gatesim` |
+| Gate-level simulation | pass | pass, 24 of 24 (run 047 failed on the testbench's power-up rule, above) | pass | sign-off, `gatesim` |
 | Power in the workload | none | 82.4 mW | 82.4 mW | sign-off, `power` |
 | Placed cells, wire | none | 78,653 cells, 562,137 um | 77,711 cells, 559,535 um | sign-off |
 | Spare cells | about 0.5% of cell area | 405 cells (27 groups and their ties), 0.45% | 420 cells (28 groups), 0.47% | `make deep-check-targets` |
@@ -117,8 +118,9 @@ waits for credit. Every other length from 3 to 33 DW meets the bar each way. The
 release bars (`signoff run --release`, under which nothing may be open) cannot pass while it stands; they
 were not run for release 2.3.
 
-The drawn mutants that survived run 047's bench, and what answers each; they are the faults that survived
-run 045 on release 2.2, where 19 and 20 were numbered 18 and 19:
+The drawn mutants that survived run 049's bench, and what answers each; they are the faults that survived
+runs 045 and 047, with the numbers of run 045 (in run 047, 18 and 19 were numbered 19 and 20, and in run 049
+the command's proof set a transmit framer mutant, number 20, aside as changing no output):
 
 - 13, the replay reserve flag of the transmit arbiter (`reserve_ok`): `make proofs` proves on release
   1.1's arbiter that with TLPs of three DW or more the flag stays clear. On the arbiter of releases 2.2 and 2.3 the flag
@@ -130,9 +132,9 @@ run 045 on release 2.2, where 19 and 20 were numbered 18 and 19:
   `pipe_tx` at the same time, and both versions grant the next beat from the same state. Stress runs of
   the mutant bench gave `pipe_tx` traces equal to the RTL's, though they do not show that they reached the
   case. No test or proof on releases 2.2 and 2.3.
-- 20, the lap-bit threshold of receive FIFO entry 2: `make proofs` proves it changes nothing for that entry,
+- 19, the lap-bit threshold of receive FIFO entry 2: `make proofs` proves it changes nothing for that entry,
   with a twin for entry 8 that must fail.
-- 19, the deframer's start shift after a framing stop at 8b/10b: it decides only whether the DW that a TLP
+- 18, the deframer's start shift after a framing stop at 8b/10b: it decides only whether the DW that a TLP
   cut in its STP beat brought is written as a one-beat gap, when the next beat comes in the very next core
   cycle. At 2.5 and 5 GT/s beats come 8 to 17 core cycles apart, so it never shows at the ports (doc/plan.rst,
   Deframer). A probe build of the twelve sign-off runs with RTL probes in the deframer (not committed) saw
@@ -147,7 +149,7 @@ run 045 on release 2.2, where 19 and 20 were numbered 18 and 19:
 - 30, the clock of one receive FIFO entry's gate inverted: the entry is written half a `pclk` cycle early,
   before the write pointer that lets the core read it has moved, which no port shows.
 
-The sign-off command's own proofs gave no answer on 1, 13, 19 and 20 within their time, so the bar counts
+The sign-off command's own proofs gave no answer on 1, 13, 18 and 19 within their time (run 049), so the bar counts
 them as survivors. It stands in `signoff/pending`.
 
 
@@ -529,17 +531,18 @@ Closed for release 2.2 (run 045): the four defects of release 2.1, each mended, 
 and covered by a bench run that fails on release 2.1 (`make deep-fix-check`); the layout again on the same
 outline, every own check on its database, the views and the integration notes.
 
-Closed for release 2.3 (run 047): the two defects of release 2.2, each mended, stated in the specification
-and covered by bench runs that fail on release 2.2 (`make deep-fix-check`); the testbench's PHY that answers a
-change of both at one edge once, as PIPE does; the layout again on the same outline, every own check on its
-database (targets, views, scan shift, reset, NAK points, credit ways: all pass in run 047), the views and the
-integration notes.
+Closed for release 2.3 (runs 047 and 049): the two defects of release 2.2, each mended, stated in the
+specification and covered by bench runs that fail on release 2.2 (`make deep-fix-check`, passing again with the
+final testbench); the testbench's PHY that answers a change of both at one edge once, as PIPE does, and judges
+that rule from the block's first receiver detection after power-up; the layout again on the same outline;
+the sign-off command's whole run with every check passing but the two items of `signoff/pending`, gate-level
+simulation included (run 049); every own check on its database (targets, views, scan shift, reset, NAK
+points, credit ways: all pass in run 049); the views and the integration notes.
 
-Open in release 2.3: the gate-level simulation that failed in run 047 on the testbench's power-up rule (mended
-in the testbench at d9a7241, whose run 048 was stopped unfinished), with no whole run since; full rate on receive with back-to-back 5-DW TLPs (98.34%
-of one beat a cycle against 99%) and the mutant bar of the all draw (25 of 30 caught against 26), both in
-`signoff/pending`; the release bars, which cannot pass while an item is open. The sign-off command ends
-**SIGNOFF FAIL** in run 047.
+Open in release 2.3: full rate on receive with back-to-back 5-DW TLPs (98.34% of one beat a cycle against 99%)
+and the mutant bar of the all draw (25 of 30 caught against 26), both in `signoff/pending`; the release bars,
+which cannot pass while an item is open. The sign-off command ends **SIGNOFF OPEN** in run 049 (commit abf56fe),
+so release 2.3 is not signed off.
 
 Weak in release 2.3, each listed here because no check fails on it:
 
@@ -608,8 +611,9 @@ Weak in release 2.3, each listed here because no check fails on it:
   allows; the sign-off bench takes the first, so the 9-word Recovery path is covered only by the 11-word step.
 - Training straight into 11 or 12 words of skew from reset at 8b/10b is not run (the step into 12 words is
   set in Recovery).
-- Sign-off's bench runs took 195 s together in run 047 (114 s in run 045, before the retraining runs and the one-beat replay sweep of release 2.3), over the command's 40 s guide, which makes gate-level
-  simulation and mutants slow (the mutant check took 79 minutes of that run).
+- Sign-off's bench runs took 185 s together in run 049 (195 s in run 047, 114 s in run 045, before the retraining runs and the one-beat replay sweep of release 2.3), over the command's 40 s guide, which makes gate-level
+  simulation and mutants slow (in run 049 the command's gate-level simulation ended 7,639 s and its mutant
+  check 8,346 s after the run began).
 - `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit f9aa7ee, with
   the replay sweep and the added proofs, in 997 s (17 minutes) on an otherwise idle machine, and at 53434c4
   in 21 minutes at low priority beside a sign-off run (run 041).
