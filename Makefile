@@ -100,6 +100,7 @@ proofs: eco-sources deep-sources
 .PHONY: mutant-tests
 mutant-tests:
 	sh tests/mutants/deframer_start_shift.sh $(abspath $(BUILD))/mutants/deframer_start_shift
+	sh tests/mutants/ltssm_step_gate.sh $(abspath $(BUILD))/mutants/ltssm_step_gate
 
 # The four runs go side by side, and each fails the target. The derivative's mutants run apart from its
 # bench and coverage, so that they start at once.

@@ -1687,11 +1687,12 @@ state was entered. The clear is a toggle that the lanes echo once their flags
 are down, and the LTSSM ignores the flags until two cycles after the echo. It
 also ignores them in the first cycle of a step within a state, which matters
 only in L0, where a TS1 that becomes received in the first cycle of a step is
-acted on one cycle later. A mutant that drops this one-cycle gate survives
-every bench. A sweep outside the bench, an L1 request against a partner's
-retrain at 221 offsets at 32 GT/s, found two offsets where we send one
-PM_Enter_L1 before Recovery and the mutant sends none; no rule tells the two
-apart, since an L0 exit cause before step 3 abandons the L1 entry either way.
+acted on in the next cycle that does not begin a step. So when an L1 request
+has just moved L0 into its drain step with nothing left to drain, a TS1
+received in that first cycle still lets one PM_Enter_L1 request out before we
+go to Recovery, while one received a cycle later abandons the L1 entry before
+any request. The base specification allows both, since an L0 exit cause before
+step 3 abandons the L1 entry either way.
 "On all lanes" means on each of lanes 0 to 3, with the same field values unless a
 lane number is meant. The partner should therefore keep sending the same
 ordered set for 8 plus 16 (or 32) ordered sets before it expects a reaction.

@@ -441,7 +441,8 @@ module tb_train;
   end
 
   // what the partner sends, as the lanes would report it: a clear drops every flag, and its echo comes back
-  // after the lanes' synchronizers
+  // after the lanes' synchronizers. detect_hold keeps the flags down once the eight sets are in, so that a
+  // test can choose the cycle in which they rise.
   logic             partner_valid = 1'b0;
   logic             partner_ts2 = 1'b0;
   logic [7:0]       partner_link = TS_PAD;
@@ -456,6 +457,7 @@ module tb_train;
   int               clear_delay = 0;
   int               detect_count = 0;
   int               idle_count = 0;
+  logic             detect_hold = 1'b0;
 
   assign partner_now = {partner_valid, partner_ts2, partner_link, partner_lane, partner_rates, partner_control,
                         partner_eq};
@@ -476,7 +478,7 @@ module tb_train;
       detect_count <= DETECT_DELAY;
     end else if (detect_count > 0) begin
       detect_count <= detect_count - 1;
-    end else if (ts_seen == 4'd0) begin
+    end else if (ts_seen == 4'd0 && !detect_hold) begin
       ts_seen <= 4'hF;
       ts_kind <= {4{partner_ts2}};
       for (int i = 0; i < 4; i++) begin
@@ -800,6 +802,113 @@ module tb_train;
     partner_idle = 1'b0;
   endtask
 
+  // L0 as a test sees it from an L1 request until L0 is left. Steps are logged by letter (S start, R run,
+  // D drain, P PM, L and E the ends towards L1 and Recovery), and the first TS1 flag by the step and the
+  // cycle within it, counted from 0.
+  logic       l0_watch = 1'b0;
+  string      l0_steps;
+  logic [2:0] l0_step_last;
+  int         l0_step_cycle;
+  string      l0_ts1_at;
+  logic       l0_ts1_all;
+  logic       l0_ts1_guard;
+  int         l0_pm_requests;
+  logic       l0_pm_type_ok;
+  logic       l0_pm_req_last;
+  logic [5:0] l0_left_to;
+
+  function automatic string step_letter(input logic [2:0] step);
+    case (step)
+      u_ltssm.STEP_START: return "S";
+      u_ltssm.STEP_RUN: return "R";
+      u_ltssm.STEP_DRAIN: return "D";
+      u_ltssm.STEP_PM: return "P";
+      u_ltssm.STEP_END_L1: return "L";
+      u_ltssm.STEP_END_RECOVERY: return "E";
+      default: return "?";
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (l0_watch && ltssm_state == STATE_L0) begin
+      if (l0_steps == "" || u_ltssm.step != l0_step_last) begin
+        l0_steps = {l0_steps, step_letter(u_ltssm.step)};
+        l0_step_cycle = 0;
+      end else begin
+        l0_step_cycle++;
+      end
+      l0_step_last = u_ltssm.step;
+      if (u_ltssm.cond_any && l0_ts1_at == "") begin
+        l0_ts1_at = $sformatf("%s%0d", step_letter(u_ltssm.step), l0_step_cycle);
+        l0_ts1_all = u_ltssm.cond_all_ts1;
+        l0_ts1_guard = u_ltssm.guard_done;
+      end
+      if (pm_req && !l0_pm_req_last) begin
+        l0_pm_requests++;
+        l0_pm_type_ok = l0_pm_type_ok && pm_type == PM_TYPE_ENTER_L1;
+      end
+      l0_pm_req_last = pm_req;
+    end else if (l0_watch && l0_left_to == STATE_L0) begin
+      l0_left_to = ltssm_state;
+    end
+  end
+
+  // An L1 request meets a retrain by the partner. The partner's TS1 are held back until the request has
+  // reached the LTSSM and then rise on all lanes so as to show lag cycles into the drain step. A lag of 1
+  // keeps the replay buffer busy, since with an empty one the drain step lasts a single cycle.
+  task automatic l1_request_meets_ts1(input int lag, input int requests_wanted, input string steps_wanted,
+                                      input string what);
+    detect_hold = 1'b1;
+    replay_empty = lag == 0;
+    partner_sends(1'b0, 8'd5, 1'b1, 1'b0);
+    wait_core(DETECT_DELAY + 20);
+    check(ts_seen == 4'd0 && detect_count == 0 && ltssm_state == STATE_L0 && !tx_block_tlps,
+          {what, ": TS1 complete but held back in L0"});
+
+    @(posedge clk_core);
+    #1;
+    l0_steps = "";
+    l0_ts1_at = "";
+    l0_pm_requests = 0;
+    l0_pm_type_ok = 1'b1;
+    l0_pm_req_last = pm_req;
+    l0_left_to = STATE_L0;
+    l0_watch = 1'b1;
+    fork
+      write_ok(12'h004, 32'h0000_004D);
+      begin
+        @(l1_request_toggle);
+        repeat (lag) @(posedge clk_core);
+        #1;
+        detect_hold = 1'b0;
+      end
+    join
+    wait_state(STATE_RECOVERY_RCVRLOCK, 2000, {what, ": Recovery.RcvrLock"});
+    @(posedge clk_core);
+    #1;
+    l0_watch = 1'b0;
+    replay_empty = 1'b1;
+
+    // timing, then behaviour
+    check(l0_ts1_at == $sformatf("D%0d", lag) && l0_ts1_all && l0_ts1_guard,
+          $sformatf("%s: TS1 on all lanes first shown past the clear guard in cycle %0d of the drain step (%s)",
+                    what, lag, l0_ts1_at));
+    check(l0_pm_requests == requests_wanted && l0_pm_type_ok,
+          $sformatf("%s: %0d PM_Enter_L1 requests before Recovery (%0d)", what, requests_wanted, l0_pm_requests));
+    check(l0_steps == steps_wanted, $sformatf("%s: L0 steps %s (%s)", what, steps_wanted, l0_steps));
+    check(l0_left_to == STATE_RECOVERY_RCVRLOCK,
+          $sformatf("%s: L0 left for Recovery.RcvrLock (%02h)", what, l0_left_to));
+
+    // back to L0
+    wait_state(STATE_RECOVERY_RCVRCFG, 20000, {what, ": Recovery.RcvrCfg"});
+    partner_sends(1'b1, 8'd5, 1'b1, 1'b0);
+    wait_state(STATE_RECOVERY_IDLE, 40000, {what, ": Recovery.Idle"});
+    partner_valid = 1'b0;
+    partner_idle = 1'b1;
+    wait_state(STATE_L0, 20000, {what, ": back in L0"});
+    partner_idle = 1'b0;
+  endtask
+
   // tests
   logic [31:0] data;
   logic [1:0]  response;
@@ -1115,6 +1224,10 @@ module tb_train;
     wait_for(200, "PM_Enter_L1 requested again", pm_req);
     wait_core(2000 * TEST_DIVISOR + 200);
     check(ltssm_state == STATE_L0 && !pm_req && !tx_block_tlps, "unanswered L1 request abandoned, TLPs resume");
+
+    // L1 request meeting a partner retrain
+    l1_request_meets_ts1(0, 1, "RDPE", "TS1 in the first drain cycle");
+    l1_request_meets_ts1(1, 0, "RDE", "TS1 in the second drain cycle");
 
     // cfg reset alone: training state and PIPE untouched, no spurious retrain
     @(posedge clk_cfg);

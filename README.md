@@ -142,10 +142,11 @@ the command's proof set a transmit framer mutant, number 20, aside as changing n
   testbench's `cut_tlp_room`, which gives a beat every cycle, catches it on release 1.0's deframer
   (`make mutant-tests`).
 - 1, the LTSSM's `!fresh` term in its qualified conditions: it acts only when a TS1 becomes received in the
-  first cycle of a step in L0, and then makes the recovery one cycle earlier. A sweep outside the bench (not
-  committed) of a partner's retrain against an L1 request at 221 offsets, one core cycle apart at 32 GT/s,
-  differed at two offsets only, where the RTL sends one PM_Enter_L1 before Recovery and the mutant none;
-  no rule tells the two apart (doc/plan.rst, Link training, Conventions).
+  first cycle of a step in L0. The training unit testbench's `l1_request_meets_ts1` lines a partner's TS1 up
+  with the first cycle of the drain step that an L1 request starts, where the specification lets one
+  PM_Enter_L1 request out before Recovery (doc/plan.rst, Link training, Conventions), and catches the mutant,
+  which asks for none (`make mutant-tests`, on release 1.0's LTSSM, whose gate release 2.3 keeps unchanged).
+  The sign-off bench never lines the two up, so the command still counts it as a survivor.
 - 30, the clock of one receive FIFO entry's gate inverted: the entry is written half a `pclk` cycle early,
   before the write pointer that lets the core read it has moved, which no port shows.
 
