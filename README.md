@@ -72,7 +72,8 @@ partner judges that rule from the block's first receiver detection after power-u
 (testbench only), which run 049 includes. Every own check of run 049 passed: targets, views, scan shift (16
 chains), reset (RTL and netlist at 2.5 and 32 GT/s `pclk`), NAK points (11 cycles at every rate, 12 with the
 wait at 32 GT/s) and credit ways. The release bars (`--release`) were not run: nothing may be open under them.
-CI (`.ci/run`, the test command below) passed at commit abf56fe in 2,541 s.
+CI (`.ci/run`, the test command below, in a fresh clone with an empty `HOME`) passed at commit 305c26f in
+2,423 s.
 
 ### Release 2.3 targets and results
 
@@ -615,9 +616,11 @@ Weak in release 2.3, each listed here because no check fails on it:
 - Sign-off's bench runs took 185 s together in run 049 (195 s in run 047, 114 s in run 045, before the retraining runs and the one-beat replay sweep of release 2.3), over the command's 40 s guide, which makes gate-level
   simulation and mutants slow (in run 049 the command's gate-level simulation ended 7,639 s and its mutant
   check 8,346 s after the run began).
-- `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit f9aa7ee, with
-  the replay sweep and the added proofs, in 997 s (17 minutes) on an otherwise idle machine, and at 53434c4
-  in 21 minutes at low priority beside a sign-off run (run 041).
+- `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit 305c26f in
+  2,423 s (40 minutes) on an otherwise idle machine, against 997 s at commit f9aa7ee before release 2.3's
+  bench runs, so CI is now twice its 20-minute aim. Its mutant run leans on the command's proofs, which stop
+  at a CPU limit: at commit 0b746fb, on the same machine, the proof of control mutant 106 did not finish and
+  the control draw caught 17 of 20 (18 in run 049 and at 305c26f), still above its bar of 14.
 
 Known weaknesses of releases 1.0 and 1.1, which no check of theirs fails on:
 
