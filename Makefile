@@ -102,6 +102,11 @@ mutant-tests:
 	sh tests/mutants/deframer_start_shift.sh $(abspath $(BUILD))/mutants/deframer_start_shift
 	sh tests/mutants/ltssm_step_gate.sh $(abspath $(BUILD))/mutants/ltssm_step_gate
 
+# Where the sign-off bench meets the LTSSM's first-cycle gate of an L0 step, measured on the RTL with probes
+.PHONY: ltssm-step-timing
+ltssm-step-timing: deep-sources
+	bash tests/mutants/ltssm_step_timing.sh $(abspath $(BUILD))/mutants/ltssm_step_timing
+
 # The four runs go side by side, and each fails the target. The derivative's mutants run apart from its
 # bench and coverage, so that they start at once.
 ci-bench: eco-sources deep-sources

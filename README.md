@@ -147,12 +147,25 @@ the command's proof set a transmit framer mutant, number 20, aside as changing n
   with the first cycle of the drain step that an L1 request starts, where the specification lets one
   PM_Enter_L1 request out before Recovery (doc/plan.rst, Link training, Conventions), and catches the mutant,
   which asks for none (`make mutant-tests`, on release 1.0's LTSSM, whose gate release 2.3 keeps unchanged).
-  The sign-off bench never lines the two up, so the command still counts it as a survivor.
+  The sign-off bench never lines the two up, so the command still counts it as a survivor:
+  `make ltssm-step-timing` (tests/mutants/ltssm_step_timing.sh, RTL probes in the twelve sign-off runs, at
+  commit 305c26f's sources) saw 219 entries into L0, whose RUN step began 4 to 17 cycles after the entry and
+  always before the clear guard ended (10 to 101 cycles), and 44 beginnings of RUN, DRAIN or PM past the
+  guard, none with a training-set flag up. At the ports the mutant acts as the RTL does on a flag one cycle
+  earlier, but ends the data stream one cycle later (where the RTL lets one PM_Enter_L1 out, it sends none, as
+  the RTL does for a flag a cycle earlier), so a port test would have to place the flag in that one cycle.
+  The lane interface gives the receive latency only as a range of two core cycles, and no output marks the
+  step's first cycle (`tl_tx_ready` goes on taking beats while TLPs are held), so the sign-off bench has no
+  such test.
 - 30, the clock of one receive FIFO entry's gate inverted: the entry is written half a `pclk` cycle early,
   before the write pointer that lets the core read it has moved, which no port shows.
 
 The sign-off command's own proofs gave no answer on 1, 13, 18 and 19 within their time (run 049), so the bar counts
-them as survivors. It stands in `signoff/pending`.
+them as survivors. The bar stands in `signoff/pending` with its best figure since release 2.2 (25 of 30, run
+049) and its cause: four survivors change no port output or none that a legal input reaches (13, 18, 19, 30),
+and the fifth (1) needs a flag placed to the core cycle, above. The attempts at it (the unit tests of 1 and 18,
+the proof of 19, the measurement of 1 above) have not moved the count, so it stays listed as the requirements
+ask of a target missed after three attempts.
 
 
 ## Release 2.2: four RTL defects of release 2.1 mended
