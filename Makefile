@@ -52,7 +52,7 @@ ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 # beside them the derivative's flow through placement with its checks, unit tests and proofs. Release 1.0's flow and
 # release 1.1's coverage and mutants left CI for time (README, "Building and testing").
 .PHONY: ci ci-bench ci-checks ci-flow early
-ci: eco-sources deep-sources
+ci: eco-sources deep-sources r12-sources
 	$(MAKE) --no-print-directory -j 2 ci-bench ci-checks THREADS=4
 
 # the derivative's flow, unit tests and proofs, beside the sign-off runs of ci-bench
@@ -109,16 +109,18 @@ ltssm-step-timing: deep-sources
 
 # The four runs go side by side, and each fails the target. The derivative's mutants run apart from its
 # bench and coverage, so that they start at once.
-ci-bench: eco-sources deep-sources
+ci-bench: eco-sources deep-sources r12-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j 2 > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1 -j 2 > $(BUILD)/ci_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(R12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_r12 -j 2 > $(BUILD)/ci_r12.log 2>&1 & r12=$$!; \
 	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_deep -j 3 > $(BUILD)/ci_deep.log 2>&1 & deep=$$!; \
 	signoff run $(DEEP_CONFIG) --only mutants --out $(BUILD)/signoff/ci_deep_mutants -j 8 > $(BUILD)/ci_deep_mutants.log 2>&1 || status=1; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
+	wait $$r12 || status=1; \
 	wait $$deep || status=1; \
-	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log $(BUILD)/ci_deep.log $(BUILD)/ci_deep_mutants.log; \
+	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log $(BUILD)/ci_r12.log $(BUILD)/ci_deep.log $(BUILD)/ci_deep_mutants.log; \
 	exit $$status
 
 # each own check passes, or stands in signoff/pending with its reason
@@ -144,12 +146,13 @@ release-flow-checks: place
 # project's own checks on the final database. make signoff judges every release in the tree, one after the
 # other; each release also has a target of its own. SIGNOFF_ARGS passes more options to the command, such as
 # --record. Every own check runs even after a failure.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.3
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.3
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-2.3 || status=1; \
 	exit $$status
 
@@ -172,6 +175,18 @@ signoff-1.1: finish
 	scripts/pending_gate.sh eco1_reset_sim $(MAKE) eco-reset-sim || status=1; \
 	scripts/pending_gate.sh eco1_nak_points $(MAKE) eco-nak-points || status=1; \
 	scripts/pending_gate.sh eco1_credit_ways $(MAKE) eco-credit-ways || status=1; \
+	exit $$status
+
+signoff-1.2:
+	status=0; \
+	$(MAKE) r12-finish r12-views || status=1; \
+	signoff run $(R12_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	scripts/pending_gate.sh r12_check_targets $(MAKE) r12-check-targets || status=1; \
+	scripts/pending_gate.sh r12_check_views $(MAKE) r12-check-views || status=1; \
+	scripts/pending_gate.sh r12_scan_sim $(MAKE) r12-scan-sim || status=1; \
+	scripts/pending_gate.sh r12_reset_sim $(MAKE) r12-reset-sim || status=1; \
+	scripts/pending_gate.sh r12_nak_points $(MAKE) r12-nak-points || status=1; \
+	scripts/pending_gate.sh r12_credit_ways $(MAKE) r12-credit-ways || status=1; \
 	exit $$status
 
 signoff-2.3:
@@ -340,3 +355,68 @@ deep-update-views: deep-views
 	cp $(DEEP_BUILD)/views/pins.rst doc/pins_deep.rst
 
 .PHONY: deep-update-views
+
+# Release 1.2: release 1.1's sources (release 1.0's with eco/*.patch) with the RTL mends of releases 2.1 to 2.3
+# (the deframer's clean restart of deep/deep_rtl_deframer.patch, then deep/r21, deep/r22 and deep/r23), at
+# release 1.x's deskew depth and without release 2.0's depth, deskew and status patches, laid out again with
+# release 1.0's settings (flow/config.mk), outline and skew table, and as in release 1.x without spare cells. The
+# testbench is release 2.3's with r12/tb.patch, which sets it to
+# release 1.x's depth and adds the runs that reach on release 1.1 the defects that release 2.3's runs do not.
+R12_BUILD := $(BUILD)/r12
+R12_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch deep/deep_rtl_deframer.patch deep/deep_tb.patch \
+  deep/r21/rtl.patch deep/r21/tb.patch deep/r22/rtl.patch deep/r22/tb.patch deep/r23/rtl.patch deep/r23/tb.patch \
+  r12/tb.patch
+R12_SRC := $(R12_BUILD)/src
+
+$(R12_BUILD)/stamps/sources.in: FORCE
+	$(STAMP) $@ rtl/files.f $(RTL_FILES) $(TB_FILES) $(R12_PATCHES)
+
+$(R12_SRC)/rtl/files.f: $(R12_BUILD)/stamps/sources.in
+	rm -rf $(R12_BUILD)/src.new
+	mkdir -p $(R12_BUILD)/src.new
+	cp -r rtl tb $(R12_BUILD)/src.new/
+	for patch in $(R12_PATCHES); do patch -p1 -s -N --no-backup-if-mismatch -d $(R12_BUILD)/src.new < $$patch || exit 1; done
+	rm -rf $(R12_SRC)
+	mv $(R12_BUILD)/src.new $(R12_SRC)
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's#^#$(R12_BUILD)/src/#' $(R12_SRC)/rtl/files.f > $(R12_BUILD)/rtl.f
+
+r12-sources: $(R12_SRC)/rtl/files.f
+
+.PHONY: r12-sources
+
+# Release 1.2's layout and checks run the rules above with its own settings, sources and build folder.
+R12_CONFIG := signoff/pcie_dll_r12.toml
+R12_LAYOUT_NAME = the layout of release 1.2 at commit $(shell git log -1 --format=%h -- r12 deep eco rtl constraints flow tools)
+R12_VARS = BUILD=$(R12_BUILD) SYNTH_LIST=$(R12_BUILD)/rtl.f \
+  SYNTH_SOURCES="$(R12_BUILD)/rtl.f $$(tr '\n' ' ' < $(R12_BUILD)/rtl.f)" RTL_LIST=$(R12_BUILD)/rtl.f \
+  SIGNOFF_CONFIG=$(R12_CONFIG) LAYOUT_NAME="$(R12_LAYOUT_NAME)" \
+  PICTURE=doc/layout_r12.png SKEW_TABLE_DOC=doc/skew_table_r12.rst
+R12_TARGETS := r12-synth r12-floorplan r12-place r12-cts r12-route r12-finish r12-check-placed \
+  r12-check-floorplan r12-equivalence r12-early r12-check-targets r12-scan-sim r12-reset-sim r12-views \
+  r12-check-views r12-picture r12-skew-table
+$(R12_TARGETS): r12-%: r12-sources
+	$(MAKE) --no-print-directory $* $(R12_VARS)
+
+.PHONY: $(R12_TARGETS)
+
+# NAK-to-replay at the lane FIFOs and the credit test by every way into DL_Init, on release 1.2's copy
+R12_BENCH_VARS = ECO_BUILD=$(R12_BUILD) ECO_PATCHES="$(R12_PATCHES)"
+r12-nak-points r12-credit-ways: r12-%: r12-sources
+	$(MAKE) --no-print-directory eco-$* $(R12_BENCH_VARS)
+
+.PHONY: r12-nak-points r12-credit-ways
+
+# Each defect that releases 1.0 and 1.1 keep has a bench run that fails on release 1.1's RTL and passes on
+# release 1.2's
+r12-fix-check: r12-sources
+	NOW=1.2 bash tests/fixes/before_after.sh $(abspath $(BUILD))/fixes_1.2 $(abspath tests/fixes/runs_1.2.txt) 1.1
+
+.PHONY: r12-fix-check
+
+# Release 1.2's abstract, Liberty views and pin table are kept in the repository beside the other releases'.
+r12-update-views: r12-views
+	mkdir -p views/r12
+	cp $(R12_BUILD)/views/pcie_dll.lef $(R12_BUILD)/views/pcie_dll_slow.lib $(R12_BUILD)/views/pcie_dll_fast.lib views/r12/
+	cp $(R12_BUILD)/views/pins.rst doc/pins_r12.rst
+
+.PHONY: r12-update-views

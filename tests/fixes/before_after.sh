@@ -1,14 +1,20 @@
 #!/bin/bash
 # The bench runs added with a release's mends: each must fail on the RTL of the release before it (2.0, 2.1 or 2.2)
-# with its own error, and pass on release 2.3's. Both copies take release 2.3's testbench.
+# with its own error, and pass on release 2.3's. Both copies take release 2.3's testbench. With NOW=1.2 the mended
+# copy is release 1.2's (make r12-sources) and both copies take release 1.2's testbench, release 2.3's with
+# r12/tb.patch; the release before is then 1.1 (or 1.0).
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 WORK=${1:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
 RUNS=${2:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
 BEFORE=${3:?usage: before_after.sh WORK RUNS BEFORE [--bad]}
 BAD=${4:-}
-NOW=2.3
-SOURCE=$ROOT/build/deep/src
+NOW=${NOW:-2.3}
+case "$NOW" in
+  2.3) SOURCE=$ROOT/build/deep/src; DESIGN=$ROOT/deep/design.json; PREFIX=build/deep/src; NOW_TB="" ;;
+  1.2) SOURCE=$ROOT/build/r12/src; DESIGN=$ROOT/r12/design.json; PREFIX=build/r12/src; NOW_TB="r12/tb.patch" ;;
+  *) echo "before_after: FAIL: no release $NOW to compare with"; exit 1 ;;
+esac
 JOBS=${JOBS:-4}
 
 fail() {
@@ -16,11 +22,11 @@ fail() {
   exit 1
 }
 
-[ -f "$SOURCE/rtl/files.f" ] || fail "$SOURCE is missing (make deep-sources)"
+[ -f "$SOURCE/rtl/files.f" ] || fail "$SOURCE is missing (make deep-sources or make r12-sources)"
 [ -f "$RUNS" ] || fail "$RUNS is missing"
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 
-# an earlier release's RTL with release 2.3's testbench
+# an earlier release's RTL with release $NOW's testbench
 prepare() {
   copy=$1
   shift
@@ -33,13 +39,13 @@ prepare() {
 }
 
 file_list() {
-  python3 - "$ROOT/deep/design.json" "$1" > "$1/files.txt" <<'PY' || return 1
+  python3 - "$DESIGN" "$1" "$PREFIX" > "$1/files.txt" <<'PY' || return 1
 import json
 import sys
 
 design = json.load(open(sys.argv[1]))
 for name in design["files"] + design["bench"]["files"]:
-    print(name.replace("build/deep/src", sys.argv[2]))
+    print(name.replace(sys.argv[3], sys.argv[2]))
 PY
 }
 
@@ -65,7 +71,11 @@ case "$BEFORE" in
   2.2) release_patches="$release_patches deep/r21/rtl.patch deep/r22/rtl.patch" ;;
   *) fail "no release $BEFORE" ;;
 esac
-testbench_patches="deep/r21/tb.patch deep/r22/tb.patch deep/r23/tb.patch"
+case "$NOW:$BEFORE" in
+  2.3:*|1.2:1.0|1.2:1.1) ;;
+  *) fail "release $NOW is not compared with release $BEFORE" ;;
+esac
+testbench_patches="deep/r21/tb.patch deep/r22/tb.patch deep/r23/tb.patch $NOW_TB"
 # shellcheck disable=SC2086
 prepare release $release_patches $testbench_patches || fail "release $BEFORE's patches and the testbench patches do not apply"
 if [ "$BAD" = "--bad" ]; then
