@@ -48,9 +48,9 @@ PLACED_UTILIZATION ?= 46 54
 SIGNOFF_CONFIG := signoff/pcie_dll.toml
 ECO_SIGNOFF_CONFIG := signoff/pcie_dll_eco1.toml
 
-# Continuous integration: every release's lock, design and bench, the derivative's coverage and mutants, and
-# beside them the derivative's flow through placement with its checks, unit tests and proofs. Release 1.0's flow and
-# release 1.1's coverage and mutants left CI for time (README, "Building and testing").
+# Continuous integration: the lock, design and bench of the releases handed over (1.2 and 2.3), the derivative's
+# coverage and mutants, and beside them the derivative's flow through placement with its checks, unit tests and
+# proofs. Releases 1.0 and 1.1, which release 1.2 supersedes, are outside CI (README, "Building and testing").
 .PHONY: ci ci-bench ci-checks ci-flow early
 ci: eco-sources deep-sources r12-sources
 	$(MAKE) --no-print-directory -j 2 ci-bench ci-checks THREADS=4
@@ -107,20 +107,16 @@ mutant-tests:
 ltssm-step-timing: deep-sources
 	bash tests/mutants/ltssm_step_timing.sh $(abspath $(BUILD))/mutants/ltssm_step_timing
 
-# The four runs go side by side, and each fails the target. The derivative's mutants run apart from its
+# The three runs go side by side, and each fails the target. The derivative's mutants run apart from its
 # bench and coverage, so that they start at once.
 ci-bench: eco-sources deep-sources r12-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci -j 2 > $(BUILD)/ci_release.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco1 -j 2 > $(BUILD)/ci_eco1.log 2>&1 & eco=$$!; \
-	signoff run $(R12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_r12 -j 2 > $(BUILD)/ci_r12.log 2>&1 & r12=$$!; \
+	signoff run $(R12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_r12 -j 3 > $(BUILD)/ci_r12.log 2>&1 & r12=$$!; \
 	signoff run $(DEEP_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_deep -j 3 > $(BUILD)/ci_deep.log 2>&1 & deep=$$!; \
 	signoff run $(DEEP_CONFIG) --only mutants --out $(BUILD)/signoff/ci_deep_mutants -j 8 > $(BUILD)/ci_deep_mutants.log 2>&1 || status=1; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
 	wait $$r12 || status=1; \
 	wait $$deep || status=1; \
-	cat $(BUILD)/ci_release.log $(BUILD)/ci_eco1.log $(BUILD)/ci_r12.log $(BUILD)/ci_deep.log $(BUILD)/ci_deep_mutants.log; \
+	cat $(BUILD)/ci_r12.log $(BUILD)/ci_deep.log $(BUILD)/ci_deep_mutants.log; \
 	exit $$status
 
 # each own check passes, or stands in signoff/pending with its reason
@@ -143,15 +139,13 @@ release-flow-checks: place
 	$(MAKE) early
 
 # Sign-off of each release: everything from the sources to GDS, the sign-off command's whole run and the
-# project's own checks on the final database. make signoff judges every release in the tree, one after the
-# other; each release also has a target of its own. SIGNOFF_ARGS passes more options to the command, such as
+# project's own checks on the final database. make signoff judges the releases handed over, one after the other;
+# each release also has a target of its own, releases 1.0 and 1.1 too. SIGNOFF_ARGS passes more options to the command, such as
 # --record. Every own check runs even after a failure.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.3
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
-	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-2.3 || status=1; \
 	exit $$status
@@ -356,14 +350,14 @@ deep-update-views: deep-views
 
 .PHONY: deep-update-views
 
-# Release 1.2: release 1.1's sources (release 1.0's with eco/*.patch) with the RTL mends of releases 2.1 to 2.3
-# (the deframer's clean restart of deep/deep_rtl_deframer.patch, then deep/r21, deep/r22 and deep/r23), at
-# release 1.x's deskew depth and without release 2.0's depth, deskew and status patches, laid out again with
+# Release 1.2: release 1.1's sources (release 1.0's with eco/*.patch) with the RTL mends of releases 2.0 to 2.3
+# (the Recovery requests of deep/deep_rtl_deframer.patch and deep/deep_rtl_deskew.patch, then deep/r21, deep/r22
+# and deep/r23), at release 1.x's deskew depth and without release 2.0's depth and status patches, laid out again with
 # release 1.0's settings (flow/config.mk), outline and skew table, and as in release 1.x without spare cells. The
 # testbench is release 2.3's with r12/tb.patch, which sets it to
 # release 1.x's depth and adds the runs that reach on release 1.1 the defects that release 2.3's runs do not.
 R12_BUILD := $(BUILD)/r12
-R12_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch deep/deep_rtl_deframer.patch deep/deep_tb.patch \
+R12_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch deep/deep_rtl_deframer.patch deep/deep_rtl_deskew.patch deep/deep_tb.patch \
   deep/r21/rtl.patch deep/r21/tb.patch deep/r22/rtl.patch deep/r22/tb.patch deep/r23/rtl.patch deep/r23/tb.patch \
   r12/tb.patch
 R12_SRC := $(R12_BUILD)/src
@@ -386,7 +380,7 @@ r12-sources: $(R12_SRC)/rtl/files.f
 
 # Release 1.2's layout and checks run the rules above with its own settings, sources and build folder.
 R12_CONFIG := signoff/pcie_dll_r12.toml
-R12_LAYOUT_NAME = the layout of release 1.2 at commit $(shell git log -1 --format=%h -- r12 deep eco rtl constraints flow tools)
+R12_LAYOUT_NAME = the layout of release 1.2 at commit $(shell git log -1 --format=%h -- Makefile deep eco rtl constraints flow tools)
 R12_VARS = BUILD=$(R12_BUILD) SYNTH_LIST=$(R12_BUILD)/rtl.f \
   SYNTH_SOURCES="$(R12_BUILD)/rtl.f $$(tr '\n' ' ' < $(R12_BUILD)/rtl.f)" RTL_LIST=$(R12_BUILD)/rtl.f \
   SIGNOFF_CONFIG=$(R12_CONFIG) LAYOUT_NAME="$(R12_LAYOUT_NAME)" \
