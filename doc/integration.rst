@@ -90,6 +90,48 @@ from at commit 24df193):
   plain SDC of each mode are built by ``make deep-views`` in
   ``build/deep/views`` under release 1.x's names.
 
+Release 1.2
+-----------
+
+Release 1.2 replaces releases 1.0 and 1.1 on the same outline. It is release
+1.1 with the RTL mends of releases 2.1 to 2.3 and the two Recovery requests of
+release 2.0, and keeps release 1.x's lane FIFO depth, so it absorbs the skew
+of releases 1.0 and 1.1 (2 words at 32 GT/s, pcie_dll interface, PIPE
+receive). A seek of the deskew in L0 counts in ``ERR_RECEIVER`` and sends the
+LTSSM to Recovery, as in release 2.3. It was laid out again with
+release 1.0's scripts and settings and has no spare cells. The resets and the
+PIPE handshake behave as in release 2.3, and the PHY must answer each change
+of the rate or the power-down as section Releases 2.0 to 2.3 describes.
+``STATUS[19:16]`` reads 0, as in releases 1.0 and 1.1. The chip takes release
+1.2's views in place of release 1.1's. Its figures come from its routed layout
+(SHA-1 of ``6_final.odb`` da06e50f, built in the working tree from the
+sources of commit 73fe891), and these points differ from release 1.0:
+
+- Pins. Edges, layers, groups and lane order are unchanged, and 45 of the 70
+  port groups sit where they do in release 1.0. The pins' places along their
+  edges follow the placement, so the others move by up to 7.872 um: the
+  ``tl_tx_*`` inputs and ``tl_tx_ready`` lie 7.872 um further east on the
+  north edge (``tl_tx_data`` from 349.644 um), ``pclk``, ``rst_pclk_n`` and
+  the PIPE control pins 2.592 um further west on the south edge (``pclk`` at
+  185.196 um), and the scan pins 2.112 um further south on the west edge.
+  ``clk_core`` stays at 198.252 um. The abstract is ``views/r12/pcie_dll.lef``
+  and the pin table doc/pins_r12.rst, both written by ``make r12-views`` and
+  held equal to the rebuild by the sign-off command's ``rebuilt`` check.
+- Timing views. ``views/r12/pcie_dll_slow.lib`` and
+  ``views/r12/pcie_dll_fast.lib``, each written in a session with only its
+  corner loaded. Port budgets, clocks and modes are unchanged.
+- Clock trees. Insertion is 304.1 ps for ``clk_core``, 294.3 ps for
+  ``clk_cfg`` and 240.3 ps for ``pclk`` at the slow corner (164.0, 150.6 and
+  129.6 ps at the fast corner), with 25.9, 11.3 and 15.8 ps of skew. The ten
+  SRAM clocks lie at -97.5 to -102.0 ps against the -100 ps of the skew table
+  (flow/skew_table.tcl, doc/skew_table_r12.rst). The chip's tree must be
+  balanced to the new views' arcs.
+- Size. 75,178 standard cells, 55.0% of the core with the SRAMs (release 1.0:
+  71,721 cells and 53.9%).
+- Views and databases. The routed database, DEF, GDS, netlists, SPEF and the
+  plain SDC of each mode are built by ``make r12-views`` in
+  ``build/r12/views`` under release 1.0's names.
+
 Release 1.1
 -----------
 

@@ -230,8 +230,8 @@ Receive
 
 The block deskews the four receive lanes itself. The lane-to-lane skew it
 absorbs at these ports is derived by rate in the pcie_dll specification,
-section Deskew for releases 1.0 and 1.1 and section Derivative: skew absorbed
-for release 2.0. Everything that moves one lane against another counts into
+section Deskew for releases 1.0 to 1.2 and section Derivative: skew absorbed
+for releases 2.0 to 2.3. Everything that moves one lane against another counts into
 that figure: the channel's skew, any fixed difference in latency between the
 PHY's lanes, and the PHY's SKP changes, each of which moves a lane by exactly
 one word. In release 2.0 at 32 GT/s the block absorbs 8 words. The channel's
@@ -249,7 +249,7 @@ pending when L0 starts), count in
 shows. Just beyond the limit the outcome depends on the phase of the clocks:
 at 9 and 10 words at 32 GT/s and at 11 words at 16 GT/s the block may carry
 the traffic without an error. From 11 words at 32 GT/s, 12 at 16 GT/s and 11
-at 8 GT/s and below, the errors and Recovery always come. Releases 1.0 and 1.1 do not
+at 8 GT/s and below, the errors and Recovery always come. Releases 1.0 to 1.2 do not
 specify the result beyond their limit.
 
 Transmit TLP stream
@@ -454,8 +454,8 @@ Registers
      - ``STATUS``
      - RO
      - [5:0] LTSSM state, [8] data link active, [9] link in L0, [12:10] link
-       rate, [13] in L1, [19:16] lane FIFO depth (12 in release 2.0, 0 in
-       releases 1.0 and 1.1)
+       rate, [13] in L1, [19:16] lane FIFO depth (12 in releases 2.0 to 2.3, 0
+       in releases 1.0 to 1.2)
    * - 0x00C
      - ``TICK_DIVISOR``
      - RW
@@ -575,25 +575,30 @@ Where requests meet
   link is active when the write is taken. The value the DL_Init uses is the
   one in the register when DL_Init starts.
 
-Releases 2.0 to 2.3
--------------------
+Releases
+--------
 
 Release 2.0, the derivative with 12-entry deskew FIFOs, has the ports,
 registers and timing budgets of release 1.1, with the same names, directions,
 widths and reset values. ``ID`` reads the same value, and software tells the
 releases apart by ``STATUS[19:16]``, the lane FIFO depth, which reads 12 in
-release 2.0 and 0 before. At the ports only the pin positions change. The die
-is larger (pcie_dll specification, section Derivative: outline), and the pins
-keep their edges, groups and lane order but move with it, so release 2.0 has
-its own abstract and pin table. Its receive lanes absorb more skew, and the
-result beyond that skew is specified (section PIPE, Receive).
+releases 2.0 to 2.3 and 0 in releases 1.0 to 1.2. At the ports only the pin
+positions change. The die is larger (pcie_dll specification, section
+Derivative: outline), and the pins keep their edges, groups and lane order but
+move with it, so release 2.0 has its own abstract and pin table. Its receive
+lanes absorb more skew, and the result beyond that skew is specified (section
+PIPE, Receive).
 
 Release 2.1 is release 2.0 with fourteen RTL defects mended, release 2.2 is
-release 2.1 with four more mended, and release 2.3, the delivered design, is
-release 2.2 with two more mended. All four have release 2.0's ports,
-registers, outline and pin edges, and ``STATUS[19:16]`` reads 12 in each.
-This document states release 2.3's behaviour. The earlier releases keep the
-defects that the design review lists for the releases after them:
+release 2.1 with four more mended, and release 2.3 is release 2.2 with two
+more mended. All four have release 2.0's ports, registers, outline and pin
+edges. Release 1.2 is release 1.1 with the mends of releases 2.1 to 2.3, on
+release 1.0's outline with release 1.x's lane FIFO depth. This document
+states the behaviour of releases 2.3 and 1.2, which are the ones handed over.
+They differ only in the skew absorbed and in what follows beyond it (section
+PIPE, Receive, and section Deskew of the specification for release 1.x). The
+earlier releases keep the defects that the design review lists for the
+releases after them:
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +617,11 @@ defects that the design review lists for the releases after them:
 
 At the ports release 2.2 stays in Detect.Quiet after any link down above
 2.5 GT/s, and never replays a one-beat TLP (a 3-DW read) by its timer. For
-releases 1.0, 1.1 and 2.0, rows F-1 to F-15 mean, among others, that ``rst_core_n`` changes
-``pipe_rate`` and ``pipe_power_down`` one ``pclk`` cycle before the
+releases 1.0, 1.1 and 2.0, rows F-1 to F-15 mean, among others, that a replay
+reloaded while it runs can stop transmission for good, that ``rst_core_n``
+changes ``pipe_rate`` and ``pipe_power_down`` one ``pclk`` cycle before the
 transmitters enter electrical idle, that ``rst_pclk_n`` alone can be taken by
 the core as the PHY's answer to a waiting request, and that a SKP ordered set
 removed by the PHY at 8b/10b (``pipe_rx_status`` 010b) can corrupt received
-TLPs on that lane.
+TLPs on that lane. Releases 1.0 and 1.1 are superseded by release 1.2 and no
+longer handed over.

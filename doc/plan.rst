@@ -1534,7 +1534,7 @@ Each entry more or less moves these figures by one word, over the allowed
 range of 6 to 12 entries. The depth does not change throughput, because the
 core reads 1.0625 beats per ns against at most one word per ns written.
 
-Releases 1.0 and 1.1 are built with ``LANE_DESKEW_DEPTH`` = 6, the smallest
+Releases 1.0 to 1.2 are built with ``LANE_DESKEW_DEPTH`` = 6, the smallest
 depth accepted, which absorbs two words fewer at every rate. Release 2.0 is
 built with 12 (section Derivative: deeper deskew). The receiver must
 absorb the lane-to-lane skew that PCI Express Base Specification, section
@@ -1562,14 +1562,14 @@ Lane to Lane De-skew, allows at its pins:
      - 5 words, 80 ns
      - 20 ns
 
-At 32 GT/s the depth of releases 1.0 and 1.1 falls short, which is a known
+At 32 GT/s the depth of releases 1.0 to 1.2 falls short, which is a known
 miss: the base specification's 5 ns needs 4 + 5 = 9 entries, and even the
 planned 8 absorb only 4 ns. Skew that the PHY adds between its lanes comes on
 top of the channel's, so the margin at the other rates is smaller than the
 table shows.
 The ``train`` run ends with the link trained at 32 GT/s with its lanes two
 words apart, the most that 6 entries absorb there. Beyond that the result of
-releases 1.0 and 1.1 is not specified (the core period kept as margin may
+releases 1.0 to 1.2 is not specified (the core period kept as margin may
 still absorb a third word in simulation), so no run tests it. Release 2.0
 absorbs the base specification's skew with the PHY's SKP changes on top at
 every rate, and it specifies what happens beyond its limit. Its lane runs
@@ -2809,10 +2809,11 @@ new ``STATUS`` field described below, and the defects below.
 
 Release 2.1 is release 2.0 with fourteen defects of its RTL mended
 (deep/r21/rtl.patch, with deep/r21/tb.patch for the testbench, applied after
-release 2.0's patches), laid out again on release 2.0's outline. This
-specification states release 2.1's behaviour throughout. Releases 1.0, 1.1
-and 2.0 keep the defects that the design review lists for release 2.1 (rows
-F-1 to F-15), each shown by the bench run named there.
+release 2.0's patches), laid out again on release 2.0's outline. Releases
+2.2 and 2.3 mend six more. This specification states release 2.3's behaviour
+throughout. Releases 1.0, 1.1 and 2.0 keep the defects that the design review
+lists for release 2.1 (rows F-1 to F-15), and release 1.2 mends them on
+release 1.x (section Release 1.2).
 
 Its sources are release 1.0's with ECO 1's patches, which make release 1.1,
 and four more. deep/deep_rtl.patch sets the default of ``LANE_DESKEW_DEPTH``
@@ -2937,7 +2938,7 @@ leaves L0 for Recovery, and the base specification's Recovery follows
 (section States). A framing error in Recovery.Idle leaves the deframer
 waiting for an ordered set. At 128b/130b none comes in L0, because the lanes
 drop SKP, so in releases 1.0 and 1.1 the link then carried no TLP until the
-replay number rolled over, some 6,000 cycles later. Release 2.0 sends the
+replay number rolled over, some 6,000 cycles later. Releases 2.0 and 1.2 send the
 LTSSM to Recovery when a data beat finds the deframer still waiting in L0
 (a one-line patch of the deframer, found by the lane-skew runs).
 
@@ -2948,7 +2949,7 @@ when L0 starts. The lanes' data is then lost until the seek ends, and in
 8b/10b it never ends in L0, because its marker only follows an ordered set
 other than SKP. In releases 1.0 and 1.1 the link then sat in L0 with no data
 until the replay number rolled over, or for good if the data link was not yet
-up. In release 2.0 the deskew control knows when the link is in L0. While it
+up. In releases 2.0 and 1.2 the deskew control knows when the link is in L0. While it
 seeks there, the LTSSM goes to Recovery, whose ordered sets let the seek end,
 and each such start counts once in ``ERR_RECEIVER`` (a patch of the deskew
 control and the top level).
@@ -3243,3 +3244,49 @@ with the skew of ``lane_skew_limit``). The workload, the NAK-to-replay points
 at the lane FIFOs (``make deep-nak-points``) and the credit test by every way
 into DL_Init (``make deep-credit-ways``) check what they check in release
 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the RTL mends of releases 2.1 to 2.3 and the
+two Recovery requests of release 2.0, laid out again on release 1.0's
+outline. It keeps release 1.x's lane FIFOs of 6 entries, so it absorbs the
+skew of section Deskew and no more, and ``STATUS[19:16]`` reads 0 as in
+releases 1.0 and 1.1. Everything this specification states for release 2.3
+holds for release 1.2 apart from the depth and the skew absorbed, the
+outline, the pins, the spare cells and the ``STATUS`` field. Beyond the skew
+that it absorbs, the result is not specified, as in releases 1.0 and 1.1.
+
+The Recovery requests are needed by the mend of F-9. A NAK of a TLP cut by a
+lane's lock loss waits while the data stream ends (section Derivative:
+deframer restart on a seek), which only helps if the LTSSM has begun to leave
+L0 when the NAK falls due. With release 1.x's deskew control the LTSSM leaves
+L0 on the framing error of the flagged beat, some cycles after the NAK has
+gone, so the partner's replay meets our Recovery and the partner replays
+again only on its timer. With the deskew control of release 2.0 the LTSSM
+leaves L0 as the lane loses its lock, and the NAK goes out once L0 returns.
+The same change ends the case in which a seek with no flagged beat left the
+link in L0 with no data (section Derivative: skew beyond the limit).
+
+Its sources are release 1.1's with deep/deep_rtl_deframer.patch,
+deep/deep_rtl_deskew.patch, deep/r21/rtl.patch, deep/r22/rtl.patch and
+deep/r23/rtl.patch applied in that order, without release 2.0's depth and
+status patches. The testbench is release 2.3's with r12/tb.patch, which sets
+the bench to release 1.x's depth (the ``axi`` run expects ``STATUS[31:16]``
+to read 0, and ``lane_skew_limit`` at the end of ``train`` carries traffic
+over two words of static skew at 32 GT/s, the most that 6 entries absorb
+there) and adds the runs that reach on release 1.1 the defects that release
+2.3's runs show only on release 2.x. ``make r12-sources`` applies the
+patches to a copy under build/r12/src.
+
+The layout takes release 1.0's settings (flow/config.mk), outline, pin,
+macro, power-grid, clock, scan and skew-table scripts unchanged, in its own
+build folder (build/r12), and has no spare cells, as in release 1.x. The
+mends add about 380 um2 of standard cells, so on the same core the
+utilization comes to about 55% where release 1.0 has 53.9%. Release 1.2 has
+its own sign-off configuration (signoff/pcie_dll_r12.toml) with the locked
+limits of release 1.x and the goals of release 2.3 that release 1.x shares:
+the ratios to one beat a cycle with back-to-back short TLPs at 32 GT/s and
+the bound of section NAK-to-replay latency. Each defect that releases 1.0
+and 1.1 keep has a bench run that fails on release 1.1's RTL and passes on
+release 1.2's (tests/fixes/runs_1.2.txt, run by ``make r12-fix-check``).
