@@ -755,3 +755,135 @@ with one ``pipe_phy_status`` on each lane, as PIPE defines it.
        timer's start, its stop and the restart after a purge (section Replay
        timer and REPLAY_NUM).
      - ``replay_timer_read``, ``replay_timer_read_after_ack``
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the fixes of releases 2.1 to 2.3, laid out
+again on release 1.0's outline. Releases 1.0 and 1.1 keep the failing cases
+below, each of which was reached at their ports. Each fix is the one given in
+the row of the same id above; release 1.2 applies it to release 1.x's RTL.
+Each row's bench run fails on release 1.1's RTL and passes on release 1.2's
+(``make r12-fix-check`` runs tests/fixes/runs_1.2.txt on both). Three cases
+were not reached on release 1.1 by the runs of releases 2.1 to 2.3, so
+release 1.2's testbench patch (r12/tb.patch) adds a run for each (R12-1 to
+R12-3). Release 1.2 also takes the deskew control's Recovery request of
+release 2.0 (R12-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Id
+     - Failing case on release 1.1
+     - Covered by
+   * - F-1
+     - A replay reloaded by a NAK while it runs, then an ACK of every TLP:
+       transmission stops for good.
+     - ``replay_reload``
+   * - F-2, F-15
+     - Training-set detection freezes on sets that do not move the state on,
+       so Polling.Configuration and Recovery.Idle time out. The idle data
+       stream of Recovery.Idle ends without EDS.
+     - ``polling_surplus``, ``recovery_idle_surplus``
+   * - F-3, F-4
+     - Back-to-back short TLPs: the transmit side uses a fraction of the link
+       and the receive side leaves the partner waiting for credit.
+     - ``short_tlp_rate`` (receive at 5 DW stays a listed miss, 98.34%)
+   * - F-5
+     - A receiver detection never answered leaves Detect.Quiet for good.
+     - ``detect_unanswered``
+   * - F-6
+     - ``rst_pclk_n`` while a PIPE request waits is taken for the PHY's
+       answer.
+     - ``pclk_reset_request``
+   * - F-7
+     - Link disable cuts a TLP on the link.
+     - ``link_disable_in_tlp``
+   * - F-8
+     - A SKP ordered set removed by the PHY at 8b/10b upsets the lane's
+       descrambler.
+     - ``skp_removed_8b10b``
+   * - F-9
+     - Lock losses of one lane in L0 with traffic both ways count
+       ``ERR_LCRC`` with no bad TLP sent.
+     - ``lane_lock_loss`` (R12-3)
+   * - F-10, F-11, F-12
+     - SKP symbols 13 to 15 after an ordered-set block, 33 training sets
+       between EIEOS at 32 GT/s, a SKP block without EDS not caught.
+     - ``skp_after_os``, ``eieos_interval``, ``skp_without_eds``
+   * - F-13
+     - Rate and power-down change before electrical idle on a core reset.
+     - ``core_reset_idle``
+   * - F-14, F-17
+     - Two ACK/NAKs in one beat: an out-of-range one is not counted, and the
+       two do not act in slot order.
+     - ``ack_range_pair``, ``ack_pair_order``
+   * - F-16
+     - After ``rst_pclk_n`` in L0 at 32 GT/s the lanes transmit while the
+       change back to 32 GT/s is unanswered.
+     - ``pclk_reset_l0`` (R12-2)
+   * - F-18
+     - The replay timer runs with no TLP unacknowledged.
+     - ``replay_timer_idle``
+   * - F-20
+     - After ``rst_pclk_n`` in L0 the rate and the power-down change at one
+       edge out of P1.
+     - ``pclk_reset_32gt``
+   * - F-21
+     - A one-beat TLP taken in the cycle that an ACK or NAK of every TLP
+       before it purges is never timed.
+     - ``replay_timer_read_purge`` (R12-1)
+   * - NAK to replay
+     - Behind a SKP already under way, 14 core cycles.
+     - ``nak_latency``
+
+F-19 is release 2.1's own, and the part of F-20 in which a change of both at
+one edge out of P0 waits for a second answer is release 2.2's own; releases
+1.0 and 1.1 have neither, and release 1.2 takes the fixes that end them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - ``replay_timer_read_after_ack`` passes on release 1.1. There the
+       arbiter holds a new TLP until its stock allows, so the read's eop
+       follows the ``pclk`` phase and meets the purge cycle at only two or
+       three of 17 answer positions, none of them at the run's seed.
+     - medium
+     - A run that sweeps the read's offset behind the answer, then moves the
+       ACK or NAK one core cycle a round through all 17 positions.
+     - ``replay_timer_read_purge``
+   * - R12-2
+     - ``pclk_reset_rate`` stops in its first case on release 1.1, and
+       ``pclk_reset_32gt`` fails there on the change out of P1 first, so the
+       L0 case of F-16 is never reached there.
+     - medium
+     - A run of ``rst_pclk_n`` alone in L0 at 32 GT/s, three times with the
+       PHY answering late, which checks electrical idle until each answer
+       and counts partner PIPE violations so that the run reaches its
+       verdict.
+     - ``pclk_reset_l0``
+   * - R12-3
+     - ``short_tlps,lane_stop`` passes on release 1.1 at its seed, so no run
+       shows F-9 there.
+     - medium
+     - A run of 36 lock losses, each inside a partner TLP, on each lane in
+       turn, from beat 2 to 13 and for 4 to 24 words, with traffic both
+       ways, which checks ``ERR_LCRC`` after each.
+     - ``lane_lock_loss``
+   * - R12-4
+     - With release 1.x's deskew control the NAK of a TLP cut by a lock loss
+       goes out before the LTSSM leaves L0 on the flagged beat, so the
+       partner's replay meets our Recovery and comes again only on its
+       timer. The F-9 fix assumed the LTSSM already leaving L0.
+     - medium
+     - The deskew control sends the LTSSM to Recovery when it seeks in L0,
+       as in release 2.0 (section Derivative: skew beyond the limit).
+     - ``short_tlps,lane_stop``, which fails on release 1.2's RTL without it

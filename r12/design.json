@@ -102,13 +102,13 @@
       "+test=train +pclk_jitter_ps=400",
       "+test=workload",
       "+test=errors,eieos_interval,updatefc_floor,core_reset_8gt",
-      "+test=nak_latency,ack_pair_order,replay_timer_read_after_ack",
-      "+test=resets,pclk_reset_request,pclk_reset_rate,skp_after_eds,pclk_reset_32gt",
+      "+test=nak_latency,ack_pair_order,replay_timer_read_after_ack,replay_timer_read_purge",
+      "+test=resets,pclk_reset_request,pclk_reset_rate,skp_after_eds,pclk_reset_32gt,pclk_reset_l0",
       "+test=l1 +pclk_jitter_ps=400",
       "+test=short_tlp_rate,rx_backpressure,replay_timer_idle,replay_timer_read",
       "+test=axi,link_disable_in_tlp,hot_reset_32gt",
       "+test=replay,replay_reload,ack_range_pair",
-      "+test=short_tlps,lane_stop,skp_removed_8b10b,skp_without_eds,skp_after_os",
+      "+test=short_tlps,lane_stop,skp_removed_8b10b,skp_without_eds,skp_after_os,lane_lock_loss",
       "+test=dllp_pairs,polling_surplus,detect_unanswered,disable_retrain",
       "+test=cfg_reset,credits_link_down,recovery_idle_surplus,core_reset_idle,core_reset_32gt +link_down=disable +rx_behind=3"
     ]
