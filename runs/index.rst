@@ -508,3 +508,23 @@ bench and documents.
      - 0
      - (not measured)
      - 049-release-2.3
+   * - 050
+     - 73fe891 (release 1.2, working tree)
+     - GDS in the working tree; own checks all passing
+     - +45.6 (flow)
+     - 0
+     - (flow's repair)
+     - 0
+     - 0
+     - 17,585 (cells 11,792)
+     - 050-release-1.2
+   * - 050
+     - a16c335 (release 1.2)
+     - GDS from a clean checkout (equal to the working tree's), whole sign-off (OPEN on the receive goal) with every own check passing
+     - +59.8 (command)
+     - 0
+     - +14.6 (command)
+     - 0
+     - 0
+     - 17,585 (cells 11,792)
+     - 050-release-1.2

@@ -79,3 +79,31 @@ pcie_dll_eco1,setup_slack_ns,0.012993
 pcie_dll_eco1,synth_cells,59469
 pcie_dll_eco1,timed_endpoints,60290
 pcie_dll_eco1,wire_length_um,534183
+pcie_dll_r12,bench_cycles,158170
+pcie_dll_r12,bench_lane_skew_words,2
+pcie_dll_r12,bench_nak_replay_bound_rate0,135
+pcie_dll_r12,bench_nak_replay_bound_rate1,76
+pcie_dll_r12,bench_nak_replay_bound_rate2,38
+pcie_dll_r12,bench_nak_replay_cycles,11
+pcie_dll_r12,bench_rx_delivered_pct,98.32
+pcie_dll_r12,bench_rx_intact_pct,100
+pcie_dll_r12,bench_rx_link_pct,99.58
+pcie_dll_r12,bench_rx_partner_slot_pct,99.58
+pcie_dll_r12,bench_rx_short_ratio_pct,98.34
+pcie_dll_r12,bench_tx_link_pct,99.59
+pcie_dll_r12,bench_tx_short_ratio_pct,99.73
+pcie_dll_r12,bench_workload_end_ns,146980
+pcie_dll_r12,bench_workload_start_ns,128140
+pcie_dll_r12,cell_area_um2,11792.3
+pcie_dll_r12,core_area_um2,31951
+pcie_dll_r12,die_area_um2,32963.1
+pcie_dll_r12,excepted_endpoints,2748
+pcie_dll_r12,exceptions,14
+pcie_dll_r12,hold_slack_ns,0.014624
+pcie_dll_r12,max_delays_ns,10.941
+pcie_dll_r12,period_ns,0.941176
+pcie_dll_r12,power_mw,82.041
+pcie_dll_r12,setup_slack_ns,0.059759
+pcie_dll_r12,synth_cells,61641
+pcie_dll_r12,timed_endpoints,62630
+pcie_dll_r12,wire_length_um,535779

@@ -5,21 +5,138 @@
 keeps sent TLPs in a replay buffer until they are acknowledged, checks and buffers received TLPs until their
 LCRC has checked, and trains the link from Detect to L0 at 32 GT/s with equalization. Toward the transaction
 layer it has one 128-bit TLP stream each way and an AXI4-Lite register port. The block is one flat level with
-ten SRAM macros in a 4.5:1 strip, closed with scheduled clock skew on the SRAM clocks. Three releases are
-built from this repository: release 2.3, the derivative with deeper deskew FIFOs on its own outline
-(393.66 x 87.48 um), which mends two RTL defects of release 2.2 (release 2.1 with four mended, itself release
-2.0 with fourteen mended); release 1.1, release 1.0 with one functional ECO on its routed database; and
-release 1.0 (385.128 x 85.59 um, 71,721 placed cells). Releases 2.0 (commit e288a14), 2.1 (commit ad1ecbd,
-run 042) and 2.2 (commit 59ab3db, run 046) are superseded by release 2.3.
+ten SRAM macros in a 4.5:1 strip, closed with scheduled clock skew on the SRAM clocks. Two releases are
+handed over: release 2.3, the derivative with deeper deskew FIFOs on its own outline (393.66 x 87.48 um),
+which mends twenty RTL defects of release 2.0 in three steps (releases 2.1 to 2.3); and release 1.2, release
+1.1 with the same mends on release 1.0's outline (385.128 x 85.59 um, 75,178 placed cells) and release 1.x's
+deskew depth. Release 1.2 supersedes releases 1.0 and 1.1, which keep those defects; both stay in the tree
+as they were laid out and signed off, and still rebuild byte for byte. Releases 2.0 (commit e288a14), 2.1
+(commit ad1ecbd, run 042) and 2.2 (commit 59ab3db, run 046) are superseded by release 2.3.
 
 ![Floorplan of release 2.3 (the working tree's layout of commit 24df193's sources, which runs 047 and 049 rebuilt with the same SHA-1): the ten SRAMs along the north edge, the lane columns along the PIPE pins in the south, cells coloured by unit, clock buffers in black and the spare cells in cyan (make deep-picture)](doc/layout_deep.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst),
 the notes for chip integration are in [doc/integration.rst](doc/integration.rst), the clock offsets of the
-routed trees in [doc/skew_table.rst](doc/skew_table.rst) and [doc/skew_table_deep.rst](doc/skew_table_deep.rst),
-the pins in [doc/pins.rst](doc/pins.rst) and [doc/pins_deep.rst](doc/pins_deep.rst), and the runs of the flow
-in [runs/index.rst](runs/index.rst). Release 1.0's layout picture is [doc/layout.png](doc/layout.png).
+routed trees in [doc/skew_table_r12.rst](doc/skew_table_r12.rst) and [doc/skew_table_deep.rst](doc/skew_table_deep.rst)
+(release 1.0's in [doc/skew_table.rst](doc/skew_table.rst)), the pins in [doc/pins_r12.rst](doc/pins_r12.rst) and
+[doc/pins_deep.rst](doc/pins_deep.rst) (release 1.0's in [doc/pins.rst](doc/pins.rst)), and the runs of the flow
+in [runs/index.rst](runs/index.rst). Release 1.2's layout picture is [doc/layout_r12.png](doc/layout_r12.png),
+release 1.0's [doc/layout.png](doc/layout.png).
+
+## Release 1.2: the mends of releases 2.1 to 2.3 on release 1.x
+
+Release 1.2 is release 1.1 with the RTL mends of releases 2.1 to 2.3, laid out again on release 1.0's
+outline with release 1.0's scripts and settings. It keeps release 1.x's lane FIFOs of 6 entries, so it
+absorbs 2 words of lane-to-lane skew at 32 GT/s as releases 1.0 and 1.1 do, and `STATUS[19:16]` reads 0.
+Its RTL is release 1.1's with `deep/deep_rtl_deframer.patch`, `deep/deep_rtl_deskew.patch`,
+`deep/r21/rtl.patch`, `deep/r22/rtl.patch` and `deep/r23/rtl.patch`, without release 2.0's depth and status
+patches, and its testbench is release 2.3's with `r12/tb.patch`, applied to a copy by `make r12-sources`.
+The deskew control's Recovery request of release 2.0 is part of it because the mend of F-9 needs it on
+release 1.x: without it, the NAK of a TLP cut by a lane's lock loss went out before the LTSSM left L0, so
+the partner's replay met our Recovery and came again only on its replay timer (`lane_stop` failed on that).
+The specification states release 1.2 in doc/plan.rst (section Release 1.2), and doc/design_review.rst
+(Release 1.2) lists each failing case of release 1.1 with its run.
+
+Releases 1.0 and 1.1 stay in the tree as they were laid out and signed off (runs 034, 036 and 040), frozen
+under the ECO rule, and are no longer handed over. Their RTL, testbench and scripts are unchanged, and both
+still rebuild byte for byte (SHA-1 of `6_final.odb` 96a0ff85 and 68832f8b, `make finish` and `make eco` in
+the working tree at commit e168a00). `make signoff-1.0` and `make signoff-1.1` still judge them, outside CI
+and outside `make signoff`; the ECO script of release 1.1 (`eco/eco1.tcl`, `make eco`) serves only them.
+
+Each defect that releases 1.0 and 1.1 keep has a bench run that fails on release 1.1's RTL and passes on
+release 1.2's, both with release 1.2's testbench: `make r12-fix-check` runs the 23 lines of
+`tests/fixes/runs_1.2.txt` on both (it passed in the working tree at commit a16c335's sources, 23 runs; the
+1.1 column below is its output). Release 1.0 shares every unit involved (ECO 1 changes only the receive
+credits and the reader's flush across a link down), so it keeps the same defects.
+
+| Defect (review rows) | Bench runs | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Replay reloaded while it runs, then an ACK of every TLP (F-1) | `replay_reload` | 0 of 3 new TLPs reach the partner | pass |
+| Training-set detection frozen; idle data stream without EDS (F-2, F-15) | `polling_surplus`, `recovery_idle_surplus` | Polling.Configuration and Recovery.Idle do not take the partner's sets | pass |
+| Back-to-back short TLPs (F-3, F-4) | `short_tlp_rate` | worst ratio to one beat a cycle: transmit 14.41%, receive 49.71% | transmit 99.73%, receive 98.34% at 5 DW, a listed miss |
+| Receiver detection never answered (F-5) | `detect_unanswered` | no detection again | pass |
+| `rst_pclk_n` taken for the PHY's answer (F-6) | `pclk_reset_request` | the LTSSM moves on before the PHY has answered | pass |
+| Link disable cuts a TLP (F-7) | `link_disable_in_tlp` | framing or LCRC errors at the partner | pass |
+| SKP removed at 8b/10b (F-8) | `skp_removed_8b10b` | `ERR_LCRC` 24 | pass |
+| Lock losses count `ERR_LCRC` (F-9) | `lane_lock_loss` | `ERR_LCRC` 1 after 4 of its 36 losses | pass, and `lane_stop` passes |
+| SKP symbols, EIEOS interval, SKP block without EDS (F-10 to F-12) | `skp_after_os`, `eieos_interval`, `skp_without_eds` | 00h symbols, 33 sets between EIEOS, not caught | pass |
+| Rate and power-down before electrical idle on a core reset (F-13) | `core_reset_idle` | `pipe_rate` 4 to 0 with the transmitters active | pass |
+| Two ACK/NAKs in one beat (F-14, F-17) | `ack_range_pair`, `ack_pair_order` | `ERR_DLLP` 0, wrong slot acts | pass |
+| Transmitting after `rst_pclk_n` in L0 before the PHY answers (F-16) | `pclk_reset_l0` | transmitters out of electrical idle for 1,592 `pclk` cycles with a rate change unanswered | electrical idle until each answer |
+| Replay timer running with nothing unacknowledged (F-18) | `replay_timer_idle` | timer replays of new TLPs before `REPLAY_TIMEOUT` | pass |
+| Rate and power-down at one edge out of P1 after `rst_pclk_n` (F-20) | `pclk_reset_32gt` | both changed at one `pclk` edge out of P1 | pass |
+| One-beat TLP taken as an ACK or NAK purges, never timed (F-21) | `replay_timer_read_purge` | no copy of the read within 4,500 core cycles where the ACK or NAK comes 42 or 43 cycles after the write | a timer replay 1,500 cycles after the copy before it in each of 46 rounds |
+| NAK to replay behind a SKP under way (requirement 6) | `nak_latency` | 14 core cycles | 11 core cycles |
+
+The three runs named in the review as R12-1 to R12-3 are release 1.2's own (`r12/tb.patch`), because the
+runs of releases 2.1 to 2.3 pass on release 1.1 or stop there first for another reason:
+`replay_timer_read_after_ack` (its one seed never puts the read's eop in the purge cycle on release 1.1),
+`pclk_reset_rate` (it stops in its first case) and `short_tlps,lane_stop` (it passes there). The runs that
+show defects of releases 2.1 and 2.2 alone (`skp_after_eds`, `disable_retrain`, `core_reset_32gt`,
+`core_reset_8gt`, `hot_reset_32gt`, `replay_timer_read`) pass on release 1.1 or fail there for another
+reason, and are in release 1.2's sign-off bench but not in its list.
+
+**Release 1.2 is not signed off: the sign-off command ends SIGNOFF OPEN**, on the listed receive ratio
+alone. Run 050 (runs/050-release-1.2.rst) ran `make signoff-1.2 SIGNOFF_ARGS=--record THREADS=8` in a fresh
+clone with an empty build folder at commit a16c335, release 1.2's final sources and testbench, from 00:13
+to 02:13. The layout came out equal to the working tree's (SHA-1 of `6_final.odb` da06e50f), and the
+command ended **SIGNOFF OPEN**: 29 passed, `gatesim` among them (24 of 24 runs on the synthesized and
+the final netlist) and the mutant bars (26 of 30 and 18 of 20 caught); open is only the goal on the receive
+ratio with back-to-back 5-DW TLPs (98.34% against 99%), which stands in `signoff/pending` as it does for
+release 2.3, whose receive buffer release 1.2 shares. Every own check of release 1.2 passed on the same
+database: targets, views, scan shift (16 chains), reset (RTL and netlist at 2.5 and 32 GT/s `pclk`), NAK
+points (11 cycles at every rate, 12 with the wait at 32 GT/s) and credit ways. The release bars
+(`--release`) were not run: nothing may be open under them. CI (`.ci/run`, the test command below, in a fresh clone with an empty
+`HOME`) passed at commit a16c335 in 1,805 s.
+
+The drawn mutants that survived run 050's bench, and what answers each:
+
+- 1 (the LTSSM's `!fresh` term), 13 (the replay reserve flag, `reserve_ok`) and 19 (the deframer's start
+  shift after a framing stop at 8b/10b) are the faults of release 2.3's survivors 1, 13 and 18, in units
+  that release 1.2 shares, and the answers given for them under release 2.3 below hold: the unit tests of
+  `make mutant-tests` catch 1 and 19, and for 13 `make proofs` proves on release 1.1's arbiter that the flag
+  stays clear with TLPs of three DW or more.
+- 26, the reset value of `request_seen`, the `pclk` side's copy of the deskew seek request toggle, set to 1
+  in place of 0 while the lanes' `pclk` side is held. It can only change whether a seek starts as the hold
+  ends, depending on the value of the core's toggle then. No run of the bench showed a difference, the case
+  has not been worked through, and it has no test or proof.
+- Control 92, the PAD term of the link-number match, is argued in the plan, and control 99, the
+  ordered-set grant as the stream opens, is proved to change no output by `make proofs`.
+
+
+### Release 1.2 targets and results
+
+Every figure comes from run 050 (runs/050-release-1.2.rst): the sign-off command's whole run on
+`signoff/pcie_dll_r12.toml` in a fresh clone at commit a16c335 (recorded in runs/signoff.csv), and the own
+checks on the same layout, which equals the working tree's (SHA-1 of `6_final.odb` da06e50f). Release 1.1's
+column is run 036's. SRAM timing and power rest on the typical-only SRAM views, so every figure that involves
+an SRAM is an estimate.
+
+| Target (requirements, section 4, exit criteria, locked goals) | Limit | Release 1.2, run 050 | Release 1.1, run 036 | Source |
+|---|---|---|---|---|
+| Setup, `func` | WNS >= 0 | +59.8 ps SS (TT +234.3, FF +290.4); `shift` +5.37 ns SS | +13.0 ps (TT +219.1, FF +282.1) | sign-off, `slack` |
+| Hold, TT and FF | WNS >= 0 | +26.4, +14.6 ps (SS +37.0) | +7.6, +2.1 ps | sign-off, `slack` |
+| Clock slew | <= 60 ps | 32.3 ps | 35.9 ps | sign-off, `clocks` |
+| Insertion delay before offsets | <= 350 ps | clk_core 304.1, clk_cfg 294.3, pclk 240.3 ps | 294.3, 257.5, 239.7 ps | `make r12-check-targets` |
+| Skew among sinks without an offset | <= 80 ps | 25.9, 11.3, 15.8 ps | 22.1, 9.8, 11.3 ps | `make r12-check-targets` |
+| Scheduled offsets (ten SRAM clocks, -100 ps) | within 15 ps | -97.5 to -102.0 ps SS (-53.3 to -59.2 ps FF) | -97.2 to -104.8 ps SS | `make r12-check-targets`, doc/skew_table_r12.rst |
+| Hold buffers | < 8% of cell area | 5.16% | 4.52% | `make r12-check-targets` |
+| SLVT cells | <= 32% | 3.77% | 4.83% | `make r12-check-targets` |
+| Utilization, standard cells and SRAMs over the core | 53% | 55.04%, above: the outline is fixed and the mends add cells (below) | 53.7% | `make r12-check-targets` |
+| Die area (outline fixed at RTL freeze) | <= 32,964 um2 | 32,963 um2 (385.128 x 85.59 um) | the same | sign-off, `goals` |
+| Static IR drop | 3% per rail | 2.10% (14.7 mV) | 2.10% | sign-off, `ir` |
+| `bench_tx_link_pct`, `bench_rx_link_pct` | >= 99 | 99.59, 99.58 | 99.13, 99.59 | sign-off, `goals` |
+| Short TLPs back to back at 32 GT/s, worst ratio to one beat a cycle | >= 99% | transmit 99.73%; receive 98.34% at 5 DW, **listed miss** | transmit 14.41%, receive 49.71% | sign-off, `goals` |
+| NAK to replay (`bench_nak_replay_cycles`) | <= 13 core cycles | 11 | 12, and 14 behind a SKP under way (`nak_latency`) | sign-off, `goals` |
+| Lane skew absorbed at 32 GT/s | none for release 1.x (7 words for release 2.x) | 2 words | 2 words | bench `lane_skew_limit` |
+| Line and branch coverage | >= 90% | 97.4%, 95.9% | 97.1%, 95.2% | sign-off, `coverage` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 (90%) | 28 of 30, 17 of 20 | sign-off, `mutants` |
+| Gate-level simulation | pass | pass, 24 of 24 | pass, 24 of 24 | sign-off, `gatesim` |
+| Power in the workload | none | 82.0 mW | 81.8 mW | sign-off, `power` |
+| Placed cells, wire | none | 75,178 cells, 535,779 um | 72,055 cells, 534,183 um | sign-off |
+| Scan shift, reset check, view check, NAK points, credit ways | pass | 16 chains SCAN PASS, RESET PASS, 0 view failures, 11 and 12 cycles, every way passes | all pass | own checks |
+
 
 ## Release 2.3: two RTL defects of release 2.2 mended
 
@@ -49,15 +166,7 @@ notes say what the block asks of the PHY. The replay controller counts a new TLP
 takes its eop, so a TLP whose sop and eop share a beat starts the timer and keeps it running through a purge
 in that cycle (doc/plan.rst, Replay timer and REPLAY_NUM).
 
-Releases 1.0 and 1.1 stay byte for byte. They do not wait for a second answer: `disable_retrain`,
-`core_reset_32gt`, `core_reset_8gt` and `hot_reset_32gt` pass on release 1.1's RTL with release 2.3's
-testbench (`tests/fixes/before_after.sh DIR tests/fixes/runs_2.3.txt 1.1`). After `rst_pclk_n` in L0 they
-change the rate and the power-down at one edge out of P1, which PIPE does not allow, and `pclk_reset_32gt`
-fails on that there (the change out of P1 of F-20). By their code they keep F-21 where a one-beat TLP is
-taken while an ACK of every TLP before it is checked or purges, since their timer restarts after a purge from
-whether a TLP was unacknowledged at the check; `replay_timer_read` and the sweep of
-`replay_timer_read_after_ack` (seed 1) pass on release 1.1 and do not show it. Release 1.0 shares release
-1.1's PIPE control and replay controller (ECO 1 changes receive units only), so it keeps the same.
+Release 1.2 carries these mends to release 1.x (section Release 1.2 below).
 
 **Release 2.3 is not signed off: the sign-off command ends SIGNOFF OPEN.** Run 049 (runs/049-release-2.3.rst)
 ran `make signoff-2.3 SIGNOFF_ARGS=--record THREADS=8` at commit abf56fe, release 2.3's final sources and
@@ -72,8 +181,8 @@ partner judges that rule from the block's first receiver detection after power-u
 (testbench only), which run 049 includes. Every own check of run 049 passed: targets, views, scan shift (16
 chains), reset (RTL and netlist at 2.5 and 32 GT/s `pclk`), NAK points (11 cycles at every rate, 12 with the
 wait at 32 GT/s) and credit ways. The release bars (`--release`) were not run: nothing may be open under them.
-CI (`.ci/run`, the test command below, in a fresh clone with an empty `HOME`) passed at commit 305c26f in
-2,423 s.
+CI (`.ci/run`, the test command below, in a fresh clone with an empty `HOME`) passed at commit a16c335 in
+1,805 s.
 
 ### Release 2.3 targets and results
 
@@ -201,12 +310,6 @@ types keep reaching the partner within the period plus one wait for a boundary, 
 transmit side idle, sending short TLPs and sending 64-DW TLPs; at 512 cycles three of six seeds fail that
 bound with 64-DW TLPs, and at 12 cycles or less no non-posted UpdateFC is sent at all.
 
-Releases 1.0 and 1.1 stay byte for byte. Besides release 2.1's defects (table below) they keep F-17 and F-18:
-`ack_pair_order` and `replay_timer_idle` fail on their RTL as on release 2.1 (run 044). They keep the L0 case
-of F-16 by its cause (their lanes drive `pipe_tx_elec_idle` from the TX FIFO alone), but `pclk_reset_rate`
-stops in its first case on their RTL, so no run shows it. F-19 is release 2.1's own: they end the idle data
-stream without EDS (F-15), and `skp_after_eds` fails there on that instead.
-
 **Release 2.2 ended SIGNOFF OPEN at commit 94b4a60 (run 046, runs/046-release-2.2.rst)**, on the all draw's
 mutant bar and the listed receive ratio, with every own check passing; `make signoff-2.2` at commit 59ab3db
 rebuilds it. Its figures (run 045) stand beside release 2.3's in the table above. It keeps F-20 and F-21.
@@ -225,11 +328,11 @@ RTL and passes on release 2.1's: `make deep-fix-check` builds the bench on both 
 | Defect (review row) | Unit mended | Bench run | Release 2.0 | Release 2.1 |
 |---|---|---|---|---|
 | A replay reloaded while it runs, then an ACK of every TLP: transmission stops for good (F-1) | replay control | `replay_reload` | 0 of 3 new TLPs reach the partner | pass |
-| Training-set detection freezes on sets that do not move the state on (F-2) | lane ordered-set detection, LTSSM | `polling_surplus`, `recovery_idle_surplus` | Polling.Configuration and Recovery.Idle time out | pass |
+| Training-set detection freezes on sets that do not move the state on (F-2) | lane ordered-set detection, LTSSM | `polling_surplus`, `recovery_idle_surplus` | Polling.Configuration and Recovery.Idle do not take the partner's sets | pass |
 | Back-to-back short TLPs on transmit (F-3) | transmit arbiter and packing | `short_tlp_rate` | worst ratio 14.41% | 99.73% |
 | Back-to-back one- and two-beat TLPs on receive (F-4) | receive buffer reader | `short_tlp_rate` | worst ratio 49.71% | 98.34% at 5 DW, a listed miss |
 | A receiver detection never answered leaves Detect.Quiet for good (F-5) | PIPE control | `detect_unanswered` | no receiver detection again | pass |
-| `rst_pclk_n` while a PIPE request waits is taken for the PHY's answer (F-6) | PIPE control | `pclk_reset_request` | the lanes leave electrical idle before the PHY answers | pass |
+| `rst_pclk_n` while a PIPE request waits is taken for the PHY's answer (F-6) | PIPE control | `pclk_reset_request` | the LTSSM moves on before the PHY has answered | pass |
 | Link disable cuts a TLP on the link (F-7) | LTSSM, transmit arbiter | `link_disable_in_tlp` | the partner sees framing or LCRC errors | pass |
 | A SKP ordered set removed by the PHY at 8b/10b upsets the descrambler (F-8) | receive lane decoder | `skp_removed_8b10b` | 24 TLPs with a bad LCRC | pass |
 | A lane's loss of lock in L0 counts `ERR_LCRC` or a second Recovery (F-9) | deframer, NAK timing | `short_tlps,lane_stop` | one loss takes the link out of L0 twice | pass |
@@ -242,16 +345,6 @@ RTL and passes on release 2.1's: `make deep-fix-check` builds the bench on both 
 | NAK to replay behind our SKP already under way (requirement 6) | transmit arbiter (a due SKP's EDS waits after a NAK) | `nak_latency` | 14 core cycles | 11 core cycles |
 
 Release 2.1 keeps the listed miss on receive with 5-DW TLPs that release 2.2 keeps (above).
-
-Releases 1.0 and 1.1 stay byte for byte and keep these defects. The same runs were run on their RTL with
-release 2.1's testbench (run 041):
-
-| Defect | Release 1.0 | Release 1.1 |
-|---|---|---|
-| F-1 to F-8, F-10 to F-14, and NAK to replay behind a SKP | kept: each run fails as on release 2.0 | kept: each run fails as on release 2.0 |
-| F-9 (lock loss) | kept: release 1.0 shares release 1.1's deframer | kept: its deframer lacks the clean restart on a seek, so a lane's lock loss in L0 with traffic both ways can count `ERR_LCRC` with no bad TLP sent; the sign-off bench's `short_tlps,lane_stop` run (seed 1) passes on its RTL and does not show it (run 041) |
-| F-15 (EDS) | kept: the same ordered-set generator; the run stops at F-2 first, so it does not show it | as release 1.0 |
-| Short TLPs | transmit worst ratio 14.53%, receive 69.90% | the same |
 
 Scripts of earlier changes that release 2.1 no longer needs stay in the tree, outside the build and CI:
 the ECO 2 candidate of release 2.0 (`deep/eco2/eco2_rtl.patch`, `deep/eco2/eco2_tb.patch`), now part of
@@ -475,28 +568,24 @@ involves an SRAM is an estimate.
 
 ## Hand-off
 
-| Item | Where | Built by |
-|---|---|---|
-| Routed database and its DEF | `build/views/pcie_dll.odb`, `build/views/pcie_dll.def` | `make views` |
-| GDS | `build/views/pcie_dll.gds` | `make views` |
-| Constraints by mode | `constraints/func.sdc`, `constraints/shift.sdc`; plain SDC with resolved port delays in `build/views/pcie_dll_func.sdc`, `build/views/pcie_dll_shift.sdc` | source; `make views` |
-| Skew table | `flow/skew_table.tcl`, against the routed tree in [doc/skew_table.rst](doc/skew_table.rst) | source; `make skew-table` |
-| Block abstract (LEF) | `views/pcie_dll.lef` | `make update-views`, held equal to a rebuild by sign-off's `rebuilt` |
-| Liberty, slow and fast corner | `views/pcie_dll_slow.lib`, `views/pcie_dll_fast.lib` | `make update-views`, one corner a session |
-| Netlist, without and with supply pins | `build/views/pcie_dll.v`, `build/views/pcie_dll_pg.v` | `make views` |
-| SPEF, slow and fast corner | `build/views/pcie_dll_slow.spef`, `build/views/pcie_dll_fast.spef` | `make views` |
-| Pin table | [doc/pins.rst](doc/pins.rst) | `make update-views` |
-| Integration notes | [doc/integration.rst](doc/integration.rst) | written from the views of run 033, with the changes of release 1.1 from the ECO's views |
-| Release 1.1: database, DEF, GDS, netlists, SPEF, plain SDC | `build/eco1/views/` (same names) | `make eco-views` |
-| Release 1.1: Liberty, slow and fast corner | `views/eco1/pcie_dll_slow.lib`, `views/eco1/pcie_dll_fast.lib`; the abstract and pin table are release 1.0's, held equal to the ECO's rebuild | `make eco-update-views` |
-| Release 2.3: database, DEF, GDS, netlists, SPEF, plain SDC by mode | `build/deep/views/` (same names) | `make deep-views` |
-| Release 2.3: abstract, Liberty at both corners, pin table | `views/deep/pcie_dll.lef`, `views/deep/pcie_dll_slow.lib`, `views/deep/pcie_dll_fast.lib`, [doc/pins_deep.rst](doc/pins_deep.rst), held equal to the rebuild by sign-off's `rebuilt` | `make deep-update-views` |
-| Release 2.3: skew table | `flow/deep_skew_table.tcl`, against the routed tree in [doc/skew_table_deep.rst](doc/skew_table_deep.rst) | source; `make deep-skew-table` |
-| Release 2.3: integration notes | [doc/integration.rst](doc/integration.rst), section Releases 2.0 to 2.3 (outline, pins, clocks, PHY budget, what the block asks of the PHY, what changes from release 1.x) | written from the views of release 2.3's layout (commit 24df193's sources, equal to run 047's) |
+Releases 1.2 and 2.3 are handed over. Each has the same set of views, under the same names, in its own
+folders.
 
-Databases, GDS, netlists and SPEF are built, not committed. `make check-views` (and `make eco-check-views` for
-release 1.1) holds the Liberty views to flat timing of the routed block at both corners, the abstract to the
-database, and each plain SDC to the source constraints' slacks with both corners loaded and with each alone.
+| Item | Release 1.2 | Release 2.3 | Built by |
+|---|---|---|---|
+| Routed database and DEF, GDS, netlists without and with supply pins, SPEF at both corners, plain SDC by mode with resolved port delays | `build/r12/views/` (`pcie_dll.odb`, `pcie_dll.def`, `pcie_dll.gds`, `pcie_dll.v`, `pcie_dll_pg.v`, `pcie_dll_slow.spef`, `pcie_dll_fast.spef`, `pcie_dll_func.sdc`, `pcie_dll_shift.sdc`) | `build/deep/views/` (same names) | `make r12-views`, `make deep-views` |
+| Block abstract (LEF) | `views/r12/pcie_dll.lef` | `views/deep/pcie_dll.lef` | `make r12-update-views`, `make deep-update-views`, held equal to the rebuild by sign-off's `rebuilt` |
+| Liberty, slow and fast corner | `views/r12/pcie_dll_slow.lib`, `views/r12/pcie_dll_fast.lib` | `views/deep/pcie_dll_slow.lib`, `views/deep/pcie_dll_fast.lib` | as above, one corner a session |
+| Pin table | [doc/pins_r12.rst](doc/pins_r12.rst) | [doc/pins_deep.rst](doc/pins_deep.rst) | as above |
+| Constraints by mode | `constraints/func.sdc`, `constraints/shift.sdc` | the same | source |
+| Skew table | `flow/skew_table.tcl`, against the routed tree in [doc/skew_table_r12.rst](doc/skew_table_r12.rst) | `flow/deep_skew_table.tcl`, against [doc/skew_table_deep.rst](doc/skew_table_deep.rst) | source; `make r12-skew-table`, `make deep-skew-table` |
+| Integration notes | [doc/integration.rst](doc/integration.rst), section Release 1.2, on top of release 1.0's figures in the rest of the page | section Releases 2.0 to 2.3 | written from each release's views (release 1.2: the working tree's layout at commit 73fe891; release 2.3: commit 24df193's sources, equal to run 047's) |
+
+Databases, GDS, netlists and SPEF are built, not committed. `make r12-check-views` and `make deep-check-views`
+hold the Liberty views to flat timing of the routed block at both corners, the abstract to the database, and
+each plain SDC to the source constraints' slacks with both corners loaded and with each alone. The views of
+releases 1.0 and 1.1 (`views/pcie_dll.lef`, `views/pcie_dll_*.lib`, `views/eco1/`, [doc/pins.rst](doc/pins.rst),
+built by `make views` and `make eco-views`) stay in the tree with their releases but are no longer handed over.
 
 ## Status
 
@@ -558,6 +647,17 @@ Open in release 2.3: full rate on receive with back-to-back 5-DW TLPs (98.34% of
 and the mutant bar of the all draw (25 of 30 caught against 26), both in `signoff/pending`; the release bars,
 which cannot pass while an item is open. The sign-off command ends **SIGNOFF OPEN** in run 049 (commit abf56fe),
 so release 2.3 is not signed off.
+
+Closed for release 1.2 (run 050): the mends of releases 2.1 to 2.3 and release 2.0's two Recovery requests
+applied to release 1.1's RTL at release 1.x's depth, stated in the specification (section Release 1.2); a
+bench run for each defect of releases 1.0 and 1.1 that fails on release 1.1's RTL and passes on release
+1.2's (`make r12-fix-check`, 23 runs, three of them new); the layout on release 1.0's outline with release
+1.0's settings; every own check on its database; the views and the integration notes. The sign-off command ends **SIGNOFF OPEN** in run 050 (commit a16c335), with only the receive ratio of
+`signoff/pending` open, so release 1.2 is not signed off. CI passed at a16c335.
+
+Open in release 1.2: full rate on receive with back-to-back 5-DW TLPs (98.34% of one beat a cycle against
+99%), in `signoff/pending` as for release 2.3; surviving mutant 26, which has no test (release 1.2 results
+above); the release bars, which cannot pass while an item is open.
 
 Weak in release 2.3, each listed here because no check fails on it:
 
@@ -629,84 +729,55 @@ Weak in release 2.3, each listed here because no check fails on it:
 - Sign-off's bench runs took 185 s together in run 049 (195 s in run 047, 114 s in run 045, before the retraining runs and the one-beat replay sweep of release 2.3), over the command's 40 s guide, which makes gate-level
   simulation and mutants slow (in run 049 the command's gate-level simulation ended 7,639 s and its mutant
   check 8,346 s after the run began).
-- `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit 305c26f in
-  2,423 s (40 minutes) on an otherwise idle machine, against 997 s at commit f9aa7ee before release 2.3's
-  bench runs, so CI is now twice its 20-minute aim. Its mutant run leans on the command's proofs, which stop
-  at a CPU limit: at commit 0b746fb, on the same machine, the proof of control mutant 106 did not finish and
-  the control draw caught 17 of 20 (18 in run 049 and at 305c26f), still above its bar of 14.
+- `make ci` passed whole through `.ci/run` in a fresh clone with an empty `HOME` at commit a16c335 in
+  1,805 s (30 minutes), beside release 1.2's record run, against 2,423 s at commit 305c26f with releases 1.0
+  and 1.1 in place of release 1.2, so CI is still half again its 20-minute aim. Its mutant run leans on the
+  command's proofs, which stop at a CPU limit: at commit 0b746fb the proof of control mutant 106 did not
+  finish and the control draw caught 17 of 20 (18 in run 049 and at a16c335), still above its bar of 14.
 
-Known weaknesses of releases 1.0 and 1.1, which no check of theirs fails on:
+Weak in release 1.2, each listed here because no check fails on it:
 
-- They keep the defects of the release 2.1 table above, each of which its bench run shows on their RTL
-  (run 041), among them the replay hang, the training-set detection that freezes, and short TLPs at 14.5%
-  of the data stream on transmit and 69.9% of one beat a cycle on receive. Their sign-off benches do not
-  run these runs.
-- NAK to replay behind a SKP already under way takes 14 core cycles at 32 GT/s, a miss of requirement 6 as
-  the specification now reads it for an ordered set under way (the `nak_latency` run on their RTL).
-
-- The deskew FIFOs (depth 6) absorb about 2 ns of lane-to-lane skew at 32 GT/s, against the 5 ns that the PCI
-  Express Base Specification lets a receiver see there. The plan lists it as a known miss, and the `train` run
-  brings the link up at the absorbed limit (lanes two words apart). Release 2.0 closes it.
-- The `cfg_*` inputs reach logic ahead of their port register (doc/interface.rst says which).
-- Recovery.Speed and L1.Entry send two EIOS at every rate, where the base specification's sequence is one
-  EIOS at 2.5 GT/s and at 8 GT/s and above. Link disable sends the sequence of the rate.
-- The NAK-to-replay limit of 13 cycles is measured at the ports only at 32 GT/s (12 cycles). At 2.5, 5 and
-  8 GT/s the replayed beat is written behind up to 14 TX FIFO entries and leaves the ports at the same time
-  whenever it was written, so the bench bounds the loop there by 13 cycles plus 14 entries (152, 67 and 38
-  cycles). A probe outside the bench, not committed, saw 11 cycles at those rates, and the transmit
-  arbiter's replay reserve (`reserve_ok`) was never set.
-- Four drawn mutants survive, within the command's bars (28 of 30 and 18 of 20 caught). The plan argues that
-  no legal input reaches the PAD term of the link-number match. The ordered-set grant in the cycle a data
-  stream opens changes no output, which `make proofs` proves for the LTSSM, the ordered-set generator, the
-  arbiter and the framer with every input free after a reset. The LTSSM part is seen to fail only without its
-  reset, because L0 lies over 4,000 cycles deep. The replay reserve flag of the transmit arbiter
-  (`reserve_ok`) is set only when the grant of a replayed TLP's first beat sends no beat, which takes a TLP of
-  one DW, shorter than any legal TLP. `make proofs` proves that with TLPs of three DW or more the flag stays
-  clear and the mutant changes no output, so the flag and its multiplexer serve no legal input. The fourth is
-  an inverted bit of the deframer's start shift after a framing error in DW 0 to 2 of a beat at 8b/10b
-  (`start_shift`). It changes the buffer room that a TLP cut after its first DW takes, which the top-level
-  bench does not see. The receive unit testbench's `cut_tlp_room` does (`make mutant-tests` runs it on the
-  mutated RTL), but only with a partner that sends beyond its credits, and the room of a cut TLP is what the
-  plan implies rather than states.
-- Release 1.0 only: after a link down, if the transaction layer returns the credits of the TLP that the reader
-  finishes once DL_Init is done, the block advertises up to 1 header and 16 data credits more than the queue
-  holds. Release 1.1 fixes it.
-
-Known weaknesses of release 1.1, besides those above that it keeps:
-
+- The deskew FIFOs (depth 6) absorb 2 words (2 ns) of lane-to-lane skew at 32 GT/s, against the 5 ns that
+  the PCI Express Base Specification lets a receiver see there and the two words of the PHY's SKP changes on
+  top. The plan lists it as a known miss of release 1.x, and `lane_skew_limit` at the end of `train` brings
+  the link up at that limit. Release 2.3 absorbs 8 words. Beyond the limit the result is not specified and
+  not run.
+- Utilization is 55.0% of the core with the SRAMs, against the 53% that sized release 1.0's outline, because
+  the mends add about 380 um2 of standard cells on the same outline (the die area stays within its locked
+  limit).
+- `lane_lock_loss` reaches F-9 on release 1.1 only where the link's Recovery comes before the partner's next
+  SKP, which depends on where the loss falls in the SKP interval. The point drifts from round to round, so
+  its 36 rounds hit every 6 to 8 rounds (on each of 10 seeds tried, at least once), not by construction.
+- `replay_timer_read_purge` reaches F-21's purge case on release 1.1 at two or three of its 17 answer
+  positions, and covers them all only because the read's eop moves by at most one core cycle a round, as it
+  did in every run made.
+- `pclk_reset_32gt` fails on release 1.1 on the one-edge change out of P1 (F-20), and its error text is the
+  one its line in `tests/fixes/runs_1.2.txt` names, so the line does not tell the electrical-idle part of
+  F-16 from F-20; `pclk_reset_l0` covers that part.
+- The weaknesses of release 2.3 above that concern units it shares hold for release 1.2 too: the test order
+  after `workload`, `$error` ending a run without `BENCH FAIL`, the Phase 3 clear request handled twice, the
+  skipped SKP in a long idle data stream, the receive reader behind one-beat TLPs, a rate change never
+  abandoned, and the check of a SKP block after a data block on lane 3.
 - With credits owed, the link can sit in L0 with the data link in DL_Inactive for as long as the transaction
   layer holds a TLP of the old link. A credit register written then is accepted but used only after the next
   link down, and `CONTROL.l1_request` then still sends PM_Enter_L1. The interface asks software to write
   them only outside L0 and Recovery, and only in DL_Active; the block does not check it (review E1-3, E1-8).
-- The credit registers have no lower bound: 0 advertises infinite credits (review E1-4, release 1.0 too).
+- The credit registers have no lower bound: 0 advertises infinite credits (review E1-4).
 - A transaction layer reset other than `rst_core_n`, such as a Hot Reset's function reset, must return the
-  credits of what it drops, or DL_Init waits until `rst_core_n` (review E1-2). Release 1.1's bench does not
-  send Hot Reset, so no run of it covers that.
-- NAK to replay at the lane FIFOs, from RTL probes outside the sign-off bench (`make eco-nak-points`): 11
-  core cycles between packets at every rate; at 32 GT/s up to 3 more behind a SKP ordered set already under
-  way, a miss of the 13 cycles (see the first item above). The TX FIFO holds 12 to 14 entries at the write at
-  2.5 GT/s but only 7 to 10 at 16 and 32 GT/s, so the full-FIFO case is not reached there, and the replay
-  reserve (`reserve_ok`) is never set, at any level (see the mutant proofs above). The probes do not exist in the netlists, so the figure is the RTL's.
-- The ECO finds the changed inputs by eight random simulations of both netlists and by the sources that the
-  changed logic newly reads, and reuses routed nets whose values agree in all eight. Neither is a proof; the
-  sign-off command's equivalence check of the final netlist with the patched synthesis is.
-- On the patched RTL a fifth mutant survives among the control draw (17 of 20): a stuck `~reading` term in
-  the replay controller's `replaying` flag. It changes no output, because a read sets `continuing` as it
-  starts and `continuing` clears only when no read is under way, so `~continuing` masks the term. `make
-  proofs` proves this for every input sequence after a reset and shows that the same claim without
-  `~continuing` fails. The sign-off command's own proof gives no answer within its minute, so the bar counts
-  the mutant as a survivor.
-- The transmit unit testbench's random traffic includes TLPs of 1 and 2 DW, which no legal link carries.
-- The sign-off bench's runs take about 55 s together on a loaded machine, over the command's 40 s guide.
+  credits of what it drops, or DL_Init waits until `rst_core_n` (review E1-2). No run covers that.
+- The `cfg_*` inputs reach logic ahead of their port register (doc/interface.rst says which).
+- Recovery.Speed and L1.Entry send two EIOS at every rate, where the base specification's sequence is one
+  EIOS at 2.5 GT/s and at 8 GT/s and above. Link disable sends the sequence of the rate.
+- NAK to replay at the lane FIFOs, from RTL probes outside the sign-off bench (`make r12-nak-points`): 11
+  core cycles at every rate, 12 with the wait at 32 GT/s; the replay reserve (`reserve_ok`) was never set.
+  The probes do not exist in the netlists, so the figure is the RTL's.
 - The top-level bench never sends a K symbol inside a TLP in the beat of its STP; the receive unit testbench
-  covers that case.
-- The Liberty views cover the functional mode only.
-- The SRAM views are typical only, so every figure that involves an SRAM is an estimate.
-- The sign-off command's design rule deck checks a drawn fifth of the die's 351 windows in a run. Five more
-  draws on the release build (`--only drc --seed 11` to `15`) found 0 violations each (runs/034-release-1.0.rst);
-  the command does not say which windows it drew, so the share of the die checked in all is not known.
-- At 71,721 standard cells the block is 49% above the first estimate of 48,000 placed cells; the plan now takes
-  the measured size.
+  covers that case on release 1.0's deframer.
+- The Liberty views cover the functional mode only, and the SRAM views are typical only, so every figure
+  that involves an SRAM is an estimate.
+
+Releases 1.0 and 1.1 keep the defects of the release 1.2 table above, and release 1.0 also the receive
+credits after a link down that ECO 1 mends (section Release 1.1).
 
 ## Building and testing
 
@@ -714,37 +785,38 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It applies the patches of releases 1.1 and 2.3 to copies (`make eco-sources`, `make deep-sources`) and runs,
-side by side, the sign-off command's `lock`, `design` and `bench` on release 1.0 and on release 1.1, and
-`lock`, `design`, `bench`, `coverage` and `mutants` on release 2.3 (the mutants in a run of their own), so
-that a patch that no longer applies or a bench that fails fails CI. Beside them run release 2.3's synthesis
-and flow through placement with the project's checks on the placed database (constraints, macros, supplies,
-floorplan, scan and spare-cell rules), equivalence of the placed netlist with the RTL and the sign-off
-command's early run on the placed DEF, and then the five unit testbenches (`make unit`) and the proofs of
-surviving mutants that change no output (`make proofs`). It took 17 minutes at commit f9aa7ee. To keep CI
-near 20 minutes, two things that CI ran before release 2.0 left it: release 1.0's flow
-through placement with its checks (`make release-flow-checks` runs them), because release 2.0's flow runs
-the same scripts with its own settings; and the coverage and mutants of release 1.1, because release 2.0's
-RTL is release 1.1's with the depth and three small patches, and carries the bars now.
+It applies the patches of releases 1.1, 1.2 and 2.3 to copies (`make eco-sources`, `make r12-sources`,
+`make deep-sources`) and runs, side by side, the sign-off command's `lock`, `design` and `bench` on release
+1.2, and `lock`, `design`, `bench`, `coverage` and `mutants` on release 2.3 (the mutants in a run of their
+own), so that a patch that no longer applies or a bench that fails fails CI. Beside them run release 2.3's
+synthesis and flow through placement with the project's checks on the placed database (constraints, macros,
+supplies, floorplan, scan and spare-cell rules), equivalence of the placed netlist with the RTL and the
+sign-off command's early run on the placed DEF, and then the five unit testbenches (`make unit`) and the
+proofs of surviving mutants that change no output (`make proofs`). Releases 1.0 and 1.1 left CI when release
+1.2 superseded them. Release 1.2's flow, which takes release 1.0's settings, is outside CI, as release
+1.0's was since release 2.0 (`make release-flow-checks` runs release 1.0's through placement with its
+checks); release 2.3's flow in CI runs the same scripts with its own settings.
 
-`make signoff` judges every release in the tree, one after the other, and each release has a target of its
-own: `make signoff-1.0`, `make signoff-1.1` and `make signoff-2.3`. Each builds its release from the sources
-to GDS and its views, runs the sign-off command whole on its configuration (`signoff/pcie_dll.toml`,
-`signoff/pcie_dll_eco1.toml`, `signoff/pcie_dll_deep.toml`) and every own check of that release on its
-final database: the target check (insertion, skew, the skew table against the tree, hold-buffer and SLVT
-shares, and for release 2.3 the utilization with and without spares), the view check, the scan shift through
-every chain and the four-state reset check, and for releases 1.1 and 2.3 the NAK loop at the lane FIFOs and
-the credit test by every way into DL_Init. Each own check passes or stands in `signoff/pending` under its
-name, and every check runs even after another fails. `SIGNOFF_ARGS` passes options to the command, such as
-`--record`. The release bars are separate runs, `signoff run CONFIG --release`, since the command compares a
-release with the record and writes the record only in a run of its own. Release 1.0's `6_final.odb` comes out
-with SHA-1 96a0ff85e97ea89a76450578e83c50a8c740aacc and release 1.1's with
-68832f8bbda2c86b398464f4e4d89aa0cf14a959 (runs 034 to 036, and from a fresh clone at 3dca884 in run 040).
+`make signoff` judges the releases handed over, 1.2 and 2.3, one after the other, and each release has a
+target of its own: `make signoff-1.2` and `make signoff-2.3`, and for the superseded ones `make signoff-1.0`
+and `make signoff-1.1`. Each builds its release from the sources to GDS and its views, runs the sign-off
+command whole on its configuration (`signoff/pcie_dll_r12.toml`, `signoff/pcie_dll_deep.toml`,
+`signoff/pcie_dll.toml`, `signoff/pcie_dll_eco1.toml`) and every own check of that release on its final
+database: the target check (insertion, skew, the skew table against the tree, hold-buffer and SLVT shares,
+utilization), the view check, the scan shift through every chain and the four-state reset check, and except
+for release 1.0 the NAK loop at the lane FIFOs and the credit test by every way into DL_Init. Each own check
+passes or stands in `signoff/pending` under its name, and every check runs even after another fails.
+`SIGNOFF_ARGS` passes options to the command, such as `--record`. The release bars are separate runs,
+`signoff run CONFIG --release`, since the command compares a release with the record and writes the record
+only in a run of its own. Release 1.0's `6_final.odb` comes out with SHA-1
+96a0ff85e97ea89a76450578e83c50a8c740aacc and release 1.1's with 68832f8bbda2c86b398464f4e4d89aa0cf14a959
+(runs 034 to 036, from a fresh clone at 3dca884 in run 040, and in the working tree at e168a00).
 
-`make views`, `make eco-views` and `make deep-views` write each release's views; `make update-views`,
-`make eco-update-views` and `make deep-update-views` copy the committed ones. `make skew-table` and
-`make deep-skew-table` write the skew-table pages, and `make picture`, `make deep-picture` the layout pictures.
-The derivative's layout stages are `make deep-place`, `deep-cts`, `deep-route` and `deep-finish`.
+`make r12-views`, `make deep-views`, `make views` and `make eco-views` write each release's views;
+`make r12-update-views`, `make deep-update-views`, `make update-views` and `make eco-update-views` copy the
+committed ones. `make r12-skew-table`, `make deep-skew-table` and `make skew-table` write the skew-table
+pages, and `make r12-picture`, `make deep-picture` and `make picture` the layout pictures. The layout stages
+are `make r12-place`, `r12-cts`, `r12-route` and `r12-finish`, and the same with `deep-` for release 2.3.
 
 `make mutant-tests` runs the unit testbenches that catch surviving drawn mutants on an unchanged and a
 mutated copy of the RTL (about five minutes, outside CI). `make deep-fix-check` builds release 2.3's bench on
@@ -752,10 +824,12 @@ the RTL of the release before each list and on release 2.3's, runs each line of 
 `runs_2.2.txt` and `runs_2.3.txt` on both, and passes when each run fails on the release before (2.0, 2.1 or
 2.2) with its own error, or misses its figure's bound there, and passes on release 2.3; a run marked as a
 listed miss must miss its bound on both (about an hour at 4 jobs on a loaded machine, outside CI).
-`bash tests/fixes/before_after.sh DIR RUNS BEFORE --bad` builds the release before in place of release 2.3
-and must fail; with `BEFORE` 1.0 or 1.1 it runs a list on those releases to show which defects they keep.
+`make r12-fix-check` does the same for release 1.2 with `tests/fixes/runs_1.2.txt` against release 1.1's RTL,
+both with release 1.2's testbench (`NOW=1.2` for the script). `bash tests/fixes/before_after.sh DIR RUNS
+BEFORE --bad` builds the release before in place of the mended one and must fail.
 
-Other targets: `make place`, `make cts`, `make route`, `make finish` (release 1.0's GDS), `make model` (the
+Other targets: `make place`, `make cts`, `make route`, `make finish` (release 1.0's GDS), `make eco` (release
+1.1's ECO on release 1.0's database), `make model` (the
 Murphi models, needs rumur). Stages redo when the content of their inputs changes. `build/` may be a link to
 a folder elsewhere.
 
