@@ -166,7 +166,7 @@ notes say what the block asks of the PHY. The replay controller counts a new TLP
 takes its eop, so a TLP whose sop and eop share a beat starts the timer and keeps it running through a purge
 in that cycle (doc/plan.rst, Replay timer and REPLAY_NUM).
 
-Release 1.2 carries these mends to release 1.x (section Release 1.2 below).
+Release 1.2 carries these mends to release 1.x (section Release 1.2 above).
 
 **Release 2.3 is not signed off: the sign-off command ends SIGNOFF OPEN.** Run 049 (runs/049-release-2.3.rst)
 ran `make signoff-2.3 SIGNOFF_ARGS=--record THREADS=8` at commit abf56fe, release 2.3's final sources and
@@ -652,8 +652,9 @@ Closed for release 1.2 (run 050): the mends of releases 2.1 to 2.3 and release 2
 applied to release 1.1's RTL at release 1.x's depth, stated in the specification (section Release 1.2); a
 bench run for each defect of releases 1.0 and 1.1 that fails on release 1.1's RTL and passes on release
 1.2's (`make r12-fix-check`, 23 runs, three of them new); the layout on release 1.0's outline with release
-1.0's settings; every own check on its database; the views and the integration notes. The sign-off command ends **SIGNOFF OPEN** in run 050 (commit a16c335), with only the receive ratio of
-`signoff/pending` open, so release 1.2 is not signed off. CI passed at a16c335.
+1.0's settings; every own check on its database; the views and the integration notes. The sign-off command
+ends **SIGNOFF OPEN** in run 050 (commit a16c335), with only the receive ratio of `signoff/pending` open, so
+release 1.2 is not signed off. CI passed at a16c335.
 
 Open in release 1.2: full rate on receive with back-to-back 5-DW TLPs (98.34% of one beat a cycle against
 99%), in `signoff/pending` as for release 2.3; surviving mutant 26, which has no test (release 1.2 results
