@@ -3257,8 +3257,8 @@ holds for release 1.2 apart from the depth and the skew absorbed, the
 outline, the pins, the spare cells and the ``STATUS`` field. Beyond the skew
 that it absorbs, the result is not specified, as in releases 1.0 and 1.1.
 
-The Recovery requests are needed by the mend of F-9. A NAK of a TLP cut by a
-lane's lock loss waits while the data stream ends (section Derivative:
+The deskew control's Recovery request is needed by the mend of F-9. A NAK of a
+TLP cut by a lane's lock loss waits while the data stream ends (section Derivative:
 deframer restart on a seek), which only helps if the LTSSM has begun to leave
 L0 when the NAK falls due. With release 1.x's deskew control the LTSSM leaves
 L0 on the framing error of the flagged beat, some cycles after the NAK has
